@@ -1,0 +1,284 @@
+Interface
+=========
+
+irrawaddy-fec is the sender of one NIC port. It takes 64-byte beats from the
+message buffer on its west edge, sends every source beat unchanged to the MAC on
+its east edge, and after each window of source blocks sends up to ``N_ROWS``
+repair packets built from that window. All ports are synchronous to ``clk``. A
+cycle is one period of ``clk``, and "cycle c" is the cycle that ends with the
+rising edge at which the values of cycle c are sampled.
+
+The figures in this document are those of the default build, ``N_ROWS`` = 8.
+
+Top-level ports
+---------------
+
+=================  ====  =====  =====  ==========================================
+port               dir   width  edge   function
+=================  ====  =====  =====  ==========================================
+``clk``            in    1      west   clock, 1.0 GHz in mode ``func``
+``rst_n``          in    1      west   reset, active low, synchronous
+``mb_valid``       in    1      west   a beat is offered
+``mb_data``        in    512    west   beat data, byte k in bits 8k+7 to 8k
+``mb_desc``        in    64     west   beat descriptor
+``mb_ready``       out   1      west   the block accepts a beat in this cycle
+``lr_valid``       in    1      north  a loss report is present
+``lr_data``        in    32     north  loss report
+``tx_valid``       out   1      east   a beat is sent
+``tx_data``        out   512    east   beat data, same byte order as ``mb_data``
+``tx_desc``        out   64     east   east descriptor
+``tx_credit``      in    1      east   one beat credit returned in this cycle
+``scan_en``        in    1      south  scan shift enable, 0 in mode ``func``
+``scan_in``        in    32     south  scan chain inputs
+``scan_out``       out   32     south  scan chain outputs
+=================  ====  =====  =====  ==========================================
+
+Scan chains 0 to 7 are the top's own. Chain 8 + 3s + k is chain k of slice s,
+with the slices in the order ``u_slice_n0`` to ``u_slice_n3``, then
+``u_slice_s0`` to ``u_slice_s3``. In mode ``func`` ``scan_en`` must be 0 and
+``scan_in`` is ignored.
+
+Message buffer input
+--------------------
+
+A beat is accepted in a cycle in which ``mb_valid`` and ``mb_ready`` are both
+high. ``mb_ready`` does not depend on ``mb_valid`` in the same cycle, since it
+is a register output. The message buffer may raise or drop ``mb_valid`` in any
+cycle and need not hold a beat that was not accepted.
+
+=============  =========================================================
+``mb_desc``    field
+=============  =========================================================
+[1:0]          kind: 0 data, 1 configuration, 2 and 3 reserved
+[2]            end of message, set on every beat of a message's last block
+[7:3]          reserved, ignored
+[15:8]         configuration register address (configuration beats)
+[39:16]        reserved, ignored
+[63:40]        tag, copied to ``tx_desc`` on the source beats of this block
+=============  =========================================================
+
+Data beats form source blocks of exactly 64 beats, counted by the block from
+reset. A window holds up to 32 blocks. It closes after its 32nd block, or
+after a block whose first beat has the end-of-message bit set, whichever comes
+first. The end-of-message bit is read on the first beat of each block and
+ignored on the others. Configuration beats and beats of a reserved kind are
+accepted, are never sent east, use no credit and are not counted as beats of a
+block, so they may appear between any two data beats. A reserved kind has no
+other effect.
+
+Admission
+~~~~~~~~~
+
+The block holds a credit count, which rises by one for each credit counted from
+``tx_credit`` and falls at each accepted data beat. ``mb_ready`` is high in a
+cycle when all of these hold:
+
+* the block is out of reset (see `Reset`_),
+* the block is not draining a window and is not in the three cycles that
+  follow the acceptance of a configuration beat,
+* the credit count is at least the need of the next data beat.
+
+The need of a data beat is 1, except for the last beat of a window, whose need
+is 1 + 64 R, where R is the window's repair count. The last beat's acceptance
+reserves the credits of the whole drain, so no accepted beat ever waits and
+repair beats need no further credit. Because ``mb_ready`` is computed one cycle
+ahead, the credit count that it is checked against already includes the beat
+accepted and the credit counted in the cycle before.
+
+``mb_ready`` is low in the 64 R cycles that follow the cycle in which a
+window's last beat is accepted, and may be high again in the next one. With
+enough credits the first beat of the next window is then accepted in cycle
+c + 64 R + 1, where c is the cycle of the last beat, and leaves the east edge
+directly behind the last repair beat. With R = 0 no cycle is lost.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration beat writes ``mb_data[31:0]`` to the register whose address is
+``mb_desc[15:8]``. Writes to other addresses are ignored. Every register takes
+effect for every source packet and every loss report that the block accepts
+after the configuration beat, and for no earlier one. ``mb_ready`` is low in
+the three cycles after a configuration beat is accepted, which gives the new
+values time to reach the redundancy selector and the path choice.
+
+=======  ===============  ======  ========  =========================================
+addr     register         bits    reset     function
+=======  ===============  ======  ========  =========================================
+0x00     ``PATH_MASK``    [15:0]  0xFFFF    path p is active when bit p is set
+0x01     ``REPAIR_MIN``   [3:0]   0         lower bound of R
+0x01     ``REPAIR_MAX``   [11:8]  15        upper bound of R
+0x02     ``LOSS_SHIFT``   [2:0]   3         moving-average shift s
+0x10+i   ``THRESHOLD_i``  [7:0]   0xFF      i = 0 to 9, loss threshold of row i
+=======  ===============  ======  ========  =========================================
+
+Unused bits of a written value are ignored. ``THRESHOLD_i`` for i at or above
+``N_ROWS`` is ignored.
+
+Loss reports
+------------
+
+A loss report is taken in every cycle in which ``lr_valid`` is high. There is no
+flow control, and one report is taken in every cycle.
+
+==========  ===================================================
+``lr_data``  field
+==========  ===================================================
+[3:0]       path p
+[7:4]       reserved, ignored
+[15:8]      loss sample x, lost packets per 256
+[31:16]     reserved, ignored
+==========  ===================================================
+
+The path loss estimator keeps for each path a 12-bit average A with four
+fraction bits, cleared by reset. A report updates its own path only:
+
+.. code-block:: text
+
+   d  = (x * 16) - A                 13-bit signed
+   A' = A + (d >>> s)                arithmetic shift, rounds toward minus infinity
+
+Reports are applied in the order received, so two reports on one path in
+consecutive cycles both take effect, the second on the result of the first. The
+loss of path p is ``A[11:4]``.
+
+Redundancy selection
+--------------------
+
+The worst loss W is the largest loss over the active paths, or 0 when no path is
+active. The raw repair count is the number of rows i, 0 <= i < ``N_ROWS``, with
+W > ``THRESHOLD_i``. The repair count is
+
+.. code-block:: text
+
+   R = min(max(raw, REPAIR_MIN), REPAIR_MAX, N_ROWS)
+
+R is taken for a window when the window's first beat is accepted, in cycle c,
+from the loss table as it stood after every report received up to cycle c - 4
+and the configuration accepted before that beat. It is fixed for the whole
+window.
+
+Path choice
+-----------
+
+Each packet, source or repair, goes to one path. The block keeps the last path
+used, 15 after reset. A packet takes the first active path after the last path
+used, counting upward and wrapping from 15 to 0, and that path becomes the last
+path used. With no active path every packet goes to path 0 and the last path
+used is not changed. Packets take paths in the order in which they leave the
+east edge.
+
+Repair coding
+-------------
+
+Bytes are elements of GF(2^8) with polynomial x^8 + x^4 + x^3 + x^2 + 1
+(0x11D). The coefficient of repair row r and block b of a window is
+
+.. code-block:: text
+
+   c(r, b) = 1 / (x_r + y_b),   x_r = 32 + r,   y_b = b
+
+where + is addition in GF(2^8). Byte j of beat a of repair packet r is the sum
+over the window's blocks b of c(r, b) times byte j of beat a of block b. The
+window's source blocks pass unchanged, so the code is systematic, and a
+receiver that holds the block count and any B of the B + R packets of a window
+rebuilds all of them.
+
+East output
+-----------
+
+``tx_valid`` is high for one cycle for each beat sent. ``tx_data`` and
+``tx_desc`` are zero in every cycle in which ``tx_valid`` is low.
+
+=============  ==================================================================
+``tx_desc``    field
+=============  ==================================================================
+[1:0]          kind: 0 source, 1 repair
+[5:2]          path
+[21:6]         window number, 0 after reset, one higher for each window, wraps
+[26:22]        index: block number in the window (source), row r (repair)
+[30:27]        R of the window
+[31]           first beat of the packet
+[32]           last beat of the packet
+[33]           end of message: the block's end-of-message bit (source), 0 (repair)
+[38:34]        number of source blocks in the window minus 1 (repair), 0 (source)
+[39]           0
+[63:40]        tag of the block's beat (source), 0 (repair)
+=============  ==================================================================
+
+A source beat accepted in cycle c is on the east pins in cycle c + 9, so the
+pass-through latency counted with both end cycles is 10 cycles. The repair
+packets of a window leave directly after its last source beat, in row order,
+64 beats each, with no empty cycle. The first repair beat is on the east pins
+in cycle c + 10, where c is the cycle in which the window's last source beat was
+accepted.
+
+Credits
+-------
+
+``tx_credit`` high in a cycle returns one credit. The credit count is 12 bits
+and saturates at 4095. A credit on the east pin in cycle t is counted in the
+credit count in time for ``mb_ready`` of cycle t + 4. The credit loop L, from
+a beat's acceptance to the first cycle in which the credit returned for it can
+admit another beat, is therefore 13 cycles plus the MAC's delay from the east
+pins to ``tx_credit``.
+
+The MAC must advertise at least 64 (``N_ROWS`` + 1) + L credits, where L is the
+credit loop in cycles, MAC included. With fewer the block can hold a window's
+last beat while the MAC holds the beats of an unfinished packet, and both wait
+for ever. The same figure sustains one beat per cycle.
+
+Reset
+-----
+
+``rst_n`` resets the whole transmit path: the message buffer, this block and
+the MAC. It is sampled at every rising edge of ``clk``. Inside the block it
+passes D = 4 registers to every register of both levels, so all registers enter
+and leave reset together.
+
+* Let ``rst_n`` be low in cycle T, and high in the cycle before. ``mb_ready``
+  is low from cycle T + 1 on. The fourth register of the reset path is low from
+  cycle T + 4, so every register of the block takes its reset value at the edge
+  that ends cycle T + 4, and ``tx_valid`` is low from cycle T + 5 on. A beat
+  accepted in cycle T or earlier that has not reached the east pins by cycle
+  T + 4 is discarded, as is every repair beat not yet sent and every credit held.
+* Let H be the first cycle after T in which ``rst_n`` is high. The registers
+  take their reset values at the edges that end cycles T + 4 to H + 3, so the
+  edge that ends cycle H + 4 is the first normal one. A credit on ``tx_credit``
+  in cycle H + 4 or later counts. A credit in an earlier cycle is dropped.
+* ``mb_ready`` stays low until credits have been counted, so cycle H + 8 is the
+  earliest in which it can be high.
+* The minimum reset length is 4 cycles of ``rst_n`` low. A shorter pulse is not
+  supported.
+
+After reset the window number is 0, the next data beat starts block 0 of a new
+window, the loss table is cleared and every configuration register holds its
+reset value. The message buffer must restart at a message boundary, and the MAC
+must clear its credit state and advertise its buffer again from cycle H + 4.
+
+Requests that meet on one resource
+----------------------------------
+
+==============================================  ==================================================
+case                                            outcome
+==============================================  ==================================================
+configuration beat and a window start           a configuration beat blocks admission for three
+in one cycle                                    cycles, so the window's first beat is accepted
+                                                later and uses the new values
+configuration beat inside a block or window     applies to later windows (R, thresholds, range)
+                                                and later packets (path mask); the block's beat
+                                                count is not disturbed
+configuration beat during a drain               not accepted until the drain has been issued
+two loss reports on one path in consecutive     both applied, in order
+cycles
+credit returned in the cycle a beat is          both counted: the count falls by the beat's need
+accepted                                        and rises by one
+credit count at 4095                            further credits are dropped
+reset asserted during a transfer                see `Reset`_; a beat accepted at the edge where
+                                                ``rst_n`` is first low is in flight and may be
+                                                discarded
+end of message on any block of a window         the window closes after that block
+no active path                                  packets go to path 0, W = 0
+R = 0                                           no drain, no pause in admission
+R = ``N_ROWS``                                  all rows drained
+reserved kind in ``mb_desc``                    beat accepted and discarded
+==============================================  ==================================================

@@ -1,0 +1,83 @@
+kind = "block"
+kit = "asap7"
+cells = 32000                  # twice the planned 16,000 of top logic
+
+[limits]
+ir_drop_pct = 2.0              # top share of the 3% per rail
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# message buffer, west
+[[timing.port]]
+name = "mb_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# loss reports from across the die, north
+[[timing.port]]
+name = "lr_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# mac transmit path, east
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# one 512-bit beat per cycle
+[[goal]]
+figure = "bench_tx_gbps"
+min = 512.0
+
+# both end cycles counted
+[[goal]]
+figure = "bench_passthrough_cycles"
+max = 12
+
+[[goal]]
+figure = "bench_repair_start_cycles"
+min = 1
+max = 1
+
+[[goal]]
+figure = "bench_drain_gap_cycles"
+max = 0
