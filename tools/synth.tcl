@@ -1,0 +1,28 @@
+foreach file $::env(SYNTH_LIBS) {
+  read_liberty $file
+}
+foreach file $::env(MACRO_LIBS) {
+  read_liberty $file
+}
+read_lef $::env(TECH_LEF)
+foreach file $::env(CELL_LEFS) {
+  read_lef $file
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(SYNTH_THREADS)
+
+# Registers keep their names and stay one for one with the RTL, so that
+# sign-off's register check and the equivalence proof can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $::env(DESIGN) -parameter N_ROWS=$::env(N_ROWS) {*}$::env(RTL_FILES)
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
+
+synthesize
+report_results
+report_cell_usage > $::env(SYNTH_STAT)
+report_checks -path_count 5 > $::env(SYNTH_TIMING)
+write_netlist $::env(NETLIST)
