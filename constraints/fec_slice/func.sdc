@@ -1,0 +1,42 @@
+# clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The repair-row macro has one timing view, the same at every corner, so its
+# delays get a 10 % derate each way in place of a slow and a fast view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# mission mode holds scan_en low, so the scan muxes and clock gates pass functional data only
+set_case_analysis 0 [get_ports scan_en]
+
+# neighbour drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# lanes and control bundle, west
+set west_inputs [get_ports {in_lanes* in_ctrl*}]
+set_input_delay {*}$outside -max 600 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+
+# lanes and control bundle, east
+set east_outputs [get_ports {out_lanes* out_ctrl*}]
+set_output_delay {*}$outside -max 600 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# reset station and scan, spine side
+set spine_inputs [get_ports {rst_n scan_in*}]
+set_input_delay {*}$outside -max 600 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,172 @@
+FEC_SLICE_BUILD = $(BUILD)/fec_slice
+FEC_SLICE_FLOW = flow/fec_slice
+FEC_SLICE_RTL = rtl/fec_slice.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv rtl/gf_mul.sv
+
+# kit
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+FEC_SLICE_FLAVOURS = R L SL
+FEC_SLICE_SLOW_LIBS = $(foreach flavour,$(FEC_SLICE_FLAVOURS), \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(flavour)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib)
+FEC_SLICE_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib
+FEC_SLICE_TECH_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef
+FEC_SLICE_CELL_LEFS = $(foreach flavour,$(FEC_SLICE_FLAVOURS),$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+FEC_SLICE_MACRO_LEFS = $(ASAP7)/lef/fakeregfile_64x64.lef
+
+# Tiny cells crowd the pins, and flops other than DFFHQN have no scan twin
+# with the same pins.
+FEC_SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+FEC_SLICE_KIT = \
+  DESIGN=fec_slice \
+  PLATFORM_DIR='$(ASAP7)' \
+  TECH_LEF='$(FEC_SLICE_TECH_LEF)' \
+  CELL_LEFS='$(strip $(FEC_SLICE_CELL_LEFS))' \
+  MACRO_LEFS='$(FEC_SLICE_MACRO_LEFS)' \
+  SLOW_LIBS='$(strip $(FEC_SLICE_SLOW_LIBS))' \
+  MACRO_LIBS='$(FEC_SLICE_MACRO_LIBS)' \
+  DONT_USE_CELLS='$(FEC_SLICE_DONT_USE)' \
+  FLOW_DIR=$(FEC_SLICE_FLOW) \
+  FLOW_SDC=constraints/fec_slice/flow.sdc
+
+# synthesis
+FEC_SLICE_SYNTH_SETTINGS = \
+  N_ROWS=$(N_ROWS) \
+  RTL_FILES='$(FEC_SLICE_RTL)' \
+  SYNTH_LIBS='$(strip $(FEC_SLICE_SLOW_LIBS))' \
+  SYNTH_SDC=constraints/fec_slice/flow.sdc \
+  SDC_HELPER_DIR=/opt/signoff \
+  SYNTH_THREADS=$(SYNTH_THREADS)
+
+# floorplan
+FEC_SLICE_FLOORPLAN_SETTINGS = \
+  CORE_UTILIZATION=53 \
+  SRAM_CHANNEL=9.5 \
+  SRAM_HALO=1.08 \
+  PLACE_SITE=asap7sc7p5t \
+  TAP_CELL=TAPCELL_ASAP7_75t_R \
+  TAP_DISTANCE=25 \
+  EDGE_PIN_LAYERS='M4 M6' \
+  SPINE_PIN_LAYER=M5
+
+# power grid
+# Strap width, spacing, pitch and offset. The M5 pitch keeps the straps off
+# the ends of the macros' supply bars, and the floorplan keeps signal pins
+# off the straps' tracks.
+FEC_SLICE_GRID_SETTINGS = \
+  STRAP_M5='0.12 0.072 2.64 0.804' \
+  STRAP_M6='0.288 0.096 5.4 0.513' \
+  TOP_SUPPLY_LAYER=M6
+
+# placement
+FEC_SLICE_PLACE_SETTINGS = \
+  ROUTING_LAYERS=M2-M6 \
+  CLOCK_LAYERS=M4-M6 \
+  PLACE_DENSITY=0.62 \
+  MAX_FANOUT=24 \
+  SCAN_CHAINS=3
+
+# A stage runs again when the hash of its inputs, files and settings, has
+# changed, not when a file is only newer.
+define fec_slice_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out fec_slice-force,$^); printf '%s\n' "$(subst ",',$(1))"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+define fec_slice_run
+	@echo "$(2) ..."
+	@start=$$(date +%s); \
+	env $(1) $(3) > $(FEC_SLICE_BUILD)/$(2).log 2>&1; status=$$?; \
+	echo "$(2) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(FEC_SLICE_BUILD)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(FEC_SLICE_BUILD)/$(2).log; rm -f $@; exit $$status; fi
+endef
+
+define fec_slice_check_floorplan
+	$(call fec_slice_run,,$(2),python3 scripts/check_floorplan.py $(3) \
+	  $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) $(FEC_SLICE_PLACE_SETTINGS) \
+	  --def $(1) --floorplan $(FEC_SLICE_BUILD)/02_floorplan.def \
+	  --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(FEC_SLICE_MACRO_LEFS))
+endef
+
+.PHONY: fec_slice fec_slice-synth fec_slice-floorplan fec_slice-pdn fec_slice-gpl fec_slice-place fec_slice-force
+fec_slice: fec_slice-place
+fec_slice-synth: $(FEC_SLICE_BUILD)/01_synth.v
+fec_slice-floorplan: $(FEC_SLICE_BUILD)/02_floorplan.odb
+fec_slice-pdn: $(FEC_SLICE_BUILD)/03_pdn.odb
+fec_slice-gpl: $(FEC_SLICE_BUILD)/04_global_place.checked
+fec_slice-place: $(FEC_SLICE_BUILD)/05_place.checked $(FEC_SLICE_BUILD)/06_report.log $(FEC_SLICE_BUILD)/place.png
+
+# 01 synthesis
+$(FEC_SLICE_BUILD)/01_synth.inputs: $(FEC_SLICE_RTL) constraints/fec_slice/flow.sdc $(SYNTH_SCRIPT) fec_slice-force
+	$(call fec_slice_inputs,$(SYNTH) $(FEC_SLICE_KIT) $(FEC_SLICE_SYNTH_SETTINGS))
+
+$(FEC_SLICE_BUILD)/01_synth.v: $(FEC_SLICE_BUILD)/01_synth.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_SYNTH_SETTINGS) NETLIST=$@.new \
+	  SYNTH_STAT=$(FEC_SLICE_BUILD)/01_synth.stat SYNTH_TIMING=$(FEC_SLICE_BUILD)/01_synth.timing,01_synth,$(SYNTH))
+	@mv $@.new $@
+
+# 02 floorplan, scan flops
+$(FEC_SLICE_BUILD)/02_floorplan.inputs: $(FEC_SLICE_BUILD)/01_synth.v $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/floorplan.tcl constraints/fec_slice/flow.sdc fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS))
+
+$(FEC_SLICE_BUILD)/02_floorplan.odb: $(FEC_SLICE_BUILD)/02_floorplan.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) \
+	  NETLIST=$(FEC_SLICE_BUILD)/01_synth.v OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),02_floorplan,$(PNR) $(FEC_SLICE_FLOW)/floorplan.tcl)
+
+# 03 power grid
+$(FEC_SLICE_BUILD)/03_pdn.inputs: $(FEC_SLICE_BUILD)/02_floorplan.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/pdn.tcl constraints/fec_slice/flow.sdc fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_GRID_SETTINGS))
+
+$(FEC_SLICE_BUILD)/03_pdn.odb: $(FEC_SLICE_BUILD)/03_pdn.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_GRID_SETTINGS) \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/02_floorplan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),03_pdn,$(PNR) $(FEC_SLICE_FLOW)/pdn.tcl)
+
+# 04 global placement, scan chains
+$(FEC_SLICE_BUILD)/04_global_place.inputs: $(FEC_SLICE_BUILD)/03_pdn.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/global_place.tcl constraints/fec_slice/flow.sdc fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS))
+
+$(FEC_SLICE_BUILD)/04_global_place.odb: $(FEC_SLICE_BUILD)/04_global_place.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/03_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v),04_global_place,$(PNR) $(FEC_SLICE_FLOW)/global_place.tcl)
+
+# Checks that CI runs on the globally placed slice: constraints that match
+# nothing, unconstrained endpoints, macros off their legal places, supplies
+# that reach no pin, and the floorplan and scan targets.
+$(FEC_SLICE_BUILD)/04_global_place.checked: $(FEC_SLICE_BUILD)/04_global_place.odb \
+  $(FEC_SLICE_FLOW)/check_setup.tcl scripts/check_floorplan.py
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/04_global_place.odb,04_check_setup,$(PNR) $(FEC_SLICE_FLOW)/check_setup.tcl)
+	$(call fec_slice_check_floorplan,$(FEC_SLICE_BUILD)/04_global_place.def,04_check_floorplan,--global-placement)
+	@touch $@
+
+# 05 port buffers, repair, detailed placement
+$(FEC_SLICE_BUILD)/05_place.inputs: $(FEC_SLICE_BUILD)/04_global_place.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/place.tcl constraints/fec_slice/flow.sdc fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS))
+
+$(FEC_SLICE_BUILD)/05_place.odb: $(FEC_SLICE_BUILD)/05_place.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/04_global_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v),05_place,$(PNR) $(FEC_SLICE_FLOW)/place.tcl)
+
+$(FEC_SLICE_BUILD)/05_place.checked: $(FEC_SLICE_BUILD)/05_place.odb scripts/check_floorplan.py
+	$(call fec_slice_check_floorplan,$(FEC_SLICE_BUILD)/05_place.def,05_check_floorplan)
+	@touch $@
+
+# 06 reports at the slow corner in mode func, and a picture
+$(FEC_SLICE_BUILD)/06_report.log: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/report.tcl constraints/fec_slice/func.sdc
+	$(call fec_slice_run,$(FEC_SLICE_KIT) FLOW_SDC=constraints/fec_slice/func.sdc \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/05_place.odb,06_report,$(PNR) $(FEC_SLICE_FLOW)/report.tcl)
+
+$(FEC_SLICE_BUILD)/place.png: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/picture.tcl
+	$(call fec_slice_run,$(FEC_SLICE_KIT) INPUT_DEF=$(FEC_SLICE_BUILD)/05_place.def IMAGE=$@,06_picture, \
+	  $(PICTURE) $(FEC_SLICE_FLOW)/picture.tcl)

@@ -1,0 +1,260 @@
+source $::env(FLOW_DIR)/load.tcl
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# repair rows and cell area
+set srams {}
+set cell_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend srams $inst
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+    set scan_area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
+    set scan_growth [expr {$scan_growth + $scan_area - $area}]
+  }
+}
+set srams [lmap pair [lsort -dictionary -index 0 [lmap inst $srams {list [$inst getName] $inst}]] {lindex $pair 1}]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+set pairs [expr {([llength $srams] + 1) / 2}]
+
+# outline
+# The band holds the macros in mirrored pairs that face a shared pin channel,
+# so the width follows the pair count. The logic below the band gets the
+# start utilization over the cells as they will be placed, scan flops included.
+set channel $::env(SRAM_CHANNEL)
+set halo $::env(SRAM_HALO)
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set pair_width [expr {2 * $sram_width + $channel}]
+set core_width [snap_up [expr {$pairs * $pair_width}] $site_width]
+set start_area [expr {$cell_area + $scan_growth}]
+set logic_rows [expr {int(ceil($start_area / ($utilization * $core_width) / $row_height - 1e-6))}]
+set logic_height [expr {$logic_rows * $row_height}]
+
+# Macro pins sit on every second M4 track, so the macros' origins go on the
+# M4 pitch above the logic rows and their halo.
+set m4 [$tech findLayer M4]
+set m4_pitch [microns [$m4 getPitch]]
+set sram_y [snap_up [expr {$logic_height + $halo}] $m4_pitch]
+set core_height [snap_up [expr {$sram_y + $sram_height}] $row_height]
+set free_area [expr {$core_width * $logic_height}]
+
+puts [format "cells as placed  %.1f um2 = synthesized %.1f + scan flops %.1f" $start_area $cell_area $scan_growth]
+puts [format "core width       %.3f um = %d pairs x (2 x %.2f macro + %.2f channel)" \
+  $core_width $pairs $sram_width $channel]
+puts [format "logic height     %.3f um = %d rows >= %.1f um2 / (%.2f x %.3f um)" \
+  $logic_height $logic_rows $start_area $utilization $core_width]
+puts [format "core height      %.3f um = logic %.3f + halo %.2f + band %.2f, snapped" \
+  $core_height $logic_height $halo $sram_height]
+puts [format "utilization      %.1f %% of %.1f um2 beside the band" \
+  [expr {100 * $start_area / $free_area}] $free_area]
+
+initialize_floorplan \
+  -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] \
+  -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# repair rows, west to east
+# Each pair is an MY macro with its pins on its east side and an R0 macro
+# with its pins on its west side, so both pin columns face the channel.
+for {set index 0} {$index < [llength $srams]} {incr index} {
+  set inst [lindex $srams $index]
+  set pair_x [expr {($index / 2) * $pair_width}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $pair_x $sram_y] -orientation MY -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list [expr {$pair_x + $sram_width + $channel}] $sram_y] \
+      -orientation R0 -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# keep-outs
+set die [$block getDieArea]
+set keep_out [database_units $halo]
+foreach inst $srams {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$die xMin], [$box xMin] - $keep_out)}] [expr {max([$die yMin], [$box yMin] - $keep_out)}] \
+    [expr {min([$die xMax], [$box xMax] + $keep_out)}] [expr {min([$die yMax], [$box yMax] + $keep_out)}]
+}
+
+# The channels keep their rows for the buffers that repair adds at the
+# macro pins, but global placement leaves them to the pin escapes.
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set left [expr {$pair * $pair_width + $sram_width + $halo}]
+  set right [expr {$pair * $pair_width + $sram_width + $channel - $halo}]
+  set blockage [odb::dbBlockage_create $block [database_units $left] [database_units [expr {$sram_y - $halo}]] \
+    [database_units $right] [database_units $core_height]]
+  $blockage setSoft
+}
+
+# rows and taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# pin slots
+# Slots are the tracks of a layer along an edge, less those within a strap
+# pair's width of the straps' offset, which the power grid of the same layer
+# will cover.
+proc pin_slots {layer_name low high strap} {
+  set layer [$::tech findLayer $layer_name]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set grid [[$::block findTrackGrid $layer] getGridY]
+  } else {
+    set grid [[$::block findTrackGrid $layer] getGridX]
+  }
+  set pitch [microns [$layer getPitch]]
+  lassign $strap width spacing strap_pitch offset
+  set slots {}
+  foreach track $grid {
+    set position [microns $track]
+    if {$position < $low || $position > $high} {
+      continue
+    }
+    if {$strap ne ""} {
+      set reach [expr {2 * $width + $spacing + $pitch}]
+      set shifted [expr {$position - $offset + $reach}]
+      set phase [expr {$shifted - floor($shifted / $strap_pitch) * $strap_pitch}]
+      if {$phase < 2 * $reach} {
+        continue
+      }
+    }
+    lappend slots $position
+  }
+  return $slots
+}
+
+proc take_slot {slots_name target} {
+  upvar $slots_name slots
+  set best 0
+  for {set index 1} {$index < [llength $slots]} {incr index} {
+    if {abs([lindex $slots $index] - $target) < abs([lindex $slots $best] - $target)} {
+      set best $index
+    }
+  }
+  set position [lindex $slots $best]
+  set slots [lreplace $slots $best $best]
+  return $position
+}
+
+# lane and control pins, west and east
+# Lane bits go in the order bit j of lanes 0 to 3, so lane k + 1 that enters
+# and lane k that leaves sit one pin apart. The control bundle, which every
+# multiplier reads, takes the middle of the edge.
+set ctrl_width [llength [get_ports in_ctrl*]]
+set lane_width [expr {[llength [get_ports in_lanes*]] / 4}]
+set order {}
+for {set bit 0} {$bit < $lane_width / 2} {incr bit} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    lappend order lanes\[[expr {$lane * $lane_width + $bit}]\]
+  }
+}
+for {set bit 0} {$bit < $ctrl_width} {incr bit} {
+  lappend order ctrl\[$bit\]
+}
+for {set bit [expr {$lane_width / 2}]} {$bit < $lane_width} {incr bit} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    lappend order lanes\[[expr {$lane * $lane_width + $bit}]\]
+  }
+}
+
+set edge_layers $::env(EDGE_PIN_LAYERS)
+set corner 0.5
+set low $corner
+set high [expr {$logic_height - $corner}]
+foreach layer $edge_layers {
+  set strap [expr {[info exists ::env(STRAP_$layer)] ? $::env(STRAP_$layer) : ""}]
+  set slots($layer) [pin_slots $layer $low $high $strap]
+}
+set step [expr {($high - $low) / [llength $order]}]
+for {set index 0} {$index < [llength $order]} {incr index} {
+  set layer [lindex $edge_layers [expr {$index % [llength $edge_layers]}]]
+  set y [take_slot slots($layer) [expr {$low + ($index + 0.5) * $step}]]
+  set name [lindex $order $index]
+  place_pin -pin_name in_$name -layer $layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name out_$name -layer $layer -location [list $core_width $y] -force_to_die_boundary
+}
+
+# clock, reset and scan pins, south
+# Each chain starts and ends in its own equal share of the width, as its
+# flops are stitched after placement.
+set layer $::env(SPINE_PIN_LAYER)
+set strap [expr {[info exists ::env(STRAP_$layer)] ? $::env(STRAP_$layer) : ""}]
+set south [pin_slots $layer $corner [expr {$core_width - $corner}] $strap]
+set middle [expr {$core_width / 2}]
+place_pin -pin_name clk -layer $layer -location [list [take_slot south $middle] 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $layer -location [list [take_slot south [expr {$middle - 2}]] 0] -force_to_die_boundary
+place_pin -pin_name scan_en -layer $layer -location [list [take_slot south [expr {$middle + 2}]] 0] -force_to_die_boundary
+set chains [llength [get_ports scan_in*]]
+set share [expr {$core_width / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set x_in [take_slot south [expr {($chain + 0.25) * $share}]]
+  set x_out [take_slot south [expr {($chain + 0.75) * $share}]]
+  place_pin -pin_name scan_in\[$chain\] -layer $layer -location [list $x_in 0] -force_to_die_boundary
+  place_pin -pin_name scan_out\[$chain\] -layer $layer -location [list $x_out 0] -force_to_die_boundary
+}
+
+# scan flops
+# Every DFFHQN becomes the SDFH of the same drive and flavour, with SE on
+# scan_en. The masters differ in pins, so each flop is made anew under its
+# own name; SI is joined when the chains are stitched after placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $master_name -> drive flavour]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_$flavour] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan flops       $swapped"
+
+# tie cells, one for each load
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^TIE(HI|LO)} [$master getName]]} {
+    set library [get_name [get_property [lindex [get_lib_cells */[$master getName]] 0] library]]
+    foreach term [$master getMTerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        dict set tie_ports $library/[$master getName]/[$term getName] 1
+      }
+    }
+  }
+}
+foreach lib_port [dict keys $tie_ports] {
+  repair_tie_fanout -separation 0.5 $lib_port
+}
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)

@@ -1,0 +1,65 @@
+source $::env(FLOW_DIR)/load.tcl
+
+estimate_parasitics -placement
+
+# timing at the slow corner
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair-row macro paths
+set macros [get_cells -filter "ref_name == fakeregfile_64x64" *]
+report_checks -path_delay max -through [get_pins -of_objects $macros -filter "direction == output"] -digits 1
+report_checks -path_delay max -to [get_pins -of_objects $macros -filter "direction == input"] -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells
+set counts [dict create total 0 flops 0 buffers 0 inverters 0 taps 0 macros 0 R 0 L 0 SL 0]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts total
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  regexp {_ASAP7_75t_(\w+)$} $name -> flavour
+  dict incr counts $flavour
+  if {[string match SDFH* $name]} {
+    dict incr counts flops
+  } elseif {[string match BUF* $name]} {
+    dict incr counts buffers
+  } elseif {[string match INV* $name]} {
+    dict incr counts inverters
+  }
+}
+set total [dict get $counts total]
+puts [format "cells %d, flops %d, buffers %d, inverters %d, taps %d, macros %d" \
+  $total [dict get $counts flops] [dict get $counts buffers] [dict get $counts inverters] \
+  [dict get $counts taps] [dict get $counts macros]]
+foreach flavour {R L SL} {
+  puts [format "flavour %-2s %6d cells, %5.1f %%" $flavour [dict get $counts $flavour] \
+    [expr {100.0 * [dict get $counts $flavour] / $total}]]
+}
+
+# utilization beside the band
+set logic_top 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] > [[$block getDieArea] dx] / 2} {
+    set logic_top [expr {max($logic_top, [$box yMax])}]
+  }
+}
+set free_area [expr {[microns [[$block getDieArea] dx]] * [microns $logic_top]}]
+puts [format "cell area %.1f um2 over %.1f um2 beside the band: %.1f %%" $cell_area $free_area \
+  [expr {100 * $cell_area / $free_area}]]
+report_design_area
