@@ -8,7 +8,7 @@ repair packets built from that window. All ports are synchronous to ``clk``. A
 cycle is one period of ``clk``, and "cycle c" is the cycle that ends with the
 rising edge at which the values of cycle c are sampled.
 
-The figures in this document are those of the default build, ``N_ROWS`` = 8.
+The figures in this document are those of the built design, ``N_ROWS`` = 10.
 
 Top-level ports
 ---------------
@@ -54,7 +54,7 @@ cycle and need not hold a beat that was not accepted.
 [7:3]          reserved, ignored
 [15:8]         configuration register address (configuration beats)
 [39:16]        reserved, ignored
-[63:40]        tag, copied to ``tx_desc`` on the source beats of this block
+[63:40]        tag, copied to ``tx_desc`` of the same beat
 =============  =========================================================
 
 Data beats form source blocks of exactly 64 beats, counted by the block from
@@ -97,7 +97,9 @@ Configuration
 A configuration beat writes ``mb_data[31:0]`` to the register whose address is
 ``mb_desc[15:8]``. Writes to other addresses are ignored. Every register takes
 effect for every source packet and every loss report that the block accepts
-after the configuration beat, and for no earlier one. ``mb_ready`` is low in
+after the configuration beat, and for no earlier one, so a loss report in the
+cycle in which the configuration beat is accepted still uses the old
+``LOSS_SHIFT``. ``mb_ready`` is low in
 the three cycles after a configuration beat is accepted, which gives the new
 values time to reach the redundancy selector and the path choice.
 
@@ -202,7 +204,7 @@ East output
 [33]           end of message: the block's end-of-message bit (source), 0 (repair)
 [38:34]        number of source blocks in the window minus 1 (repair), 0 (source)
 [39]           0
-[63:40]        tag of the block's beat (source), 0 (repair)
+[63:40]        tag of the same ``mb_desc`` beat (source), 0 (repair)
 =============  ==================================================================
 
 A source beat accepted in cycle c is on the east pins in cycle c + 9, so the
@@ -216,7 +218,8 @@ Credits
 -------
 
 ``tx_credit`` high in a cycle returns one credit. The credit count is 12 bits
-and saturates at 4095. A credit on the east pin in cycle t is counted in the
+and saturates at 4095. In a cycle in which a beat is also accepted, the credit
+is added before the beat's need is taken, so no credit is dropped then. A credit on the east pin in cycle t is counted in the
 credit count in time for ``mb_ready`` of cycle t + 4. The credit loop L, from
 a beat's acceptance to the first cycle in which the credit returned for it can
 admit another beat, is therefore 13 cycles plus the MAC's delay from the east

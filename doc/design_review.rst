@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the requirement before design work, by
+reviewers who had no part in it, and again after a second reading of the plan.
+Each finding below is a case that failed on the plan as first written. The fix
+is in the specification (documents *Plan* and *Interface*) and the RTL, and the
+last column names the bench run or layout run that shows it. Bench runs are
+named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Full window at R = 8 with ``mb_valid`` always high: the window counters
+       sat at the issue stage, so ``mb_ready`` stayed high one cycle too long
+       and the next window's first beat waited 512 drain cycles in the west
+       port, 521 cycles from west to east.
+     - serious
+     - Beats and blocks are counted at admission. ``mb_ready`` falls in the
+       cycle after a window's last beat is accepted and rises so that the next
+       window follows the drain without a gap. End of message is read on the
+       first beat of a block.
+     - ``workload`` and ``windows``: ``passthrough_cycles`` measured on every
+       beat, including the first beat after each drain and after a short
+       window.
+   * - R2
+     - A 400G MAC returns 0.78 credits a cycle. With one credit left at a
+       window's last beat the drain had about 112 empty slots, and a beat
+       admitted during a credit pause waited past the latency limit.
+     - serious
+     - A beat is accepted only with its credit held, and a window's last beat
+       only with 1 + 64 R credits held. The MAC's minimum advertisement is
+       specified.
+     - ``credits_400g``: bursty credits at the 400G average, repair start,
+       drain gaps and latency checked on every window.
+   * - R3
+     - Counting both end cycles, nine registers are 10 cycles and three more
+       stations would make 13, over the limit of 12.
+     - serious
+     - At most two stations may be added by layout. ``passthrough_cycles``
+       counts both end cycles.
+     - ``workload`` on RTL and on the routed netlist, against the limit of 12.
+   * - R4
+     - ``rst_n`` reached the east region about 6 cycles after the west, so
+       credits returned as the MAC left reset were lost in east registers that
+       were still in reset.
+     - serious
+     - A balanced reset tree of four registers to every register. The first
+       cycle in which ``tx_credit`` counts is specified (H + 4).
+     - ``reset_sweep``: a credit in cycle H + 4 counts and one in H + 3 is
+       dropped.
+   * - R5
+     - An idle block holding all credits is reset alone: the credit count
+       clears, the MAC has nothing to return, and the block never sends again.
+     - serious
+     - ``rst_n`` resets the whole transmit path. The MAC advertises again and
+       the message buffer restarts at a message boundary.
+     - ``reset_random``: resets in mid-traffic and mid-drain, followed by
+       full-rate traffic whose repair packets are checked.
+   * - R6
+     - ``rst_n`` low at the end of cycle T: ``mb_ready`` for T + 1 was computed
+       without the reset, so a beat was accepted at the edge that cleared the
+       west port.
+     - serious
+     - ``mb_ready`` is cleared from the ``rst_n`` pin itself, low from T + 1.
+     - ``reset_sweep``: reset asserted in each cycle of a transfer, no beat
+       accepted once reset applies.
+   * - R7
+     - In mode ``shift`` the ICG's test enable is held high and the timer
+       passes no clock through it, so the flow repaired no shift hold at the
+       gated registers.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free. The sign-off modes hold it by
+       case analysis.
+     - Sign-off hold in mode ``shift`` at FF at both levels, and the scan shift
+       simulation.
+   * - R8
+     - ``fakeregfile_64x64`` has all 208 signal pins on one 28 um side. Turned
+       to face the logic, eight macros need 224 um of a 105 um slice.
+     - serious
+     - Upright macros in mirrored pairs sharing a pin channel of about 9.5 um.
+       The slice width follows ``N_ROWS`` / 2 pairs.
+     - Slice placement and global route with no overflow at the SRAM
+       channels, with the layout picture.
+   * - R9
+     - The macro's Liberty charges 1.345 pJ on every edge of ``rclk`` and
+       ``wclk``: 5.4 mW a macro at 1 GHz against the requirement's 2 mW.
+     - serious
+     - Each macro clock is gated by its enable. The grid is sized from the
+       Liberty figure.
+     - Sign-off power and ir at both levels.
+   * - R10
+     - SRAM inputs need 50 ps of hold at every corner: about five delay
+       buffers an input, some 3,100 a slice.
+     - serious
+     - The SRAM clock pins are taken about 60 ps ahead of the register tree.
+     - Slice hold at FF, with the hold-buffer count in the run records.
+   * - R11
+     - The IR split named no feeds, and point feeds read more than twice the
+       drop of pad-sized feeds.
+     - minor
+     - Bumps on M9 at 40 um or less per rail over the SRAM bands, given to
+       sign-off as pad-sized feeds.
+     - Sign-off ir at the top.
+   * - R12
+     - 25 + 4 x 105 + 3 x 12 + 12 = 493 um, not 485.
+     - minor
+     - The die is derived from its parts in the floorplan script, which prints
+       the sum.
+     - Top floorplan stage log.
+   * - R13
+     - S2 held neither the first-block flag nor the repair count, so the write
+       select and row enables could not be formed.
+     - minor
+     - Both are in S2.
+     - ``workload`` (first block, R = 8) and ``windows`` (R = 0, partial R and
+       R = ``N_ROWS``).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - R = 2. A message of 20 blocks loses block 19, and a message of the same
+       20 blocks plus a zero block 20 loses blocks 19 and 20. The receiver sees
+       identical packets in both cases and cannot tell the window's length.
+     - serious
+     - Every repair beat carries the window's block count minus 1 in
+       ``tx_desc[38:34]``. The reference decoder learns the count only from
+       received packets.
+     - ``windows`` and ``vectors`` check the field on every repair beat, and the reference
+       model's self-check decodes both messages.
+   * - S2
+     - R = 8 and a MAC that starts a frame only when it is complete, at the
+       plan's 64 ``N_ROWS`` + 1 + L credits: 63 beats of the last block wait in
+       the MAC, the block holds fewer than 513 credits for beat 63, and both
+       sides wait for ever.
+     - serious
+     - The mandatory minimum advertisement is 64 (``N_ROWS`` + 1) + L.
+     - ``packet_mac``: a packet-holding MAC at exactly that advertisement.
+   * - S3
+     - A configuration beat in cycle c raises the repair minimum and a window
+       starts in c + 1. The new value has not reached the selector, so the
+       window is sent with the old R.
+     - serious
+     - Configuration applies to every packet accepted after it. ``mb_ready``
+       is low for three cycles after a configuration beat.
+     - ``config``: a configuration beat directly before a window's first beat.
