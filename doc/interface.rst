@@ -83,7 +83,9 @@ is 1 + 64 R, where R is the window's repair count. The last beat's acceptance
 reserves the credits of the whole drain, so no accepted beat ever waits and
 repair beats need no further credit. Because ``mb_ready`` is computed one cycle
 ahead, the credit count that it is checked against already includes the beat
-accepted and the credit counted in the cycle before.
+accepted and the credit counted in the cycle before. ``mb_ready`` cannot know the kind of
+the next beat, so a configuration beat offered where the next data beat would be
+a window's last beat waits for the same 1 + 64 R credits.
 
 ``mb_ready`` is low in the 64 R cycles that follow the cycle in which a
 window's last beat is accepted, and may be high again in the next one. With
