@@ -105,3 +105,106 @@ register, a station in the west region, a station for each slice or region on
 the spine, and a station inside each slice or top region. All registers leave
 reset at the same edge. ``mb_ready`` is also cleared from the pin itself, so it
 is low in the cycle after ``rst_n`` is first sampled low.
+
+The minimum reset length is four cycles of ``rst_n`` low. One cycle would
+already reach every register, since each station passes the pulse on, but four
+cycles keep the pulse at least as long as the tree is deep, so that every
+register sees its reset for at least one full edge while the message buffer and
+the MAC, reset by the same pin, drop what is in flight. The cycle-level timing
+is in the document *Interface*, section *Reset*.
+
+Latency and credits
+-------------------
+
+A source beat accepted in cycle c passes nine registers: the west port, the
+issue register, the six chain registers of its lane and the east port. It is
+on the east pins in cycle c + 9. Counted as the requirement counts it, with
+both end cycles, that is 10 cycles against the limit of 12. Two port registers, three slice stages and four
+stations (the issue register and three feedthroughs) are used, so layout may
+add at most two more stations on the way.
+
+The drain starts in the issue slot after a window's last source beat and
+follows the same nine registers, so the first repair beat is on the east pins
+one cycle after the last source beat and the drain has no gap.
+
+=====================================================  ========
+credit loop part                                       cycles
+=====================================================  ========
+acceptance to the east pins                            9
+east input register and two spine stations             3
+credit count to ``mb_ready``                           1
+MAC, east pins to ``tx_credit``                        m
+=====================================================  ========
+
+The loop L is 13 + m cycles. A window's last beat needs 1 + 64 R credits, and
+a MAC that starts a frame only when it holds the whole packet can keep up to 63
+beats of the current block. The MAC must therefore advertise at least
+64 (``N_ROWS`` + 1) + L credits, 718 for m = 1 at ``N_ROWS`` = 10, and that
+figure also sustains one beat per cycle through every drain.
+
+Floorplan
+---------
+
+The slice's width follows its SRAMs. Each repair row is one
+``fakeregfile_64x64`` of 8.36 x 28 um with all 208 signal pins on one 28 um
+side on M4. The macros stand upright in mirrored pairs (R0 and MY) whose pin
+sides face a shared channel of 9.5 um, so a pair is 26.2 um wide and five pairs
+for ten rows make the slice about 131 um wide. The band of macros lies along the
+slice edge away from the spine, and its pins escape on M5 over the macro bodies.
+The logic below the band takes its height from the synthesized cell area at
+53 % utilization. The slice's ``in_`` pins lie on the west edge and its
+``out_`` pins on the east edge at equal heights, on M4 and M6 in turn, so
+adjacent slices join by straight wires across the column channel. ``clk``,
+``rst_n`` and ``scan_`` pins face the spine.
+
+The die is derived from its parts in the floorplan script, which prints the
+sum: a west region of about 26 um for the ports, the issue stage and the five
+units, four slice widths, three column channels of at most 12 um and an east
+region of 12 um. The height is one third of the width, the long side running
+west to east. Two rows of four slices face a spine of at most 12 um, the south
+row mirrored (MX), so that both rows present their clock and control pins to
+the spine. Because the slices are shorter than the 3:1 outline allows, the
+rows leave empty margins at the north and south edges of the die.
+
+Slice signals use M1 to M6 and the top's signals M1 to M7. M8 and M9 carry
+only power.
+
+Clocking
+--------
+
+``clk`` enters at the west edge at the spine's height and runs east on a trunk
+along the spine. The top tree balances the eight slice clock pins, each with
+the slice's own insertion delay taken from its timing view, against the top's
+registers. Inside a slice the SRAM clock gates are taken about 60 ps ahead of
+the register tree, so that the 50 ps of hold at the SRAM inputs is met by skew
+rather than by delay buffers. The read side has the setup margin to pay for
+it: read data reaches the write data pins about 320 ps after the clock edge in
+a 1,000 ps cycle.
+
+Clock gates are the ASAP7 ICG cell behind the wrapper ``clock_gate``, with the
+test enable on ``scan_en``. Each macro's ``rclk`` and ``wclk`` and each row of
+product registers has its own gate.
+
+Test
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after
+the first global placement. Scan flops have no reset pin, so every reset is
+synchronous. Each slice has three chains of about 380 flops, with ports
+declared in its RTL, and the top has eight. The flow's constraints leave
+``scan_en`` free, so that shift paths through the clock gates get hold repair.
+The sign-off modes hold it by case analysis, 0 in ``func`` and 1 in ``shift``,
+where the clock runs at 10 ns.
+
+Power
+-----
+
+The macro's Liberty charges 1.345 pJ on every edge of ``rclk`` and ``wclk``,
+5.4 mW a macro with both clocks free-running, against the requirement's
+estimate of 2 mW at full load. The clock gates stop both clocks of every row
+that a beat does not use, and the grid is sized from the Liberty figure.
+
+The static IR-drop limit of 3 % per rail is shared between the levels: 1.0 %
+inside a slice and 2.0 % at the top. The top grid runs to M9 and is fed from
+bumps on M9 at a pitch of 40 um per rail, over the SRAM bands of both rows,
+given to sign-off as pad-sized feeds.
