@@ -14,8 +14,8 @@ FEC_SLICE_SCAN_ENABLE = scan_en
 
 # The flow's variables are read when the recipe runs, because the flow is
 # included after this file. Each step is quick, so all of them run every time.
-.PHONY: fec_slice-eqcheck
-fec_slice-eqcheck:
+.PHONY: fec_slice-equivalence
+fec_slice-equivalence:
 	@test -f $(FEC_SLICE_EQUIVALENCE_NETLIST) || { echo "missing netlist $(FEC_SLICE_EQUIVALENCE_NETLIST)"; exit 1; }
 	@mkdir -p $(FEC_SLICE_EQUIVALENCE_INPUTS)
 
