@@ -142,6 +142,31 @@ beats of the current block. The MAC must therefore advertise at least
 64 (``N_ROWS`` + 1) + L credits, 718 for m = 1 at ``N_ROWS`` = 10, and that
 figure also sustains one beat per cycle through every drain.
 
+Partition budgets
+-----------------
+
+Every ``in_`` and ``out_`` pin of the slice is registered on both sides: the
+issue register or a neighbour's S1 or S3 register drives it, and the
+receiving S1 register samples it. The cycle is split between the two slices
+and the channel between them, with the setup uncertainty of 30 ps taken on the
+receiving side.
+
+=======================  ======  ===============  ===============  ==============
+ports                    mode    input (ps)       output (ps)      inside (ps)
+=======================  ======  ===============  ===============  ==============
+``in_*``, ``rst_n``,     func    max 600, min 0                    370
+``scan_in``
+``out_*``, ``scan_out``  func                     max 600, min 0   370
+all ports                shift   max 6000, min 0  max 6000, min 0  3,970
+=======================  ======  ===============  ===============  ==============
+
+Inside the slice each side has 1,000 - 600 - 30 = 370 ps, for a clock-to-output
+or a setup time and the wire to the pin, and the 230 ps left over the two sides
+pays for the channel wire and the top's clock skew between neighbours. In
+``shift`` the slice keeps 3,970 ps of its 10,000 ps period, which leaves the
+top's 4,000 ps port budget and up to 2,000 ps of top wiring. Flat timing across
+both levels is the check that the budgets add up.
+
 Floorplan
 ---------
 

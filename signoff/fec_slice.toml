@@ -23,3 +23,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# partition budgets, derived in the plan (section Partition budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
