@@ -18,7 +18,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $::env(DESIGN) -parameter N_ROWS=$::env(N_ROWS) {*}$::env(RTL_FILES)
+read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 synthesize
