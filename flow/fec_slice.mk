@@ -2,6 +2,9 @@ FEC_SLICE_BUILD = $(BUILD)/fec_slice
 FEC_SLICE_FLOW = flow/fec_slice
 FEC_SLICE_RTL = rtl/fec_slice.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv rtl/gf_mul.sv
 
+# The repair-row count N_ROWS is set in the package, which is read first.
+FEC_SLICE_PACKAGE = rtl/fec_pkg.sv
+
 # kit
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 FEC_SLICE_FLAVOURS = R L SL
@@ -34,8 +37,7 @@ FEC_SLICE_KIT = \
 
 # synthesis
 FEC_SLICE_SYNTH_SETTINGS = \
-  N_ROWS=$(N_ROWS) \
-  RTL_FILES='$(FEC_SLICE_RTL)' \
+  RTL_FILES='$(FEC_SLICE_PACKAGE) $(FEC_SLICE_RTL)' \
   SYNTH_LIBS='$(strip $(FEC_SLICE_SLOW_LIBS))' \
   SYNTH_SDC=constraints/fec_slice/flow.sdc \
   SDC_HELPER_DIR=/opt/signoff \
@@ -69,6 +71,50 @@ FEC_SLICE_PLACE_SETTINGS = \
   MAX_FANOUT=24 \
   SCAN_CHAINS=3
 
+# clock tree
+# The macros' clock pins lead the registers' mean arrival by at least
+# SRAM_CLOCK_LEAD ps at the slow corner, and by enough at the fast one that
+# their 50 ps of input hold is met by skew rather than by buffers.
+FEC_SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS))
+FEC_SLICE_CLOCK_SETTINGS = \
+  FAST_LIBS='$(strip $(FEC_SLICE_FAST_LIBS))' \
+  CLOCK_WIRE_LAYER=M5 \
+  CLOCK_MAX_SKEW=20 \
+  SRAM_CLOCK_GATE=ICGx5_ASAP7_75t_R \
+  SRAM_CLOCK_BUFFERS='BUFx16f_ASAP7_75t_R BUFx6f_ASAP7_75t_R' \
+  SRAM_CLOCK_LEAD=60 \
+  REGISTER_DELAY_BUFFER=BUFx24_ASAP7_75t_R \
+  SETUP_MARGIN=20 \
+  HOLD_MARGIN=10
+
+# routing
+# Every flavour has its own fillers, since a gap takes the implant of the
+# cells beside it.
+FEC_SLICE_FILLERS = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+FEC_SLICE_FILL_CELLS = $(foreach flavour,$(FEC_SLICE_FLAVOURS),$(foreach cell,$(FEC_SLICE_FILLERS),$(cell)_ASAP7_75t_$(flavour)))
+FEC_SLICE_PHYSICAL_CELLS = $(FEC_SLICE_FILL_CELLS) $(foreach flavour,$(FEC_SLICE_FLAVOURS),TAPCELL_ASAP7_75t_$(flavour))
+
+# Global routes keep 15 % of every layer for the detailed router, which
+# cleared the slice with that reserve. At 20 % one gcell edge of the logic
+# rows stayed a track over.
+FEC_SLICE_ROUTE_SETTINGS = \
+  ROUTE_ADJUSTMENT=0.15 \
+  ROUTE_SLACK_LIMIT=20 \
+  FILL_CELLS='$(strip $(FEC_SLICE_FILL_CELLS))'
+
+# stream and views
+FEC_SLICE_GDS_SETTINGS = \
+  LAYER_MAP=$(ASAP7)/KLayout/asap7.lyt \
+  CELL_GDS='$(foreach flavour,$(FEC_SLICE_FLAVOURS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)' \
+  GDS_ALLOW_EMPTY='fakeregfile_*' \
+  PIN_DATATYPE=251
+FEC_SLICE_VIEWS = $(FEC_SLICE_BUILD)/views
+FEC_SLICE_VIEW_SDC = constraints/fec_slice/flow.sdc
+FEC_SLICE_VIEW_LIBS_SS = $(FEC_SLICE_SLOW_LIBS) $(FEC_SLICE_MACRO_LIBS)
+FEC_SLICE_VIEW_LIBS_TT = $(subst _SS_,_TT_,$(FEC_SLICE_SLOW_LIBS)) $(FEC_SLICE_MACRO_LIBS)
+FEC_SLICE_VIEW_LIBS_FF = $(FEC_SLICE_FAST_LIBS) $(FEC_SLICE_MACRO_LIBS)
+PYTHON_EXE ?= python3
+
 # A stage runs again when the hash of its inputs, files and settings, has
 # changed, not when a file is only newer.
 define fec_slice_inputs
@@ -92,16 +138,25 @@ define fec_slice_check_floorplan
 	  --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(FEC_SLICE_MACRO_LEFS))
 endef
 
-.PHONY: fec_slice fec_slice-synth fec_slice-floorplan fec_slice-pdn fec_slice-gpl fec_slice-place fec_slice-force
-fec_slice: fec_slice-place
+.PHONY: fec_slice fec_slice-synth fec_slice-floorplan fec_slice-pdn fec_slice-gpl fec_slice-place fec_slice-cts
+.PHONY: fec_slice-grt fec_slice-route fec_slice-gds fec_slice-views fec_slice-eco fec_slice-force
+fec_slice: fec_slice-place fec_slice-route fec_slice-gds fec_slice-views
 fec_slice-synth: $(FEC_SLICE_BUILD)/01_synth.v
 fec_slice-floorplan: $(FEC_SLICE_BUILD)/02_floorplan.odb
 fec_slice-pdn: $(FEC_SLICE_BUILD)/03_pdn.odb
 fec_slice-gpl: $(FEC_SLICE_BUILD)/04_global_place.checked
-fec_slice-place: $(FEC_SLICE_BUILD)/05_place.checked $(FEC_SLICE_BUILD)/06_report.log $(FEC_SLICE_BUILD)/place.png
+fec_slice-cts: $(FEC_SLICE_BUILD)/06_clock_tree.odb
+fec_slice-grt: $(FEC_SLICE_BUILD)/07_global_route.odb
+fec_slice-route: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_BUILD)/final_report.log $(FEC_SLICE_BUILD)/final.png
+fec_slice-gds: $(FEC_SLICE_BUILD)/final.gds
+fec_slice-views: $(FEC_SLICE_VIEWS)/fec_slice.lef $(FEC_SLICE_VIEWS)/fec_slice.v \
+  $(foreach corner,SS TT FF,$(FEC_SLICE_VIEWS)/fec_slice_$(corner).lib) \
+  $(foreach corner,SS FF,$(FEC_SLICE_VIEWS)/fec_slice_$(corner).spef)
+fec_slice-eco: $(FEC_SLICE_BUILD)/11_eco.odb
+fec_slice-place: $(FEC_SLICE_BUILD)/05_place.checked $(FEC_SLICE_BUILD)/05_report.log $(FEC_SLICE_BUILD)/place.png
 
 # 01 synthesis
-$(FEC_SLICE_BUILD)/01_synth.inputs: $(FEC_SLICE_RTL) constraints/fec_slice/flow.sdc $(SYNTH_SCRIPT) fec_slice-force
+$(FEC_SLICE_BUILD)/01_synth.inputs: $(FEC_SLICE_PACKAGE) $(FEC_SLICE_RTL) constraints/fec_slice/flow.sdc $(SYNTH_SCRIPT) fec_slice-force
 	$(call fec_slice_inputs,$(SYNTH) $(FEC_SLICE_KIT) $(FEC_SLICE_SYNTH_SETTINGS))
 
 $(FEC_SLICE_BUILD)/01_synth.v: $(FEC_SLICE_BUILD)/01_synth.inputs
@@ -161,12 +216,115 @@ $(FEC_SLICE_BUILD)/05_place.checked: $(FEC_SLICE_BUILD)/05_place.odb scripts/che
 	$(call fec_slice_check_floorplan,$(FEC_SLICE_BUILD)/05_place.def,05_check_floorplan)
 	@touch $@
 
-# 06 reports at the slow corner in mode func, and a picture
-$(FEC_SLICE_BUILD)/06_report.log: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/load.tcl \
+# reports at the slow corner in mode func, and a picture
+$(FEC_SLICE_BUILD)/05_report.log: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/load.tcl \
   $(FEC_SLICE_FLOW)/report.tcl constraints/fec_slice/func.sdc
 	$(call fec_slice_run,$(FEC_SLICE_KIT) FLOW_SDC=constraints/fec_slice/func.sdc \
-	  INPUT_DB=$(FEC_SLICE_BUILD)/05_place.odb,06_report,$(PNR) $(FEC_SLICE_FLOW)/report.tcl)
+	  INPUT_DB=$(FEC_SLICE_BUILD)/05_place.odb,05_report,$(PNR) $(FEC_SLICE_FLOW)/report.tcl)
 
 $(FEC_SLICE_BUILD)/place.png: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/picture.tcl
-	$(call fec_slice_run,$(FEC_SLICE_KIT) INPUT_DEF=$(FEC_SLICE_BUILD)/05_place.def IMAGE=$@,06_picture, \
+	$(call fec_slice_run,$(FEC_SLICE_KIT) INPUT_DEF=$(FEC_SLICE_BUILD)/05_place.def IMAGE=$@,05_picture, \
 	  $(PICTURE) $(FEC_SLICE_FLOW)/picture.tcl)
+
+# 06 register tree, SRAM clock branch, repair at both corners
+$(FEC_SLICE_BUILD)/06_clock_tree.inputs: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/clock_tree.tcl constraints/fec_slice/flow.sdc fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_PLACE_SETTINGS) \
+	  $(FEC_SLICE_CLOCK_SETTINGS))
+
+$(FEC_SLICE_BUILD)/06_clock_tree.odb: $(FEC_SLICE_BUILD)/06_clock_tree.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_PLACE_SETTINGS) \
+	  $(FEC_SLICE_CLOCK_SETTINGS) INPUT_DB=$(FEC_SLICE_BUILD)/05_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v),06_clock_tree,$(PNR) $(FEC_SLICE_FLOW)/clock_tree.tcl)
+
+# 07 global route, repair on its parasitics
+$(FEC_SLICE_BUILD)/07_global_route.inputs: $(FEC_SLICE_BUILD)/06_clock_tree.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/global_route.tcl constraints/fec_slice/flow.sdc fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
+	  $(FEC_SLICE_ROUTE_SETTINGS))
+
+$(FEC_SLICE_BUILD)/07_global_route.odb: $(FEC_SLICE_BUILD)/07_global_route.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) $(FEC_SLICE_ROUTE_SETTINGS) \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/06_clock_tree.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),07_global_route, \
+	  $(PNR) $(FEC_SLICE_FLOW)/global_route.tcl)
+
+# 08 detailed route with fillers
+$(FEC_SLICE_BUILD)/08_detailed_route.inputs: $(FEC_SLICE_BUILD)/07_global_route.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/detailed_route.tcl constraints/fec_slice/flow.sdc fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
+	  $(FEC_SLICE_ROUTE_SETTINGS))
+
+$(FEC_SLICE_BUILD)/08_detailed_route.odb: $(FEC_SLICE_BUILD)/08_detailed_route.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) $(FEC_SLICE_ROUTE_SETTINGS) \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/07_global_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v),08_detailed_route, \
+	  $(PNR) $(FEC_SLICE_FLOW)/detailed_route.tcl)
+
+# 11 ECO on the routed database
+# It repairs the last misses on the parasitics of a sign-off run, given as
+# FEC_SLICE_ECO_PARASITICS=build/SIGNOFF_RUN/parasitics, else on its own.
+FEC_SLICE_ECO_PARASITICS ?=
+
+$(FEC_SLICE_BUILD)/11_eco.inputs: $(FEC_SLICE_BUILD)/08_detailed_route.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/eco.tcl constraints/fec_slice/flow.sdc \
+  $(if $(FEC_SLICE_ECO_PARASITICS),$(FEC_SLICE_ECO_PARASITICS)/SS.spef $(FEC_SLICE_ECO_PARASITICS)/FF.spef) fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
+	  $(FEC_SLICE_ROUTE_SETTINGS) ECO_PARASITICS=$(FEC_SLICE_ECO_PARASITICS))
+
+$(FEC_SLICE_BUILD)/11_eco.odb: $(FEC_SLICE_BUILD)/11_eco.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) $(FEC_SLICE_ROUTE_SETTINGS) \
+	  ECO_PARASITICS=$(FEC_SLICE_ECO_PARASITICS) INPUT_DB=$(FEC_SLICE_BUILD)/08_detailed_route.odb OUTPUT_DB=$@ \
+	  OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v),11_eco,$(PNR) $(FEC_SLICE_FLOW)/eco.tcl)
+
+# final database, DEF and netlist
+# They come from the detailed route, or with FEC_SLICE_ECO=1 from the ECO on it.
+FEC_SLICE_ECO ?= 0
+FEC_SLICE_ROUTED = $(FEC_SLICE_BUILD)/$(if $(filter 1,$(FEC_SLICE_ECO)),11_eco,08_detailed_route)
+
+$(FEC_SLICE_BUILD)/final.inputs: $(FEC_SLICE_ROUTED).odb fec_slice-force
+	$(call fec_slice_inputs,$(FEC_SLICE_ROUTED))
+
+$(FEC_SLICE_BUILD)/final.odb: $(FEC_SLICE_BUILD)/final.inputs
+	cp $(FEC_SLICE_ROUTED).def $(FEC_SLICE_BUILD)/final.def
+	cp $(FEC_SLICE_ROUTED).v $(FEC_SLICE_BUILD)/final.v
+	cp $(FEC_SLICE_ROUTED).odb $@
+
+$(FEC_SLICE_BUILD)/final.def $(FEC_SLICE_BUILD)/final.v: $(FEC_SLICE_BUILD)/final.odb
+
+$(FEC_SLICE_BUILD)/final_report.log: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/report.tcl constraints/fec_slice/func.sdc
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_CLOCK_SETTINGS) FLOW_SDC=constraints/fec_slice/func.sdc CLOCK_TREE_BUILT=1 \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/final.odb,final_report,$(PNR) $(FEC_SLICE_FLOW)/report.tcl)
+
+$(FEC_SLICE_BUILD)/final.png: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_FLOW)/picture.tcl
+	$(call fec_slice_run,$(FEC_SLICE_KIT) INPUT_DEF=$(FEC_SLICE_BUILD)/final.def IMAGE=$@,final_picture, \
+	  $(PICTURE) $(FEC_SLICE_FLOW)/picture.tcl)
+
+# 09 GDS
+$(FEC_SLICE_BUILD)/09_gds.inputs: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_FLOW)/stream.py fec_slice-force
+	$(call fec_slice_inputs,$(PYTHON_EXE) $(FEC_SLICE_KIT) $(FEC_SLICE_GDS_SETTINGS))
+
+$(FEC_SLICE_BUILD)/final.gds: $(FEC_SLICE_BUILD)/09_gds.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_GDS_SETTINGS) INPUT_DEF=$(FEC_SLICE_BUILD)/final.def OUTPUT_GDS=$@,09_gds, \
+	  $(PYTHON_EXE) $(FEC_SLICE_FLOW)/stream.py)
+
+# 10 views for the top, each in a session of its own
+$(FEC_SLICE_VIEWS)/views.inputs: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_FLOW)/abstract.tcl $(FEC_SLICE_VIEW_SDC) fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_VIEW_LIBS_SS) $(FEC_SLICE_VIEW_LIBS_TT) $(FEC_SLICE_VIEW_LIBS_FF))
+
+$(FEC_SLICE_VIEWS)/fec_slice.lef: $(FEC_SLICE_VIEWS)/views.inputs
+	$(call fec_slice_run,SLICE_DB=$(FEC_SLICE_BUILD)/final.odb VIEW=lef VIEW_FILE=$@,10_view_lef,$(PNR) $(FEC_SLICE_FLOW)/abstract.tcl)
+
+$(FEC_SLICE_VIEWS)/fec_slice.v: $(FEC_SLICE_VIEWS)/views.inputs
+	$(call fec_slice_run,SLICE_DB=$(FEC_SLICE_BUILD)/final.odb VIEW=netlist VIEW_FILE=$@ \
+	  PHYSICAL_CELLS='$(strip $(FEC_SLICE_PHYSICAL_CELLS))',10_view_netlist,$(PNR) $(FEC_SLICE_FLOW)/abstract.tcl)
+
+define fec_slice_view
+$(FEC_SLICE_VIEWS)/fec_slice_$(1).lib: $(FEC_SLICE_VIEWS)/views.inputs
+	$$(call fec_slice_run,SLICE_DB=$(FEC_SLICE_BUILD)/final.odb VIEW=$(1) VIEW_FILE=$$@ SLICE_SDC=$(FEC_SLICE_VIEW_SDC) \
+	  VIEW_LIBS='$(strip $(FEC_SLICE_VIEW_LIBS_$(1)))' SET_RC_TCL=$(ASAP7)/setRC.tcl \
+	  $(if $(filter SS FF,$(1)),SPEF_FILE=$(FEC_SLICE_VIEWS)/fec_slice_$(1).spef),10_view_$(1),$(PNR) $(FEC_SLICE_FLOW)/abstract.tcl)
+endef
+$(foreach corner,SS TT FF,$(eval $(call fec_slice_view,$(corner))))
+
+$(FEC_SLICE_VIEWS)/fec_slice_SS.spef: $(FEC_SLICE_VIEWS)/fec_slice_SS.lib
+$(FEC_SLICE_VIEWS)/fec_slice_FF.spef: $(FEC_SLICE_VIEWS)/fec_slice_FF.lib

@@ -88,13 +88,16 @@ def read_def(path):
             nets[name[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
     routed = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section(text, "NETS")))
     special = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section(text, "SPECIALNETS")))
+    tracks = {}
+    for start, step, layer in re.findall(r"^TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M):
+        tracks.setdefault(layer, (int(start), int(step)))
     blockages = []
     for entry in section(text, "BLOCKAGES").split(";"):
         found = re.search(r"PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if found:
             blockages.append([int(v) / units for v in found.groups()])
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "routed": routed, "special": special, "blockages": blockages}
+            "routed": routed, "special": special, "blockages": blockages, "tracks": tracks, "units": units}
 
 
 def box_of(component, macros):
@@ -262,6 +265,28 @@ def check_pins(report, layout):
                      f"{prefix} pins alternate on {' and '.join(f'{layer} ({count})' for layer, count in sorted(counts.items()))}")
 
 
+def check_tracks(report, layout):
+    # The top places the slice upright and mirrored (MX), and starts its own
+    # tracks on the slice's pin heights. A mirrored pin lands on a track only
+    # where the slice's top edge sits at twice the layer's offset, modulo its
+    # pitch, and one edge must serve both layers.
+    units = layout["units"]
+    residues = {}
+    for layer in sorted(EDGE_LAYERS):
+        start, step = layout["tracks"][layer]
+        heights = [round((box[1] + box[3]) / 2 * units) for name, (pin_layer, box) in layout["pins"].items()
+                   if pin_layer == layer and name.startswith(("in_", "out_"))]
+        off = [height for height in heights if (height - start) % step]
+        report.check(heights and not off, f"{len(heights)} edge pins on {layer} on its tracks at {start % step} + k x {step} "
+                     f"database units ({len(off)} off)")
+        residues[layer] = (start % step, step)
+    period = math.lcm(*(step for _, step in residues.values()))
+    edges = [edge for edge in range(period) if all((edge - 2 * offset) % step == 0 for offset, step in residues.values())]
+    report.check(bool(edges), "mirrored slice has its " + " and ".join(sorted(residues)) + " edge pins on track"
+                 + (f" with its top edge at {edges[0]} + k x {period} database units" if edges
+                    else f": no top edge modulo {period} database units serves both layers"))
+
+
 def check_chains(report, layout, settings):
     components = layout["components"]
     loads = defaultdict(list)
@@ -359,6 +384,7 @@ def main():
     check_utilization(report, floorplan, macros)
     check_macros(report, layout, macros, settings, not arguments.global_placement)
     check_pins(report, layout)
+    check_tracks(report, layout)
     check_chains(report, layout, settings)
     check_layers(report, layout)
     print(f"{report.failures} failed" if report.failures else "floorplan and scan targets met")

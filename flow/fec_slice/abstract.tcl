@@ -1,7 +1,23 @@
 read_db $::env(SLICE_DB)
+set block [ord::get_db_block]
+
+# A routed slice is read with the parasitics of its wires and its clock tree,
+# a placed one with estimates and ideal clocks.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
+  exit
+}
+
+if {$::env(VIEW) eq "netlist"} {
+  write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(VIEW_FILE)
   exit
 }
 
@@ -24,10 +40,25 @@ set model_sdc [file rootname $::env(VIEW_FILE)].sdc
 set file [open $model_sdc w]
 puts $file [join $kept "\n"]
 close $file
-read_sdc $model_sdc
 
+# Extraction comes ahead of the constraints, whose port delays count from
+# the mean clock arrival at the registers.
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+set rules [file dirname $::env(SET_RC_TCL)]/rcx_patterns.rules
+if {$routed && [info exists ::env(SPEF_FILE)]} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(SPEF_FILE)
+  read_spef $::env(SPEF_FILE)
+} elseif {$routed} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+set ::clock_tree_built $routed
+read_sdc $model_sdc
+if {!$routed} {
+  estimate_parasitics -placement
+}
 report_wns
 report_tns
+report_worst_slack -min
 write_timing_model -library_name fec_slice_$::env(VIEW) -cell_name fec_slice $::env(VIEW_FILE)

@@ -70,6 +70,20 @@ initialize_floorplan \
   -site $::env(PLACE_SITE)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# M6 tracks in step with M4
+# The top places the slice upright in its north row and mirrored (MX) in its
+# south row. An edge pin lands on the top's tracks both ways only if the M4 and
+# M6 tracks start alike modulo 16 nm, the common step of their pitches, and the
+# kit starts them 4 nm apart. The M6 tracks therefore start on the M4 offset.
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_step
+set m6 [$tech findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+lassign [$m6_grid getGridPatternX 0] m6_x_origin m6_x_count m6_x_step
+lassign [$m6_grid getGridPatternY 0] m6_y_origin m6_y_count m6_y_step
+odb::dbTrackGrid_destroy $m6_grid
+make_tracks M6 -x_offset [microns $m6_x_origin] -x_pitch [microns $m6_x_step] \
+  -y_offset [microns $m4_origin] -y_pitch [microns $m6_y_step]
+
 # repair rows, west to east
 # Each pair is an MY macro with its pins on its east side and an R0 macro
 # with its pins on its west side, so both pin columns face the channel.
@@ -191,6 +205,60 @@ for {set index 0} {$index < [llength $order]} {incr index} {
   place_pin -pin_name in_$name -layer $layer -location [list 0 $y] -force_to_die_boundary
   place_pin -pin_name out_$name -layer $layer -location [list $core_width $y] -force_to_die_boundary
 }
+
+# edge pins on the top's tracks, upright and mirrored
+# The top starts its M4 and M6 tracks on the slice's pin heights, so an upright
+# slice sits on a multiple of the common period of the two pitches. A mirrored
+# slice needs a top edge at twice each layer's track offset modulo its pitch,
+# which one height meets only if every pin of a layer sits on one offset.
+set residues {}
+set period 1
+foreach layer_name $edge_layers {
+  set layer [$tech findLayer $layer_name]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count pitch
+  set offsets {}
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          dict set offsets [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $pitch}] 1
+        }
+      }
+    }
+  }
+  if {[dict keys $offsets] ne {0}} {
+    error "$layer_name edge pins lie [dict size $offsets] ways against the tracks: [dict keys $offsets] dbu off"
+  }
+  dict set residues $layer_name [list $origin $pitch]
+  set multiple $period
+  while {$multiple % $pitch} {
+    incr multiple $period
+  }
+  set period $multiple
+}
+set mirror_edge ""
+for {set edge 0} {$edge < $period && $mirror_edge eq ""} {incr edge} {
+  set fits 1
+  dict for {layer_name residue} $residues {
+    lassign $residue origin pitch
+    if {($edge - 2 * $origin) % $pitch} {
+      set fits 0
+    }
+  }
+  if {$fits} {
+    set mirror_edge $edge
+  }
+}
+if {$mirror_edge eq ""} {
+  error "no mirrored height puts both [join $edge_layers { and }] pin sets on track"
+}
+dict for {layer_name residue} $residues {
+  lassign $residue origin pitch
+  puts [format "%s pins on tracks at %.3f um + k x %.3f um, upright and mirrored" \
+    $layer_name [microns [expr {$origin % $pitch}]] [microns $pitch]]
+}
+puts [format "upright slice origin at k x %.3f um, mirrored slice top edge at %.3f um + k x %.3f um" \
+  [microns $period] [microns $mirror_edge] [microns $period]]
 
 # clock, reset and scan pins, south
 # Each chain starts and ends in its own equal share of the width, as its

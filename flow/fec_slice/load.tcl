@@ -1,5 +1,16 @@
-foreach file [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $file
+# From the clock tree on, stages repair at the slow and the fast corner at once.
+if {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach file [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $file
+  }
+  foreach file [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $file
+  }
+} else {
+  foreach file [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $file
+  }
 }
 
 if {[info exists ::env(INPUT_DB)]} {
@@ -35,4 +46,35 @@ proc snap_up {value step} {
 
 proc snap_down {value step} {
   expr {floor($value / $step + 1e-6) * $step}
+}
+
+proc report_corners {} {
+  foreach corner {slow fast} {
+    puts [format "%s corner: setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps, TNS %.1f ps" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+}
+
+# mean arrival of the rising clock edge at the macros' clock pins
+proc macro_clock_arrival {corner} {
+  set sum 0.0
+  set count 0
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [get_cells [$inst getName]]
+    }
+  }
+  foreach pin [get_pins -of_objects $macros] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $corner $pin}
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
 }
