@@ -1,0 +1,6 @@
+NETLIST_SIM_THREADS ?= 4
+
+# gate-level simulation
+# The cells' specify blocks are left out, so every cell has zero delay and no
+# timing check. Arguments: file list, top module, plusargs.
+netlist_sim = $(SIM) -nospecify --threads $(NETLIST_SIM_THREADS) -f $(1) --top $(2) $(3)
