@@ -8,6 +8,7 @@ BUILD ?= build
 -include model/model.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
+-include scripts/netlist_bench.mk
 
 .PHONY: all
 all: fec_slice irrawaddy_fec
