@@ -61,9 +61,10 @@ Data beats form source blocks of exactly 64 beats, counted by the block from
 reset. A window holds up to 32 blocks. It closes after its 32nd block, or
 after a block whose first beat has the end-of-message bit set, whichever comes
 first. The end-of-message bit is read on the first beat of each block and
-ignored on the others. Configuration beats and beats of a reserved kind are
-accepted, are never sent east, use no credit and are not counted as beats of a
-block, so they may appear between any two data beats. A reserved kind has no
+ignored on the others. The tag is read on every data beat, so beats of one
+block may carry different tags. Configuration beats and beats of a reserved
+kind are accepted, are never sent east, use no credit and are not counted as
+beats of a block, so they may appear between any two data beats. A reserved kind has no
 other effect.
 
 Admission
@@ -124,14 +125,14 @@ Loss reports
 A loss report is taken in every cycle in which ``lr_valid`` is high. There is no
 flow control, and one report is taken in every cycle.
 
-==========  ===================================================
+===========  ===================================================
 ``lr_data``  field
-==========  ===================================================
-[3:0]       path p
-[7:4]       reserved, ignored
-[15:8]      loss sample x, lost packets per 256
-[31:16]     reserved, ignored
-==========  ===================================================
+===========  ===================================================
+[3:0]        path p
+[7:4]        reserved, ignored
+[15:8]       loss sample x, lost packets per 256
+[31:16]      reserved, ignored
+===========  ===================================================
 
 The path loss estimator keeps for each path a 12-bit average A with four
 fraction bits, cleared by reset. A report updates its own path only:
@@ -277,7 +278,11 @@ two loss reports on one path in consecutive     both applied, in order
 cycles
 credit returned in the cycle a beat is          both counted: the count falls by the beat's need
 accepted                                        and rises by one
-credit count at 4095                            further credits are dropped
+credit count at 4095, no data beat accepted     the credit is dropped
+credit count at 4095, a data beat accepted      the credit is counted, and the count becomes
+                                                4096 less the beat's need
+loss report in the cycle of a ``LOSS_SHIFT``     the report uses the old shift, and a report one
+write                                           cycle later the new one
 reset asserted during a transfer                see `Reset`_; a beat accepted at the edge where
                                                 ``rst_n`` is first low is in flight and may be
                                                 discarded

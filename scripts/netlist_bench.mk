@@ -1,4 +1,3 @@
-include tools/netlist_sim.mk
 
 NETLIST_BENCH_BUILD = $(BUILD)/netlist_sim
 NETLIST_BENCH_REPORT = $(BUILD)/checks/routed_latency.txt

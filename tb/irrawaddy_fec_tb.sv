@@ -205,7 +205,6 @@ module irrawaddy_fec_tb;
   int gen_block;
   int gen_message_left;
   bit gen_block_eom;
-  bit [23:0] gen_tag;
   int gen_mid_insert_beat;
   bit mb_item_ready;
   bit [511:0] item_data;
@@ -261,6 +260,8 @@ module irrawaddy_fec_tb;
   int lr_burst_path;
   longint lr_quiet_until;
   bit [31:0] lr_forced [longint];
+  bit [31:0] lr_with_config [$];
+  bit [31:0] lr_after_config [$];
   int reports_sent;
 
   // mac knobs and state
@@ -286,6 +287,8 @@ module irrawaddy_fec_tb;
   int model_loss_ring [0:3][0:PATHS-1];
   int model_lagged [0:PATHS-1];
   int model_credits;
+  int model_credits_counted;
+  int model_saturated_meets;
   bit model_credit_pipe [0:2];
   int model_drain_left;
   int model_config_hold;
@@ -298,7 +301,6 @@ module irrawaddy_fec_tb;
   int model_block;
   int model_beat;
   bit model_block_eom;
-  bit [23:0] model_block_tag;
   int model_block_path;
   int model_last_path;
   bit rst_history [0:7];
@@ -474,8 +476,6 @@ module irrawaddy_fec_tb;
     if (gen_beat == 0) begin
       if (gen_message_left <= 0) gen_message_left = vector_mode ? vector_blocks : draw_message_length();
       gen_block_eom = gen_message_left == 1;
-      noise = random_word();
-      gen_tag = noise[23:0];
       if (gen_block == 0) begin
         if (chance(config_window_percent)) push_random_config(chance(config_late_percent));
       end else if (chance(config_block_percent)) begin
@@ -490,7 +490,6 @@ module irrawaddy_fec_tb;
     item_desc[1:0] = 2'd0;
     noise = random_word();
     item_desc[2] = (eom_noise && gen_beat != 0) ? noise[0] : gen_block_eom;
-    item_desc[63:40] = gen_tag;
     mb_item_ready = 1'b1;
   endtask
 
@@ -570,16 +569,20 @@ module irrawaddy_fec_tb;
     return random_range(0, lr_cold_high);
   endfunction
 
-  // no report in the cycle of a configuration beat, whose order against it is not specified
+  // a report in the cycle of a configuration beat still sees the old LOSS_SHIFT
   task automatic lr_decide(bit config_now);
     int path;
     lr_valid_now = 1'b0;
     lr_data_now = random_word();
-    if (lr_forced.exists(cycle)) begin
+    if (config_now && lr_after_config.size() > 0) lr_forced[cycle + 1] = lr_after_config.pop_front();
+    if (config_now && lr_with_config.size() > 0) begin
+      lr_valid_now = 1'b1;
+      lr_data_now = lr_with_config.pop_front();
+    end else if (lr_forced.exists(cycle)) begin
       lr_valid_now = 1'b1;
       lr_data_now = lr_forced[cycle];
       lr_forced.delete(cycle);
-    end else if (lr_enabled && !reset_now && cycle >= lr_quiet_until && !config_now) begin
+    end else if (lr_enabled && !reset_now && cycle >= lr_quiet_until) begin
       if (lr_burst_left > 0) begin
         lr_burst_left--;
         lr_valid_now = 1'b1;
@@ -809,7 +812,6 @@ module irrawaddy_fec_tb;
     model_block = 0;
     model_beat = 0;
     model_block_eom = 1'b0;
-    model_block_tag = 24'd0;
     model_block_path = 0;
     model_last_path = 15;
   endtask
@@ -899,14 +901,13 @@ module irrawaddy_fec_tb;
     end
     if (model_beat == 0) begin
       model_block_eom = desc[2];
-      model_block_tag = desc[63:40];
       model_block_path = next_path();
     end
     last_of_window = model_beat == BEATS - 1 && (model_block_eom || model_block == WINDOW_BLOCKS - 1);
     need = last_of_window ? 1 + BEATS * model_window_repairs : 1;
     expect_east(cycle + SOURCE_LATENCY, data,
                 east_descriptor(0, model_block_path, model_window_id, model_block, model_window_repairs, model_beat == 0,
-                                model_beat == BEATS - 1, model_block_eom, 0, model_block_tag));
+                                model_beat == BEATS - 1, model_block_eom, 0, desc[63:40]));
     accumulate(data, model_block, model_beat, model_window_repairs);
     model_beats_accepted++;
     model_beat++;
@@ -963,8 +964,10 @@ module irrawaddy_fec_tb;
       endcase
     end
 
+    if (credit_in && need > 0 && model_credits == CREDIT_LIMIT) model_saturated_meets++;
     model_credits = model_credits - need + credit_in;
     if (model_credits > CREDIT_LIMIT) model_credits = CREDIT_LIMIT;
+    else if (credit_in) model_credits_counted++;
     model_need = model_next_need();
     model_expected_ready = !reset_now && model_drain_left == 0 && model_config_hold == 0 && model_credits >= model_need;
   endtask
@@ -1171,7 +1174,6 @@ module irrawaddy_fec_tb;
     item_data = '0;
     item_desc = '0;
     gen_block_eom = 1'b0;
-    gen_tag = 24'd0;
 
     reset_now = 1'b1;
     offer_valid = 1'b0;
@@ -1228,6 +1230,8 @@ module irrawaddy_fec_tb;
     for (int slot = 0; slot < 8; slot++) rst_history[slot] = 1'b0;
     model_expected_ready = 1'b0;
     model_windows_closed = 0;
+    model_credits_counted = 0;
+    model_saturated_meets = 0;
     model_beats_accepted = 0;
     model_config_accepted = 0;
     model_reserved_accepted = 0;
@@ -1648,6 +1652,38 @@ module irrawaddy_fec_tb;
     start_window_at(cycle + 2);
     require_repairs(3, 0);
 
+    // each threshold at W = T and W = T + 1, with T a multiple of four
+    configure_now(2, 32'h0000_0000);
+    for (int row = 0; row < N_ROWS; row++) configure_now(8'h10 + row, 32'h0000_00ff);
+    for (int row = 0; row < N_ROWS; row++) begin
+      configure_now(8'h10 + row, 32'(4 + 24 * row));
+      for (int above = 0; above < 2; above++) begin
+        report_now(11, 4 + 24 * row + above);
+        wait_cycles(4);
+        start_window_at(cycle + 2);
+        require_repairs(model_window_next - 1, above);
+      end
+      configure_now(8'h10 + row, 32'h0000_00ff);
+    end
+
+    // a report with a LOSS_SHIFT write takes the old shift, one a cycle later the new one
+    configure_now(0, 32'h0000_0018);
+    configure_now(8'h10, 32'd100);
+    report_now(3, 0);
+    report_now(4, 0);
+    lr_with_config.push_back(loss_report(3, 255));
+    configure_now(2, 32'h0000_0003);
+    wait_cycles(4);
+    start_window_at(cycle + 2);
+    require_repairs(model_window_next - 1, 1);
+    configure_now(2, 32'h0000_0000);
+    report_now(3, 0);
+    lr_after_config.push_back(loss_report(4, 255));
+    configure_now(2, 32'h0000_0003);
+    wait_cycles(4);
+    start_window_at(cycle + 2);
+    require_repairs(model_window_next - 1, 0);
+
     // heavy reports with bursts and changing settings
     configure_now(0, 32'h0000_ffff);
     lr_enabled = 1'b1;
@@ -1798,26 +1834,35 @@ module irrawaddy_fec_tb;
 
   task automatic test_credit_saturation();
     int start_beats;
+    int start_counted;
     int quiet;
-    cycle_limit = 14000;
-    mac_pool = CREDIT_LIMIT + 105;
+    cycle_limit = 16000;
+    mac_pool = CREDIT_LIMIT + 505;
     message_min_blocks = 1000;
     message_max_blocks = 1000;
-    wait_advert_done();
-    wait_cycles(8);
-    require(model_credits == CREDIT_LIMIT, "scoreboard credit count saturated");
+    wait_released();
+    while (model_credits < CREDIT_LIMIT) @(posedge clk);
+    wait_cycles(100);
+    require(mac_pending >= 300, "credits still to come after the count saturated");
 
-    // the mac holds every credit, so exactly 4095 beats can enter
+    // Beats start while credits still arrive, so each credit meets a beat at
+    // 4095 for a while. The mac then holds every credit, and the beats that
+    // enter are the 4095 held plus every credit counted since the start.
     mac_policy = MAC_HOLD;
     start_beats = dut_beats_accepted;
+    start_counted = model_credits_counted;
     start_traffic(1000);
     quiet = 0;
     while (quiet < 40) begin
       @(posedge clk);
       quiet = accepted_now ? 0 : quiet + 1;
     end
-    require(dut_beats_accepted - start_beats == CREDIT_LIMIT,
-            $sformatf("%0d beats accepted on a saturated credit count", dut_beats_accepted - start_beats));
+    $display("saturation: %0d credits met a beat at 4095, %0d beats entered", model_saturated_meets,
+             dut_beats_accepted - start_beats);
+    require(model_saturated_meets >= 100, $sformatf("only %0d credits met a beat at 4095", model_saturated_meets));
+    require(dut_beats_accepted - start_beats == CREDIT_LIMIT + model_credits_counted - start_counted,
+            $sformatf("%0d beats accepted from a saturated count with %0d credits counted", dut_beats_accepted - start_beats,
+                      model_credits_counted - start_counted));
 
     mac_policy = MAC_AMPLE;
     mac_pending += mac_held;
