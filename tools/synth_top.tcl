@@ -17,7 +17,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # The slice RTL only declares the partition, which stays an instance of its Liberty cell.
-read_rtl -top $::env(DESIGN) -parameter N_ROWS=$::env(N_ROWS) -blackbox fec_slice {*}$::env(RTL_FILES)
+read_rtl -top $::env(DESIGN) -blackbox fec_slice {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 synthesize -effort high
