@@ -13,6 +13,37 @@ foreach net [$block getNets] {
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
+
+  # The bloated obstructions reach past the outline by the rails' overhang,
+  # into the top's wires that end on the spine-side pins, so they are cut
+  # back to the outline.
+  set die [$block getDieArea]
+  set width [expr {[$die dx] / double([$block getDefUnits])}]
+  set height [expr {[$die dy] / double([$block getDefUnits])}]
+  set file [open $::env(VIEW_FILE)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set clipped {}
+  set in_obstruction 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    }
+    if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set x1 [expr {max($x1, 0.0)}]
+      set y1 [expr {max($y1, 0.0)}]
+      set x2 [expr {min($x2, $width)}]
+      set y2 [expr {min($y2, $height)}]
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
+    }
+    if {[regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    }
+    lappend clipped $line
+  }
+  set file [open $::env(VIEW_FILE) w]
+  puts -nonewline $file [join $clipped "\n"]
+  close $file
   exit
 }
 
