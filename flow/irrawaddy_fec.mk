@@ -4,19 +4,14 @@ IRRAWADDY_FEC_FLOW = flow/irrawaddy_fec
 # The slice is read only for its declaration, and stands as a cell of its views.
 IRRAWADDY_FEC_RTL = $(filter-out $(FEC_SLICE_RTL),$(wildcard rtl/*.sv)) rtl/fec_slice.sv
 
-# trial views of the slice, from its placed database
-SLICE_PLACED = $(FEC_SLICE_BUILD)/05_place.odb
+# views and layout of the slice, built by its own flow
 SLICE_VIEWS = $(FEC_SLICE_BUILD)/views
 SLICE_LEF = $(SLICE_VIEWS)/fec_slice.lef
-SLICE_CORNERS = SS TT FF
-SLICE_LIBS_SS = $(FEC_SLICE_SLOW_LIBS) $(FEC_SLICE_MACRO_LIBS)
-SLICE_LIBS_TT = $(subst _SS_,_TT_,$(FEC_SLICE_SLOW_LIBS)) $(FEC_SLICE_MACRO_LIBS)
-SLICE_LIBS_FF = $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS)) $(FEC_SLICE_MACRO_LIBS)
-SLICE_VIEW_SDC = constraints/fec_slice/flow.sdc
+SLICE_GDS = $(FEC_SLICE_BUILD)/final.gds
 
-# Eight macros at the 5.4 mW of their Liberty with both clocks running; the slice
-# logic comes on top, so the top's drop estimate is low.
-SLICE_POWER_MW = 43.2
+# Ten macros (N_ROWS) at the 5.4 mW of their Liberty with both clocks running;
+# the slice logic comes on top, so the top's drop estimate is low.
+SLICE_POWER_MW = 54.0
 
 IRRAWADDY_FEC_KIT = \
   TECH_LEF='$(ASAP7)/lef/asap7_tech_1x_201209.lef' \
@@ -30,7 +25,6 @@ IRRAWADDY_FEC_KIT = \
 
 IRRAWADDY_FEC_SYNTH_SETTINGS = \
   DESIGN=irrawaddy_fec \
-  N_ROWS=$(N_ROWS) \
   RTL_FILES='$(IRRAWADDY_FEC_RTL)' \
   SYNTH_LIBS='$(strip $(FEC_SLICE_SLOW_LIBS))' \
   SLICE_LIB=$(SLICE_VIEWS)/fec_slice_SS.lib \
@@ -54,29 +48,12 @@ define irrawaddy_fec_run
 endef
 
 .PHONY: irrawaddy_fec irrawaddy_fec-views irrawaddy_fec-synth irrawaddy_fec-floorplan irrawaddy_fec-pdn irrawaddy_fec-place FORCE
-irrawaddy_fec: irrawaddy_fec-place irrawaddy_fec-views
-irrawaddy_fec-views: $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/fec_slice_$(corner).lib)
+irrawaddy_fec: irrawaddy_fec-place irrawaddy_fec-final irrawaddy_fec-gds
+irrawaddy_fec-views: fec_slice-views
 irrawaddy_fec-synth: $(IRRAWADDY_FEC_BUILD)/01_synth.v
 irrawaddy_fec-floorplan: $(IRRAWADDY_FEC_BUILD)/02_floorplan.odb
 irrawaddy_fec-pdn: $(IRRAWADDY_FEC_BUILD)/03_pdn.odb
 irrawaddy_fec-place: $(IRRAWADDY_FEC_BUILD)/05_report.log $(IRRAWADDY_FEC_BUILD)/place.png
-
-# slice abstract and one timing view a corner, each in a session of its own
-$(SLICE_VIEWS)/fec_slice.inputs: $(SLICE_PLACED) $(FEC_SLICE_FLOW)/abstract.tcl $(TOP_TOOL_FILES) FORCE
-	$(call irrawaddy_fec_inputs,$(TOP_PNR))
-
-$(SLICE_LEF): $(SLICE_VIEWS)/fec_slice.inputs
-	$(call irrawaddy_fec_run,SLICE_DB=$(SLICE_PLACED) VIEW=lef VIEW_FILE=$@,view_lef,$(TOP_PNR) $(FEC_SLICE_FLOW)/abstract.tcl,$(SLICE_VIEWS))
-
-define slice_view
-$(SLICE_VIEWS)/fec_slice_$(1).inputs: $(SLICE_PLACED) $(FEC_SLICE_FLOW)/abstract.tcl $(SLICE_VIEW_SDC) $(TOP_TOOL_FILES) FORCE
-	$$(call irrawaddy_fec_inputs,$(TOP_PNR) $(SLICE_LIBS_$(1)))
-
-$(SLICE_VIEWS)/fec_slice_$(1).lib: $(SLICE_VIEWS)/fec_slice_$(1).inputs
-	$$(call irrawaddy_fec_run,SLICE_DB=$(SLICE_PLACED) VIEW=$(1) VIEW_FILE=$$@ SLICE_SDC=$(SLICE_VIEW_SDC) \
-	  VIEW_LIBS='$(strip $(SLICE_LIBS_$(1)))' SET_RC_TCL=$(ASAP7)/setRC.tcl,view_$(1),$(TOP_PNR) $(FEC_SLICE_FLOW)/abstract.tcl,$(SLICE_VIEWS))
-endef
-$(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_view,$(corner))))
 
 # 01 synthesis
 $(IRRAWADDY_FEC_BUILD)/01_synth.inputs: $(IRRAWADDY_FEC_RTL) $(SLICE_VIEWS)/fec_slice_SS.lib \
@@ -107,13 +84,17 @@ $(IRRAWADDY_FEC_BUILD)/03_pdn.odb: $(IRRAWADDY_FEC_BUILD)/03_pdn.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) IN_DB=$(IRRAWADDY_FEC_BUILD)/02_floorplan.odb \
 	  OUT_DB=$@ OUT_DEF=$(@:.odb=.def) BUMPS=$(IRRAWADDY_FEC_BUILD)/bumps.toml SUPPLY_VOLTS=0.63,03_pdn,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/pdn.tcl,$(IRRAWADDY_FEC_BUILD))
 
-# 04 placement and repair
+# 04 placement, scan chains and repair
+IRRAWADDY_FEC_PLACE_SETTINGS = \
+  SCAN_CHAINS=8 \
+  MAX_FANOUT=24
+
 $(IRRAWADDY_FEC_BUILD)/04_place.inputs: $(IRRAWADDY_FEC_BUILD)/03_pdn.odb $(SLICE_VIEWS)/fec_slice_SS.lib \
   $(IRRAWADDY_FEC_FLOW)/place.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
-	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_KIT))
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_KIT) $(IRRAWADDY_FEC_PLACE_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/04_place.odb: $(IRRAWADDY_FEC_BUILD)/04_place.inputs
-	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) FLOW_SDC=constraints/irrawaddy_fec/flow.sdc \
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) $(IRRAWADDY_FEC_PLACE_SETTINGS) FLOW_SDC=constraints/irrawaddy_fec/flow.sdc \
 	  IN_DB=$(IRRAWADDY_FEC_BUILD)/03_pdn.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),04_place,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/place.tcl,$(IRRAWADDY_FEC_BUILD))
 
 # 05 reports at the slow corner in mode func, and a picture
@@ -131,3 +112,97 @@ $(IRRAWADDY_FEC_BUILD)/05_report.log: $(IRRAWADDY_FEC_BUILD)/05_report.inputs
 $(IRRAWADDY_FEC_BUILD)/place.png: $(IRRAWADDY_FEC_BUILD)/04_place.odb $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/picture.tcl
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) IN_DEF=$(IRRAWADDY_FEC_BUILD)/04_place.def \
 	  PICTURE=$@,05_picture,$(TOP_PICTURE) $(IRRAWADDY_FEC_FLOW)/picture.tcl,$(IRRAWADDY_FEC_BUILD))
+
+# From the clock tree on, stages time and repair at the slow and the fast corner.
+IRRAWADDY_FEC_LAYOUT = $(IRRAWADDY_FEC_KIT) \
+  FLOW_DIR=$(IRRAWADDY_FEC_FLOW) \
+  FAST_LIBS='$(strip $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS)))' \
+  SLICE_FAST_LIB=$(SLICE_VIEWS)/fec_slice_FF.lib \
+  FLOW_SDC=constraints/irrawaddy_fec/flow.sdc \
+  HOLD_CELLS='*/HB*xp67_ASAP7_75t_*' \
+  RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+  REPORT_DIR=$(IRRAWADDY_FEC_BUILD)
+
+IRRAWADDY_FEC_CTS_SETTINGS = \
+  TRUNK_CELL=BUFx24_ASAP7_75t_R \
+  TRUNK_SPACING=160 \
+  CLOCK_MAX_SKEW=30 \
+  CLOCK_MAX_SLEW=60
+
+IRRAWADDY_FEC_REPAIR_SETTINGS = \
+  SETUP_MARGIN=20 \
+  HOLD_MARGIN=5 \
+  LAYER_ADJUSTMENT=0.3
+
+IRRAWADDY_FEC_FINAL_SETTINGS = \
+  FILL_CELLS='$(foreach flavour,$(FEC_SLICE_FLAVOURS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))' \
+  TAP_CELL=TAPCELL_ASAP7_75t_R
+
+IRRAWADDY_FEC_VIEWS = $(SLICE_VIEWS)/fec_slice_SS.lib $(SLICE_VIEWS)/fec_slice_FF.lib
+
+.PHONY: irrawaddy_fec-cts irrawaddy_fec-route irrawaddy_fec-eco irrawaddy_fec-final irrawaddy_fec-gds
+irrawaddy_fec-cts: $(IRRAWADDY_FEC_BUILD)/06_cts.odb
+irrawaddy_fec-route: $(IRRAWADDY_FEC_BUILD)/08_detail_route.odb
+irrawaddy_fec-eco: $(IRRAWADDY_FEC_BUILD)/09_eco.odb
+irrawaddy_fec-final: $(IRRAWADDY_FEC_BUILD)/final.odb $(IRRAWADDY_FEC_BUILD)/final.png
+irrawaddy_fec-gds: $(IRRAWADDY_FEC_BUILD)/final.gds
+
+# 06 clock trunk and tree, repair
+$(IRRAWADDY_FEC_BUILD)/06_cts.inputs: $(IRRAWADDY_FEC_BUILD)/04_place.odb $(IRRAWADDY_FEC_VIEWS) \
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/cts.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_CTS_SETTINGS) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
+
+$(IRRAWADDY_FEC_BUILD)/06_cts.odb: $(IRRAWADDY_FEC_BUILD)/06_cts.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_CTS_SETTINGS) $(IRRAWADDY_FEC_REPAIR_SETTINGS) \
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/04_place.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),06_cts,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/cts.tcl,$(IRRAWADDY_FEC_BUILD))
+
+# 07 global route, repair
+$(IRRAWADDY_FEC_BUILD)/07_global_route.inputs: $(IRRAWADDY_FEC_BUILD)/06_cts.odb $(IRRAWADDY_FEC_VIEWS) \
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/global_route.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
+
+$(IRRAWADDY_FEC_BUILD)/07_global_route.odb: $(IRRAWADDY_FEC_BUILD)/07_global_route.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS) CLOCK_TREE_BUILT=1 \
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/06_cts.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),07_global_route,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/global_route.tcl,$(IRRAWADDY_FEC_BUILD))
+
+# 08 detailed route
+$(IRRAWADDY_FEC_BUILD)/08_detail_route.inputs: $(IRRAWADDY_FEC_BUILD)/07_global_route.odb $(IRRAWADDY_FEC_VIEWS) \
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/detail_route.tcl $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT))
+
+$(IRRAWADDY_FEC_BUILD)/08_detail_route.odb: $(IRRAWADDY_FEC_BUILD)/08_detail_route.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) CLOCK_TREE_BUILT=1 \
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/07_global_route.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),08_detail_route,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/detail_route.tcl,$(IRRAWADDY_FEC_BUILD))
+
+# 09 timing repair on extracted wires, with the changed nets routed again
+$(IRRAWADDY_FEC_BUILD)/09_eco.inputs: $(IRRAWADDY_FEC_BUILD)/08_detail_route.odb $(IRRAWADDY_FEC_VIEWS) \
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/eco.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
+
+$(IRRAWADDY_FEC_BUILD)/09_eco.odb: $(IRRAWADDY_FEC_BUILD)/09_eco.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS) CLOCK_TREE_BUILT=1 \
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/08_detail_route.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),09_eco,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/eco.tcl,$(IRRAWADDY_FEC_BUILD))
+
+# final database, netlist and parasitics, with fill
+$(IRRAWADDY_FEC_BUILD)/final.inputs: $(IRRAWADDY_FEC_BUILD)/09_eco.odb $(IRRAWADDY_FEC_VIEWS) \
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/final.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FINAL_SETTINGS))
+
+$(IRRAWADDY_FEC_BUILD)/final.odb: $(IRRAWADDY_FEC_BUILD)/final.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FINAL_SETTINGS) CLOCK_TREE_BUILT=1 \
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/09_eco.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
+	  OUT_SPEF=$(@:.odb=.spef),10_final,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/final.tcl,$(IRRAWADDY_FEC_BUILD))
+
+$(IRRAWADDY_FEC_BUILD)/final.png: $(IRRAWADDY_FEC_BUILD)/final.odb $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/picture.tcl
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) IN_DEF=$(IRRAWADDY_FEC_BUILD)/final.def \
+	  PICTURE=$@,10_picture,$(TOP_PICTURE) $(IRRAWADDY_FEC_FLOW)/picture.tcl,$(IRRAWADDY_FEC_BUILD))
+
+# GDS with the cells' and the slices' layouts
+IRRAWADDY_FEC_GDS_INPUTS = \
+  --tech $(ASAP7)/KLayout/asap7.lyt \
+  --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(SLICE_LEF) \
+  --gds $(foreach flavour,$(FEC_SLICE_FLAVOURS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(SLICE_GDS)
+
+$(IRRAWADDY_FEC_BUILD)/final.gds: $(IRRAWADDY_FEC_BUILD)/final.odb $(SLICE_GDS) $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/stream.py
+	$(call irrawaddy_fec_run,,11_gds,$(PYTHON_EXE) $(IRRAWADDY_FEC_FLOW)/stream.py \
+	  --def $(IRRAWADDY_FEC_BUILD)/final.def $(IRRAWADDY_FEC_GDS_INPUTS) --out $@,$(IRRAWADDY_FEC_BUILD))

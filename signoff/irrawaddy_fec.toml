@@ -1,4 +1,4 @@
-include = "signoff/irrawaddy_fec.limits.toml"
+include = ["signoff/irrawaddy_fec.limits.toml", "signoff/irrawaddy_fec_bumps.toml"]
 design = "designs/irrawaddy_fec.json"
 patience = 3
 

@@ -245,5 +245,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# scan flops
+# Every DFFHQN of the top becomes the SDFH of the same drive and flavour, with SE on
+# scan_en. The masters differ in pins, so each flop is made anew under its own name.
+# SI is joined when the chains are stitched after global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_$flavour] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan flops: $swapped"
+
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

@@ -13,18 +13,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails, M5 and M6 where cells stand, M7 over everything
+# core grid: rails, M5 and M6 where cells stand
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 1.35 -extend_to_boundary
 
-# M8 and M9 straps repeat every 8 um with the rails 4 um apart, so a bump of either rail
-# finds its strap every 20 um
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0 -extend_to_boundary
+# Each slice draws some 65 mA through its M6 pins, so M7 crosses them every 2.7 um on
+# each rail. At the 5.4 um of the cell grid's pitch the drop at the slices was 2.4 %.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 2.7 -offset 1.35 -extend_to_boundary
+
+# M8 and M9 straps at their widest, 2 um, repeat every 6 um with the rails 3 um apart,
+# so a bump of either rail finds its strap every 6 um
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5 -extend_to_boundary
 
 # connections
 add_pdn_connect -grid top -layers {M1 M2}
@@ -48,7 +51,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
-# bumps: M9 feed points over the SRAM band of each slice row, one every 40 um on each rail
+# bumps: M9 feed points over the SRAM band of each slice row, at most 40 um apart on each rail
 set sram_band 28.0
 set bump_pitch 40.0
 set pad_size 16.0
@@ -82,16 +85,30 @@ foreach net {VDD VSS} {
       }
     }
   }
-  set next $start
+  # each bump takes the last strap within the pitch of the one before, so no gap
+  # between bumps of a rail is wider than the pitch
+  set places {}
+  set previous ""
   foreach x [lsort -real -unique $straps] {
-    if {$x >= $next - 1e-3 && $x <= $slices_east} {
-      foreach y [list $north_band $south_band] {
-        dict lappend bumps $net [list $x $y]
-      }
-      set next [expr {$x + $bump_pitch}]
+    if {$x < $start - 1e-3 || $x > $slices_east} {
+      continue
+    }
+    if {![llength $places]} {
+      lappend places $x
+    } elseif {$x - [lindex $places end] > $bump_pitch + 1e-3} {
+      lappend places $previous
+    }
+    set previous $x
+  }
+  if {$previous - [lindex $places end] > $bump_pitch / 2} {
+    lappend places $previous
+  }
+  foreach x $places {
+    foreach y [list $north_band $south_band] {
+      dict lappend bumps $net [list $x $y]
     }
   }
-  set start [expr {[lindex [dict get $bumps VDD] 0 0] + $bump_pitch / 2}]
+  set start [expr {[lindex $places 0] + $bump_pitch / 2}]
 }
 
 # for sign-off each bump is five points along its strap, spanning the pad, and for

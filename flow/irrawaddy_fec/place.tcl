@@ -232,7 +232,115 @@ proc legalize {} {
 }
 
 global_placement -timing_driven -density 0.7 -bin_grid_count 256
+
+# scan chains by location
+# All chains begin and end at the scan pins under the west region. The west region
+# is cut into stripes, one a chain, each walked north on its west half and back
+# south on its east half. The other chains run east along a band of the spine,
+# through a stripe of the east region and back west along another band, so that
+# no chain ends far from its pin. Chains are shared by the flop counts.
+set west {}
+set spine {}
+set east {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set fence [dict get $member [$inst getName]]
+  set region [expr {$fence in {west east} ? $fence : "spine"}]
+  set box [$inst getBBox]
+  lappend $region [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $inst]
+}
+set chains $::env(SCAN_CHAINS)
+set west_chains [expr {round($chains * [llength $west] / double([llength $west] + [llength $spine] + [llength $east]))}]
+set far_chains [expr {$chains - $west_chains}]
+
+# the part of a list that falls to one of several equal shares
+proc share {items index count} {
+  lrange $items [expr {$index * [llength $items] / $count}] [expr {($index + 1) * [llength $items] / $count - 1}]
+}
+
+# out along the long side on one half, back on the other
+proc walk {flops} {
+  set xs [lmap flop $flops {lindex $flop 0}]
+  set ys [lmap flop $flops {lindex $flop 1}]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index [expr {1 - $along}] $flops]
+  concat [lsort -real -increasing -index $along [share $sorted 0 2]] \
+    [lsort -real -decreasing -index $along [share $sorted 1 2]]
+}
+
+set orders {}
+set west [lsort -real -index 0 $west]
+for {set stripe 0} {$stripe < $west_chains} {incr stripe} {
+  lappend orders [walk [share $west $stripe $west_chains]]
+}
+set east [lsort -real -index 0 $east]
+set spine [lsort -real -index 1 $spine]
+for {set stripe 0} {$stripe < $far_chains} {incr stripe} {
+  set out [lsort -real -increasing -index 0 [share $spine [expr {2 * $stripe}] [expr {2 * $far_chains}]]]
+  set back [lsort -real -decreasing -index 0 [share $spine [expr {2 * $stripe + 1}] [expr {2 * $far_chains}]]]
+  lappend orders [concat $out [walk [share $east $stripe $far_chains]] $back]
+}
+
+# Synthesis drives each unstitched scan output from a low tie, directly or
+# through a buffer, and one tie may serve several outputs.
+proc release_tie {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {![llength [$input getITerms]]} {
+        odb::dbNet_destroy $input
+      } elseif {[llength [$input getITerms]] == 1} {
+        release_tie $input
+        odb::dbNet_destroy $input
+      }
+    } elseif {[string match TIELO* $master]} {
+      odb::dbInst_destroy $inst
+    } else {
+      error "[$net getName] is driven by $master, not by a tie cell"
+    }
+  }
+}
+
+set chain 0
+foreach order $orders {
+  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block scan_in_$chain]
+    [$block findBTerm scan_in\[$chain\]] connect $previous
+  }
+  foreach flop $order {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block [$inst getName]_scan]
+    }
+    set previous [$output getNet]
+  }
+
+  # the chain's end takes the output from the tie that held it low
+  set port [$block findBTerm scan_out\[$chain\]]
+  set tied [$port getNet]
+  release_tie $tied
+  $port connect $previous
+  odb::dbNet_destroy $tied
+  puts [format "scan chain %d: %d flops, from %.1f %.1f to %.1f %.1f um" $chain [llength $order] \
+    {*}[lrange [lindex $order 0] 0 1] {*}[lrange [lindex $order end] 0 1]]
+  incr chain
+}
+
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# The fan-out limit also gives scan_en, which reaches every flop, its buffer tree.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 legalize
 
