@@ -129,9 +129,12 @@ IRRAWADDY_FEC_CTS_SETTINGS = \
   CLOCK_MAX_SKEW=30 \
   CLOCK_MAX_SLEW=60
 
+# Flat timing measures port budgets from the mean clock arrival over the
+# slices' registers too, which lie later than the top's own: with 5 ps of
+# hold margin an output missed hold by 1.5 ps there while the top passed alone.
 IRRAWADDY_FEC_REPAIR_SETTINGS = \
   SETUP_MARGIN=20 \
-  HOLD_MARGIN=5 \
+  HOLD_MARGIN=15 \
   LAYER_ADJUSTMENT=0.3
 
 IRRAWADDY_FEC_FINAL_SETTINGS = \
