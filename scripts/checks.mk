@@ -40,12 +40,13 @@ define checks_run
 	if [ $$status -ne 0 ]; then tail -20 $(CHECKS_BUILD)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: checks flat-timing vt-mix utilization bus-plan checks-placed
-checks: flat-timing vt-mix utilization bus-plan
+.PHONY: checks flat-timing vt-mix utilization bus-plan port-clocks checks-placed
+checks: flat-timing vt-mix utilization bus-plan port-clocks
 flat-timing: $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/flat/$(mode)_$(corner).passed))
 vt-mix: $(CHECKS_BUILD)/vt_mix.passed
 utilization: $(CHECKS_BUILD)/utilization.passed
 bus-plan: $(CHECKS_BUILD)/bus_plan.rst
+port-clocks: $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/port_clocks_$(corner).passed)
 
 # flat timing, one session for each mode and corner
 # A run that times the design leaves its report and net slack even where it
@@ -74,6 +75,24 @@ $(CHECKS_BUILD)/flat/$(1)_$(2).passed: $(CHECKS_BUILD)/flat/$(1)_$(2).tsv
 	@touch $$@
 endef
 $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_flat,$(mode),$(corner)))))
+
+# clock arrival at the port registers of both levels, flat, in mission mode
+# An empty tolerance leaves the bar to the script.
+CHECKS_PORT_CLOCKS_SDC = $(CHECKS_SDC_DIR)/func.sdc
+CHECKS_PORT_CLOCKS_TOLERANCE =
+
+define checks_port_clocks
+$(CHECKS_BUILD)/port_clocks_$(1).passed: private PNR_THREADS = $(CHECKS_THREADS)
+$(CHECKS_BUILD)/port_clocks_$(1).passed: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_SPEF_$(1)) \
+  $(CHECKS_SLICE_SPEF_$(1)) $(CHECKS_PORT_CLOCKS_SDC) scripts/port_clocks.tcl
+	$$(call checks_run,port_clocks_$(1),env TOP=irrawaddy_fec SLICE=fec_slice CORNER=$(1) \
+	  LIBS='$(strip $(CHECKS_LIBS_$(1)))' TOP_NETLIST=$(CHECKS_TOP_NETLIST) SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) \
+	  TOP_SPEF=$(CHECKS_TOP_SPEF_$(1)) SLICE_SPEF=$(CHECKS_SLICE_SPEF_$(1)) SDC=$(CHECKS_PORT_CLOCKS_SDC) \
+	  TOLERANCE='$(CHECKS_PORT_CLOCKS_TOLERANCE)' REPORT=$(CHECKS_BUILD)/port_clocks_$(1).rpt \
+	  TABLE=$(CHECKS_BUILD)/port_clocks_$(1).tsv $$(PNR) scripts/port_clocks.tcl)
+	@touch $$@
+endef
+$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_port_clocks,$(corner))))
 
 # vt mix of both levels
 $(CHECKS_BUILD)/vt_mix.passed: $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_SLICE_LEF) scripts/vt_mix.py scripts/layout_reader.py
