@@ -191,6 +191,13 @@ row mirrored (MX), so that both rows present their clock and control pins to
 the spine. Because the slices are shorter than the 3:1 outline allows, the
 rows leave empty margins at the north and south edges of the die.
 
+At ``N_ROWS`` = 10 the slice synthesizes to 12,467 cells, macros and clock
+gates included. Five pairs of (2 x 8.36 + 9.5) um make 131.1 um of
+width; the logic takes 95 rows, 25.65 um, below a 1.08 um halo and the 28 um
+band, so the slice is 131.1 x 54.8 um and starts at 53.0 %. The die is
+597.8 x 199.3 um: 3:1, with channels of 12.0 um between slice columns and a
+spine of 11.9 um.
+
 Slice signals use M1 to M6 and the top's signals M1 to M7. M8 and M9 carry
 only power.
 
@@ -233,3 +240,11 @@ The static IR-drop limit of 3 % per rail is shared between the levels: 1.0 %
 inside a slice and 2.0 % at the top. The top grid runs to M9 and is fed from
 bumps on M9 at a pitch of 40 um per rail, over the SRAM bands of both rows,
 given to sign-off as pad-sized feeds.
+
+RTL freeze
+----------
+
+The RTL was frozen at the commit that added it, "Add the RTL of both levels
+with N_ROWS = 10". Every later change came from the layout, the benches or
+the documents, and a change to the RTL now needs a reason from a report, a
+review or a failing test.
