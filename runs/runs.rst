@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is a run that reached the stage named, with its worst figures. Setup
+is at SS and hold at FF, both in mode ``func``; "sign-off" rows are the sign-off
+command's own figures, the others the flow's. Records of the runs that decided
+something are beside this table.
+
+=====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflow  DRC    cell um2     record
+=====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+1      slice, 8 rows       placement       +16.5      0       +4.1 (1)                    1,610        001_slice_trial_placement
+2      top                 placement       -977       (2)                                              002_top_trial_placement
+3      top                 placement       -652       (2)                                              002_top_trial_placement
+4      top                 placement       +41.8      0       -19.7 (1)                   1,366        002_top_trial_placement
+5      slice, 10 rows      sign-off        +68.7      0       +11.1      0         0      2,039        004_slice_clock_tree_and_route
+6      slice, 10 rows      sign-off        +65.6      0       +10.7      0         0      2,036        004_slice_clock_tree_and_route
+7      top                 sign-off        +83.0      0       +11.8      0         127    2,038        006_top_route_and_fixes
+8      top                 sign-off        +70.2      0       +11.4      0         112    2,044        006_top_route_and_fixes
+9      slice, port fix     sign-off        +80.6      0       +11.7      0         0      2,036        006_top_route_and_fixes
+10     top                 sign-off        +66.9      0       +6.9       0         0      1,946        006_top_route_and_fixes
+11     top, 15 ps hold     sign-off        +71.9      0       +14.8      0         0      1,951        007_flat_hold
+=====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+
+(1) ideal clocks. (2) not recorded. DRC counts the router's markers (shorts
+and spacing); the KLayout deck found no marker beyond those that stock blocks
+also break in any run. Runs 5 to 11 are whole sign-off runs; figures of runs 9
+to 11 are excerpted in ``signoff/``.
