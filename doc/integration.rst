@@ -9,7 +9,9 @@ and budgets in the document *Plan*.
 Hand-off views
 --------------
 
-``make handoff`` builds every view and copies it to ``build/handoff``.
+``make handoff`` builds every view and copies it to ``build/handoff``. The
+top's parasitics come from its whole sign-off run (``make signoff``), which
+must have run first. No abstract or timing view of the top itself is built.
 
 ===============================  ==================================================
 view                             source
@@ -17,6 +19,7 @@ view                             source
 ``irrawaddy_fec.gds``            top GDS with the slice GDS merged in every instance
 ``irrawaddy_fec.v``              routed top netlist, slices as cells
 ``irrawaddy_fec.def``            routed top layout
+``irrawaddy_fec_{SS,FF}.spef``   top parasitics, from the top's sign-off run
 ``fec_slice.gds``                partition GDS
 ``fec_slice.lef``                partition abstract
 ``fec_slice_{SS,TT,FF}.lib``     partition timing views, one corner a session
