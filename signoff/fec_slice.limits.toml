@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline: the partition at 53 % utilization at start, 7,186 um2 with ten rows,
+# and about 5 % for the macro grid
+[[goal]]
+figure = "die_area_um2"
+max = 7550.0

@@ -81,3 +81,10 @@ max = 1
 [[goal]]
 figure = "bench_drain_gap_cycles"
 max = 0
+
+# outline: the smallest 3:1 die around eight slices at 53 %, 12 um channels and
+# spine, a 25 um west and a 12 um east region, is about 476 x 159 um
+# (75,500 um2); about 6 % is allowed for the slice's macro grid
+[[goal]]
+figure = "die_area_um2"
+max = 80000.0
