@@ -170,33 +170,67 @@ both levels is the check that the budgets add up.
 Floorplan
 ---------
 
-The slice's width follows its SRAMs. Each repair row is one
-``fakeregfile_64x64`` of 8.36 x 28 um with all 208 signal pins on one 28 um
-side on M4. The macros stand upright in mirrored pairs (R0 and MY) whose pin
-sides face a shared channel of 9.5 um, so a pair is 26.2 um wide and five pairs
-for ten rows make the slice about 131 um wide. The band of macros lies along the
-slice edge away from the spine, and its pins escape on M5 over the macro bodies.
-The logic below the band takes its height from the synthesized cell area at
-53 % utilization. The slice's ``in_`` pins lie on the west edge and its
-``out_`` pins on the east edge at equal heights, on M4 and M6 in turn, so
-adjacent slices join by straight wires across the column channel. ``clk``,
-``rst_n`` and ``scan_`` pins face the spine.
+The die is made of its parts: a west region for the ports, the issue stage and
+the five units, four slice columns with three column channels between them, and
+an east region for the east port, side by side along the long edge, and two
+rows of slices facing a spine between them. Its outline is 3:1 with the long
+side running west to east. The slice is shaped so that the rows fill the
+die's height: with a slice of width w and height h, a west region of 25 um,
+channels and spine of 12 um, an east region of 12 um and margins of 2 um,
 
-The die is derived from its parts in the floorplan script, which prints the
-sum: a west region of about 26 um for the ports, the issue stage and the five
-units, four slice widths, three column channels of at most 12 um and an east
-region of 12 um. The height is one third of the width, the long side running
-west to east. Two rows of four slices face a spine of at most 12 um, the south
-row mirrored (MX), so that both rows present their clock and control pins to
-the spine. Because the slices are shorter than the 3:1 outline allows, the
-rows leave empty margins at the north and south edges of the die.
+   4 w + 73 = 3 (2 h + 16),
+
+and w h is the slice's area at the start utilization of 53 %. The slice
+floorplan script solves the two, and the top floorplan script derives the die
+from the slice as placed, printing both sums.
+
+Each repair row is one ``fakeregfile_64x64`` of 8.36 x 28 um with all 208
+signal pins on one 28 um side on M4: read data at one end of that side, write
+data next to it, then the write mask, and the clocks, addresses and enables at
+the other end. The macros stand in mirrored pairs whose pin sides face a
+shared channel of 9.5 um, so a pair is 26.22 um wide. The pairs lie in two
+bands along the slice's long edges:
+
+=================  ======================================================
+band               arrangement
+=================  ======================================================
+north              the larger half of the pairs (three at ``N_ROWS`` = 10),
+                   centred on the north edge, upright (MY and R0), so the
+                   data pins lie at the south end of each channel
+south              the other pairs (two), one at the west end and one at the
+                   east end of the south edge, flipped (R180 and MX), so their
+                   data pins lie at the north end of each channel
+=================  ======================================================
+
+The data pins of every macro thus open onto the logic between the bands,
+which forms a T: a strip of about 14 um across the slice between the bands,
+and the middle of the south edge between the two south pairs. The clocks and
+addresses of the north macros lie at the north edge and those of the south
+macros at the south edge, where the SRAM clock gates stand. The channels are
+kept free of logic by a soft blockage, for the pin escapes and the buffers
+that repair adds there, and every macro has a keep-out of 1.08 um. Each pair
+stands on whole sites where no M5 strap ends over the macros' M4 supply bars,
+and the flipped macros are lifted by 8 nm so that their pins lie on the M4
+tracks.
+
+The ``in_`` pins lie on the west edge and the ``out_`` pins on the east edge at
+equal heights, on M4 and M6 in turn, over the height above the south pairs
+(about 29 to 71 um). Adjacent slices therefore join by straight wires across
+the column channel, and lanes pass over the macros on M6. ``clk``, ``rst_n``,
+``scan_en`` and the scan ports face the spine on M5, between the two south
+pairs.
 
 At ``N_ROWS`` = 10 the slice synthesizes to 12,467 cells, macros and clock
-gates included. Five pairs of (2 x 8.36 + 9.5) um make 131.1 um of
-width; the logic takes 95 rows, 25.65 um, below a 1.08 um halo and the 28 um
-band, so the slice is 131.1 x 54.8 um and starts at 53.0 %. The die is
-597.8 x 199.3 um: 3:1, with channels of 12.0 um between slice columns and a
-spine of 11.9 um.
+gates included; with scan flops and a tie cell for each tied load they take
+1,809 um2 as placed. At 53 % that is 3,414 um2 of logic, and with the keep-outs
+of the five pairs the slice is 102.0 x 72.1 um (7,354 um2). The die is
+481.1 x 160.4 um (77,165 um2), 3:1, with channels of 12.0 um between slice
+columns, a spine of 11.9 um and no empty margin beyond 2.2 um at the north
+and south edges.
+
+The south row is placed mirrored (MX), so that both rows face the spine with
+their clock and control pins. An edge pin lands on the top's M4 and M6 tracks
+in both orientations because the slice starts its M6 tracks on the M4 offset.
 
 Slice signals use M1 to M6 and the top's signals M1 to M7. M8 and M9 carry
 only power.

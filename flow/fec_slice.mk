@@ -44,8 +44,14 @@ FEC_SLICE_SYNTH_SETTINGS = \
   SYNTH_THREADS=$(SYNTH_THREADS)
 
 # floorplan
+# The top's die is four slice columns and its own regions wide (west 25 um,
+# three column channels of 12 um, east 12 um) and two slice rows, the 12 um
+# spine and two 2 um margins high, at 3:1.
 FEC_SLICE_FLOORPLAN_SETTINGS = \
   CORE_UTILIZATION=53 \
+  TOP_FIXED_WIDTH=73 \
+  TOP_FIXED_HEIGHT=16 \
+  DIE_ASPECT=3 \
   SRAM_CHANNEL=9.5 \
   SRAM_HALO=1.08 \
   PLACE_SITE=asap7sc7p5t \
@@ -94,11 +100,12 @@ FEC_SLICE_FILLERS = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 FEC_SLICE_FILL_CELLS = $(foreach flavour,$(FEC_SLICE_FLAVOURS),$(foreach cell,$(FEC_SLICE_FILLERS),$(cell)_ASAP7_75t_$(flavour)))
 FEC_SLICE_PHYSICAL_CELLS = $(FEC_SLICE_FILL_CELLS) $(foreach flavour,$(FEC_SLICE_FLAVOURS),TAPCELL_ASAP7_75t_$(flavour))
 
-# Global routes keep 15 % of every layer for the detailed router, which
-# cleared the slice with that reserve. At 20 % one gcell edge of the logic
-# rows stayed a track over.
+# Global routes keep 10 % of every layer for the detailed router. At 15 %
+# the M6 tracks over the south pairs' inner macros, which carry wires from
+# their channels to the logic in the middle, were one track short at six
+# gcell edges.
 FEC_SLICE_ROUTE_SETTINGS = \
-  ROUTE_ADJUSTMENT=0.15 \
+  ROUTE_ADJUSTMENT=0.10 \
   ROUTE_SLACK_LIMIT=20 \
   FILL_CELLS='$(strip $(FEC_SLICE_FILL_CELLS))'
 

@@ -123,13 +123,48 @@ class Report:
             self.failures += 1
 
 
-def logic_area(layout):
-    width = layout["die"][2] - layout["die"][0]
-    top = max(y for x, y, length in layout["rows"] if length > width / 2) + ROW_HEIGHT
-    return width * (top - layout["die"][1]), top
-
-
 ROW_HEIGHT = 0.27
+DIE_ASPECT_TOLERANCE = 0.01
+
+
+def covered_area(boxes, die):
+    """Area of the union of boxes inside the die, summed row by row."""
+    area = 0.0
+    y = die[1]
+    while y < die[3] - 1e-9:
+        top = min(y + ROW_HEIGHT, die[3])
+        spans = sorted((max(b[0], die[0]), min(b[2], die[2])) for b in boxes if b[1] < top - 1e-9 and b[3] > y + 1e-9)
+        right = die[0]
+        for left, end in spans:
+            left = max(left, right)
+            if end > left:
+                area += (end - left) * (top - y)
+                right = end
+        y = top
+    return area
+
+
+def macro_pairs(layout, macros):
+    """Macros by band (north or south), west to east, in consecutive pairs."""
+    die = layout["die"]
+    middle = (die[1] + die[3]) / 2
+    bands = {"north": [], "south": []}
+    for name, component in layout["components"].items():
+        if macros[component[0]]["class"] == "BLOCK":
+            box = box_of(component, macros)
+            bands["north" if box[1] > middle else "south"].append((box[0], name, component))
+    return {band: [sorted(members)[index:index + 2] for index in range(0, len(members), 2)]
+            for band, members in bands.items()}
+
+
+def keep_out_boxes(layout, macros, halo):
+    boxes = []
+    for pairs in macro_pairs(layout, macros).values():
+        for pair in pairs:
+            pair_boxes = [box_of(component, macros) for _, _, component in pair]
+            boxes.append([min(b[0] for b in pair_boxes) - halo, min(b[1] for b in pair_boxes) - halo,
+                          max(b[2] for b in pair_boxes) + halo, max(b[3] for b in pair_boxes) + halo])
+    return boxes
 
 
 def check_settings(report, settings):
@@ -144,17 +179,20 @@ def check_settings(report, settings):
     report.check(settings["TOP_SUPPLY_LAYER"] == TOP_LAYER, f"supply pins on {settings['TOP_SUPPLY_LAYER']}, target {TOP_LAYER}")
     edge = set(settings["EDGE_PIN_LAYERS"].split())
     report.check(edge == EDGE_LAYERS, f"edge pin layers {' '.join(sorted(edge))}, target {' '.join(sorted(EDGE_LAYERS))}")
+    report.check(float(settings["DIE_ASPECT"]) == 3.0, f"die aspect setting {settings['DIE_ASPECT']}, target 3")
 
 
-def check_utilization(report, floorplan, macros):
+def check_utilization(report, floorplan, macros, settings):
     area = 0.0
     for master, *_ in floorplan["components"].values():
         if macros[master]["cell"]:
             area += macros[master]["width"] * macros[master]["height"]
-    free, top = logic_area(floorplan)
+    die = floorplan["die"]
+    blocked = covered_area(keep_out_boxes(floorplan, macros, float(settings["SRAM_HALO"])), die)
+    free = (die[2] - die[0]) * (die[3] - die[1]) - blocked
     percent = 100 * area / free
     report.check(abs(percent - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"start utilization {percent:.1f} % of {free:.1f} um2 below the band at {top:.2f} um, "
+                 f"start utilization {percent:.1f} % of {free:.1f} um2 outside the macro pairs and their keep-outs, "
                  f"target {START_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g} %")
 
 
@@ -164,40 +202,58 @@ def check_macros(report, layout, macros, settings, legal):
     srams = sorted((component[1], name, component) for name, component in layout["components"].items()
                    if macros[component[0]]["class"] == "BLOCK")
     report.check(len(srams) > 0, f"{len(srams)} macros")
-    for x, name, component in srams:
-        orientation = ORIENTATION_NAMES.get(component[3], component[3])
-        report.check(orientation in ("R0", "MY"), f"macro {name} upright, {orientation}")
-    pairs = [srams[index:index + 2] for index in range(0, len(srams), 2)]
-    for pair in pairs:
-        if len(pair) < 2:
-            report.check(False, f"macro {pair[0][1]} has no mirrored partner")
-            continue
-        (_, west_name, west), (_, east_name, east) = pair
-        west_box, east_box = box_of(west, macros), box_of(east, macros)
-        gap = east_box[0] - west_box[2]
-        report.check(west[3] == "FN" and east[3] == "N",
-                     f"pair {west_name} and {east_name} is MY then R0, "
-                     f"{ORIENTATION_NAMES.get(west[3], west[3])} then {ORIENTATION_NAMES.get(east[3], east[3])}")
-        report.check(abs(gap - CHANNEL) <= CHANNEL_TOLERANCE,
-                     f"pair {west_name} and {east_name} shares a channel of {gap:.2f} um")
-        for side, (name, component, box) in (("east", (west_name, west, west_box)), ("west", (east_name, east, east_box))):
-            size = macros[component[0]]
-            edges = set()
-            for rects in size["pins"].values():
-                for x1, y1, x2, y2 in rects:
-                    centre = (x1 + x2) / 2
-                    if component[3] in ("FN", "S"):
-                        centre = size["width"] - centre
-                    edges.add("west" if centre < size["width"] / 2 else "east")
-            report.check(edges == {side}, f"macro {name} has its pins on its {side} side, toward the channel")
-    bottoms = {round(box_of(component, macros)[1], 3) for _, _, component in srams}
-    tops = {box_of(component, macros)[3] for _, _, component in srams}
-    report.check(len(bottoms) == 1 and all(die[3] - top < ROW_HEIGHT + 1e-6 for top in tops),
-                 "macros form one band along the north edge")
-    width = die[2] - die[0]
-    pair_width = sum(box_of(component, macros)[2] - box_of(component, macros)[0] for _, _, component in srams[:2]) + CHANNEL
-    report.check(abs(width - len(pairs) * pair_width) <= CHANNEL_TOLERANCE,
-                 f"width {width:.2f} um follows {len(pairs)} pairs of {pair_width:.2f} um")
+    bands = macro_pairs(layout, macros)
+    report.check(len(bands["north"]) == (len(bands["north"]) + len(bands["south"]) + 1) // 2,
+                 f"{len(bands['north'])} pairs in the north band, {len(bands['south'])} in the south")
+
+    # North macros stand upright, south ones flipped, so all data pins face the middle.
+    wanted = {"north": ("FN", "N"), "south": ("S", "FS")}
+    for band, pairs in bands.items():
+        for pair in pairs:
+            if len(pair) < 2:
+                report.check(False, f"macro {pair[0][1]} has no mirrored partner")
+                continue
+            (_, west_name, west), (_, east_name, east) = pair
+            west_box, east_box = box_of(west, macros), box_of(east, macros)
+            gap = east_box[0] - west_box[2]
+            names = [ORIENTATION_NAMES.get(o, o) for o in wanted[band]]
+            report.check((west[3], east[3]) == wanted[band],
+                         f"{band} pair {west_name} and {east_name} is {names[0]} then {names[1]}, "
+                         f"{ORIENTATION_NAMES.get(west[3], west[3])} then {ORIENTATION_NAMES.get(east[3], east[3])}")
+            report.check(abs(gap - CHANNEL) <= CHANNEL_TOLERANCE,
+                         f"pair {west_name} and {east_name} shares a channel of {gap:.2f} um")
+            report.check(abs(west_box[1] - east_box[1]) < 1e-6, f"pair {west_name} and {east_name} stands level")
+            for side, (name, component) in (("east", (west_name, west)), ("west", (east_name, east))):
+                size = macros[component[0]]
+                edges = set()
+                for rects in size["pins"].values():
+                    for x1, y1, x2, y2 in rects:
+                        centre = (x1 + x2) / 2
+                        if component[3] in ("FN", "S"):
+                            centre = size["width"] - centre
+                        edges.add("west" if centre < size["width"] / 2 else "east")
+                report.check(edges == {side}, f"macro {name} has its pins on its {side} side, toward the channel")
+    m4_pitch = 0.048
+    report.check(all(die[3] - box_of(c, macros)[3] < m4_pitch for pair in bands["north"] for _, _, c in pair),
+                 "north band along the north edge")
+    report.check(all(box_of(c, macros)[1] - die[1] < m4_pitch for pair in bands["south"] for _, _, c in pair),
+                 "south pairs along the south edge")
+    if bands["south"]:
+        west_pair, east_pair = bands["south"][0], bands["south"][-1]
+        report.check(box_of(west_pair[0][2], macros)[0] - die[0] < 0.5 and die[2] - box_of(east_pair[-1][2], macros)[2] < 0.5,
+                     "south pairs at the west and east ends")
+    north = [box_of(c, macros) for pair in bands["north"] for _, _, c in pair]
+    if north:
+        west_room, east_room = min(b[0] for b in north) - die[0], die[2] - max(b[2] for b in north)
+        report.check(west_room > halo and east_room > halo and abs(west_room - east_room) < 2.0,
+                     f"north band centred, {west_room:.2f} and {east_room:.2f} um from the side edges")
+
+    # The slice's shape fills a 3:1 die with the top's own regions.
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = (4 * width + float(settings["TOP_FIXED_WIDTH"])) / (2 * height + float(settings["TOP_FIXED_HEIGHT"]))
+    report.check(abs(aspect - float(settings["DIE_ASPECT"])) <= DIE_ASPECT_TOLERANCE * float(settings["DIE_ASPECT"]),
+                 f"{width:.2f} x {height:.2f} um makes a die of aspect {aspect:.3f} with the top's regions, target "
+                 f"{settings['DIE_ASPECT']} +- {100 * DIE_ASPECT_TOLERANCE:g} %")
 
     # keep-outs
     for _, name, component in srams:
@@ -381,7 +437,7 @@ def main():
 
     report = Report()
     check_settings(report, settings)
-    check_utilization(report, floorplan, macros)
+    check_utilization(report, floorplan, macros, settings)
     check_macros(report, layout, macros, settings, not arguments.global_placement)
     check_pins(report, layout)
     check_tracks(report, layout)

@@ -13,6 +13,7 @@ set row_height [microns [$site getHeight]]
 set srams {}
 set cell_area 0.0
 set scan_growth 0.0
+set tie_growth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -21,6 +22,15 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^TIE(HI|LO)} [$master getName]]} {
+    set loads 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    set tie_growth [expr {$tie_growth + ($loads - 1) * $area}]
+  }
   if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
     set scan_master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
     set scan_area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
@@ -34,35 +44,108 @@ set sram_height [microns [$sram_master getHeight]]
 set pairs [expr {([llength $srams] + 1) / 2}]
 
 # outline
-# The band holds the macros in mirrored pairs that face a shared pin channel,
-# so the width follows the pair count. The logic below the band gets the
-# start utilization over the cells as they will be placed, scan flops included.
+# The macros stand in mirrored pairs that face a shared pin channel, in two
+# bands: the larger half of the pairs along the north edge, centred, and the
+# rest along the south edge, split between the west and east ends, so that the
+# logic between them forms a T around the middle. The slice is shaped so that
+# four columns and two rows of slices fill a 3:1 die with the top's own
+# regions, 4 w + TOP_FIXED_WIDTH = 3 (2 h + TOP_FIXED_HEIGHT), and its height
+# gives the logic outside the bands the start utilization over the cells as
+# they will be placed, scan flops and tie cells included.
 set channel $::env(SRAM_CHANNEL)
 set halo $::env(SRAM_HALO)
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set pair_width [expr {2 * $sram_width + $channel}]
-set core_width [snap_up [expr {$pairs * $pair_width}] $site_width]
-set start_area [expr {$cell_area + $scan_growth}]
-set logic_rows [expr {int(ceil($start_area / ($utilization * $core_width) / $row_height - 1e-6))}]
-set logic_height [expr {$logic_rows * $row_height}]
+set north_pairs [expr {($pairs + 1) / 2}]
+set south_pairs [expr {$pairs - $north_pairs}]
+set west_pairs [expr {($south_pairs + 1) / 2}]
+set east_pairs [expr {$south_pairs - $west_pairs}]
+set start_area [expr {$cell_area + $scan_growth + $tie_growth}]
+set free_area [expr {$start_area / $utilization}]
+set band_height [expr {$sram_height + $halo}]
+set north_keep_out [expr {($north_pairs * $pair_width + 2 * $halo) * $band_height}]
+set south_keep_out [expr {0.0}]
+foreach group [list $west_pairs $east_pairs] {
+  if {$group} {
+    set south_keep_out [expr {$south_keep_out + ($group * $pair_width + $halo) * $band_height}]
+  }
+}
+set core_area [expr {$free_area + $north_keep_out + $south_keep_out}]
+set fixed_width $::env(TOP_FIXED_WIDTH)
+set fixed_height $::env(TOP_FIXED_HEIGHT)
+set aspect $::env(DIE_ASPECT)
 
-# Macro pins sit on every second M4 track, so the macros' origins go on the
-# M4 pitch above the logic rows and their halo.
+# 4 w + Wf = a (2 h + Hf) with w h = area, solved for w
+set quadratic_b [expr {$fixed_width - $aspect * $fixed_height}]
+set ideal_width [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 + 32 * $aspect * $core_area)) / 8}]
+set least_width [expr {$north_pairs * $pair_width + 2 * $halo + 2 * $site_width}]
+set ideal_width [expr {max($ideal_width, $least_width)}]
+set core_height [expr {round($core_area / $ideal_width / $row_height) * $row_height}]
+set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+
+# Macro pins sit on every second M4 track, so the macros' origins go on the M4
+# pitch. The north band keeps a sliver under the die edge where the row grid
+# and the M4 pitch disagree.
 set m4 [$tech findLayer M4]
 set m4_pitch [microns [$m4 getPitch]]
-set sram_y [snap_up [expr {$logic_height + $halo}] $m4_pitch]
-set core_height [snap_up [expr {$sram_y + $sram_height}] $row_height]
-set free_area [expr {$core_width * $logic_height}]
+set north_y [snap_down [expr {$core_height - $sram_height}] $m4_pitch]
 
-puts [format "cells as placed  %.1f um2 = synthesized %.1f + scan flops %.1f" $start_area $cell_area $scan_growth]
-puts [format "core width       %.3f um = %d pairs x (2 x %.2f macro + %.2f channel)" \
-  $core_width $pairs $sram_width $channel]
-puts [format "logic height     %.3f um = %d rows >= %.1f um2 / (%.2f x %.3f um)" \
-  $logic_height $logic_rows $start_area $utilization $core_width]
-puts [format "core height      %.3f um = logic %.3f + halo %.2f + band %.2f, snapped" \
-  $core_height $logic_height $halo $sram_height]
-puts [format "utilization      %.1f %% of %.1f um2 beside the band" \
-  [expr {100 * $start_area / $free_area}] $free_area]
+# An M5 strap that ends over a macro's supply bar gets no via there, so each
+# pair moves by whole sites until every strap crossing its bars lies wholly on
+# them.
+set bar_low $sram_width
+set bar_high 0.0
+foreach box [[lindex [[$sram_master findMTerm VDD] getMPins] 0] getGeometry] {
+  set bar_low [expr {min($bar_low, [microns [$box xMin]])}]
+  set bar_high [expr {max($bar_high, [microns [$box xMax]])}]
+}
+lassign $::env(STRAP_M5) m5_width m5_spacing m5_pitch m5_offset
+
+proc pair_clear_of_straps {x} {
+  foreach macro_x [list $x [expr {$x + $::sram_width + $::channel}]] {
+    foreach edge [list [expr {$macro_x + $::bar_low}] [expr {$macro_x + $::sram_width - $::bar_high}] \
+        [expr {$macro_x + $::bar_high}] [expr {$macro_x + $::sram_width - $::bar_low}]] {
+      foreach start [list $::m5_offset [expr {$::m5_offset + $::m5_width + $::m5_spacing}]] {
+        set phase [expr {fmod($edge - $start, $::m5_pitch)}]
+        if {$phase < 0} {
+          set phase [expr {$phase + $::m5_pitch}]
+        }
+        if {$phase > 1e-4 && $phase < $::m5_width - 1e-4} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+proc clear_pair_x {x directions} {
+  for {set step 0} {$step < 100} {incr step} {
+    foreach candidate [lmap direction $directions {expr {$x + $direction * $step * $::site_width}}] {
+      if {$candidate >= 0 && $candidate + $::pair_width <= $::core_width && [pair_clear_of_straps $candidate]} {
+        return $candidate
+      }
+    }
+  }
+  error "no place near $x um keeps the M5 straps whole on the macros' bars"
+}
+
+set north_x [snap_down [expr {($core_width - $north_pairs * $pair_width) / 2}] $site_width]
+set logic_area [expr {$core_width * $core_height - $north_keep_out - $south_keep_out}]
+
+puts [format "cells as placed  %.1f um2 = synthesized %.1f + scan flops %.1f + a tie cell a load %.1f" \
+  $start_area $cell_area $scan_growth $tie_growth]
+puts [format "pairs            %d north, %d south-west, %d south-east, each 2 x %.2f macro + %.2f channel = %.2f um" \
+  $north_pairs $west_pairs $east_pairs $sram_width $channel $pair_width]
+puts [format "core area        %.1f um2 = logic %.1f (%.1f um2 / %.2f) + band keep-outs %.1f + %.1f" \
+  $core_area $free_area $start_area $utilization $north_keep_out $south_keep_out]
+puts [format "core height      %.3f um, rows nearest %.1f um2 / %.3f um from 4 w + %.1f = %.1f (2 h + %.1f)" \
+  $core_height $core_area $ideal_width $fixed_width $aspect $fixed_height]
+puts [format "core width       %.3f um = %.1f um2 / %.3f um, snapped to sites" $core_width $core_area $core_height]
+puts [format "die of the top   %.1f x %.1f um at these shares" \
+  [expr {4 * $core_width + $fixed_width}] [expr {2 * $core_height + $fixed_height}]]
+puts [format "utilization      %.1f %% of %.1f um2 outside the bands" \
+  [expr {100 * $start_area / $logic_area}] $logic_area]
 
 initialize_floorplan \
   -die_area [list 0 0 $core_width $core_height] \
@@ -84,19 +167,73 @@ odb::dbTrackGrid_destroy $m6_grid
 make_tracks M6 -x_offset [microns $m6_x_origin] -x_pitch [microns $m6_x_step] \
   -y_offset [microns $m4_origin] -y_pitch [microns $m6_y_step]
 
-# repair rows, west to east
-# Each pair is an MY macro with its pins on its east side and an R0 macro
-# with its pins on its west side, so both pin columns face the channel.
+# repair rows
+# Each pair is a macro with its pins on its east side and one with its pins on
+# its west side, so both pin columns face the channel. North macros are
+# upright (MY, R0), with their data pins at the south end of the channel;
+# south macros are flipped (R180, MX), so their data pins face north too and
+# all data pins open onto the logic between the bands. Rows fill the north
+# band west to east, then the south-west and south-east pairs.
+set pair_origins {}
+set x [clear_pair_x $north_x {-1 1}]
+for {set pair 0} {$pair < $north_pairs} {incr pair} {
+  set x [clear_pair_x $x 1]
+  lappend pair_origins [list $x $north_y MY R0]
+  set x [expr {$x + $pair_width}]
+}
+set x 0.0
+for {set pair 0} {$pair < $west_pairs} {incr pair} {
+  set x [clear_pair_x $x 1]
+  lappend pair_origins [list $x 0 R180 MX]
+  set x [expr {$x + $pair_width}]
+}
+set x [snap_down [expr {$core_width - $pair_width}] $site_width]
+for {set pair 0} {$pair < $east_pairs} {incr pair} {
+  set x [clear_pair_x $x -1]
+  lappend pair_origins [list $x 0 R180 MX]
+  set x [expr {$x - $pair_width}]
+}
+foreach origin $pair_origins {
+  lassign $origin x y
+  puts [format "pair at %.3f, %.3f um" $x $y]
+}
 for {set index 0} {$index < [llength $srams]} {incr index} {
+  lassign [lindex $pair_origins [expr {$index / 2}]] pair_x pair_y west_orientation east_orientation
   set inst [lindex $srams $index]
-  set pair_x [expr {($index / 2) * $pair_width}]
   if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list $pair_x $sram_y] -orientation MY -exact
+    place_macro -macro_name [$inst getName] -location [list $pair_x $pair_y] -orientation $west_orientation -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list [expr {$pair_x + $sram_width + $channel}] $sram_y] \
-      -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list [expr {$pair_x + $sram_width + $channel}] $pair_y] \
+      -orientation $east_orientation -exact
   }
   $inst setPlacementStatus FIRM
+}
+
+# Pins of the flipped macros land on the M4 tracks only once the band is
+# lifted by the remainder of their offset.
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_step
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  set lift [expr {($m4_origin - $y) % $m4_step}]
+  if {$lift} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $lift}]
+    $inst setPlacementStatus FIRM
+    puts [format "%s lifted by %.3f um onto the M4 tracks" [$inst getName] [microns $lift]]
+  }
+}
+set channels {}
+foreach inst $srams {
+  if {[$inst getOrient] in {MY R180}} {
+    set box [$inst getBBox]
+    lappend channels [list [microns [$box xMax]] [microns [$box yMin]]]
+  }
 }
 
 # keep-outs
@@ -111,11 +248,11 @@ foreach inst $srams {
 
 # The channels keep their rows for the buffers that repair adds at the
 # macro pins, but global placement leaves them to the pin escapes.
-for {set pair 0} {$pair < $pairs} {incr pair} {
-  set left [expr {$pair * $pair_width + $sram_width + $halo}]
-  set right [expr {$pair * $pair_width + $sram_width + $channel - $halo}]
-  set blockage [odb::dbBlockage_create $block [database_units $left] [database_units [expr {$sram_y - $halo}]] \
-    [database_units $right] [database_units $core_height]]
+foreach origin $channels {
+  lassign $origin left bottom
+  set blockage [odb::dbBlockage_create $block [database_units [expr {$left + $halo}]] \
+    [database_units [expr {max(0, $bottom - $halo)}]] [database_units [expr {$left + $channel - $halo}]] \
+    [database_units [expr {min($core_height, $bottom + $sram_height + $halo)}]]]
   $blockage setSoft
 }
 
@@ -190,9 +327,12 @@ for {set bit [expr {$lane_width / 2}]} {$bit < $lane_width} {incr bit} {
 }
 
 set edge_layers $::env(EDGE_PIN_LAYERS)
+# They span the edge above the south-west and south-east pairs, beside the
+# north band.
 set corner 0.5
-set low $corner
-set high [expr {$logic_height - $corner}]
+set south_band_top [expr {$sram_height + $halo}]
+set low [expr {($west_pairs || $east_pairs ? $south_band_top : 0) + $corner}]
+set high [expr {$core_height - $corner}]
 foreach layer $edge_layers {
   set strap [expr {[info exists ::env(STRAP_$layer)] ? $::env(STRAP_$layer) : ""}]
   set slots($layer) [pin_slots $layer $low $high $strap]
@@ -265,16 +405,18 @@ puts [format "upright slice origin at k x %.3f um, mirrored slice top edge at %.
 # flops are stitched after placement.
 set layer $::env(SPINE_PIN_LAYER)
 set strap [expr {[info exists ::env(STRAP_$layer)] ? $::env(STRAP_$layer) : ""}]
-set south [pin_slots $layer $corner [expr {$core_width - $corner}] $strap]
+set south_low [expr {$west_pairs * $pair_width + $halo + $corner}]
+set south_high [expr {$core_width - $east_pairs * $pair_width - $halo - $corner}]
+set south [pin_slots $layer $south_low $south_high $strap]
 set middle [expr {$core_width / 2}]
 place_pin -pin_name clk -layer $layer -location [list [take_slot south $middle] 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $layer -location [list [take_slot south [expr {$middle - 2}]] 0] -force_to_die_boundary
 place_pin -pin_name scan_en -layer $layer -location [list [take_slot south [expr {$middle + 2}]] 0] -force_to_die_boundary
 set chains [llength [get_ports scan_in*]]
-set share [expr {$core_width / $chains}]
+set share [expr {($south_high - $south_low) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set x_in [take_slot south [expr {($chain + 0.25) * $share}]]
-  set x_out [take_slot south [expr {($chain + 0.75) * $share}]]
+  set x_in [take_slot south [expr {$south_low + ($chain + 0.25) * $share}]]
+  set x_out [take_slot south [expr {$south_low + ($chain + 0.75) * $share}]]
   place_pin -pin_name scan_in\[$chain\] -layer $layer -location [list $x_in 0] -force_to_die_boundary
   place_pin -pin_name scan_out\[$chain\] -layer $layer -location [list $x_out 0] -force_to_die_boundary
 }

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     dict set sram_masters [[$inst getMaster] getName] 1
   }
 }
-define_pdn_grid -name sram -macro -cells [dict keys $sram_masters] -orient {R0 MY}
+define_pdn_grid -name sram -macro -cells [dict keys $sram_masters] -orient {R0 MY MX R180}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -83,15 +83,20 @@ foreach flavour {R L SL} {
     [expr {100.0 * [dict get $counts $flavour] / $total}]]
 }
 
-# utilization beside the band
-set logic_top 0
+# utilization over the rows outside the macro channels
+set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] - [$box xMin] > [[$block getDieArea] dx] / 2} {
-    set logic_top [expr {max($logic_top, [$box yMax])}]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set channel_area 0.0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set channel_area [expr {$channel_area + [microns [$box dx]] * [microns [$box dy]]}]
   }
 }
-set free_area [expr {[microns [[$block getDieArea] dx]] * [microns $logic_top]}]
-puts [format "cell area %.1f um2 over %.1f um2 beside the band: %.1f %%" $cell_area $free_area \
+set free_area [expr {$row_area - $channel_area}]
+puts [format "cell area %.1f um2 over %.1f um2 of rows outside the macro channels: %.1f %%" $cell_area $free_area \
   [expr {100 * $cell_area / $free_area}]]
 report_design_area
