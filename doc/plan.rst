@@ -147,25 +147,43 @@ Partition budgets
 
 Every ``in_`` and ``out_`` pin of the slice is registered on both sides: the
 issue register or a neighbour's S1 or S3 register drives it, and the
-receiving S1 register samples it. The cycle is split between the two slices
-and the channel between them, with the setup uncertainty of 30 ps taken on the
-receiving side.
+receiving S1 register samples it. ``rst_n`` comes from a reset station of the
+top. The cycle is split between the two slices and the channel between them,
+with the setup uncertainty of 30 ps taken on the receiving side. Budgets count
+from the mean clock arrival at the slice's registers.
 
-=======================  ======  ===============  ===============  ==============
-ports                    mode    input (ps)       output (ps)      inside (ps)
-=======================  ======  ===============  ===============  ==============
-``in_*``, ``rst_n``,     func    max 600, min 0                    370
-``scan_in``
-``out_*``, ``scan_out``  func                     max 600, min 0   370
-all ports                shift   max 6000, min 0  max 6000, min 0  3,970
-=======================  ======  ===============  ===============  ==============
+=========================  ======  ==================  ==================  ===========
+ports                      mode    input (ps)          output (ps)         inside (ps)
+=========================  ======  ==================  ==================  ===========
+``in_*``, ``rst_n``        func    max 600, min 25                         370
+``out_*``                  func                        max 600, min -30    370
+``scan_in``, ``scan_en``   func    max 600, min 0
+``scan_out``               func                        max 600, min 0
+``in_*``, ``rst_n``        shift   max 6000, min 25
+``out_*``                  shift                       max 6000, min -30
+other ports                shift   max 6000, min 0     max 6000, min 0     3,970
+=========================  ======  ==================  ==================  ===========
 
 Inside the slice each side has 1,000 - 600 - 30 = 370 ps, for a clock-to-output
 or a setup time and the wire to the pin, and the 230 ps left over the two sides
-pays for the channel wire and the top's clock skew between neighbours. In
-``shift`` the slice keeps 3,970 ps of its 10,000 ps period, which leaves the
-top's 4,000 ps port budget and up to 2,000 ps of top wiring. Flat timing across
-both levels is the check that the budgets add up.
+pays for the channel wire and the clock skew between neighbours. In ``shift``
+the slice keeps 3,970 ps of its 10,000 ps period, which leaves the top's
+4,000 ps port budget and up to 2,000 ps of top wiring.
+
+The minimum budgets follow from what drives the pins. An ``out_`` pin must
+change no earlier than 30 ps plus the 8 ps hold uncertainty after the slice's
+mean clock arrival; at FF a register's clock-to-output and the output buffer
+give about 55 ps, so this costs few hold buffers. An ``in_`` pin and
+``rst_n`` are then taken to change no earlier than 25 ps after the receiving
+slice's mean. The two add up while
+
+   30 + 8 + channel wire >= 25 + (receiving mean - driving mean),
+
+so the register means of neighbouring slices, and of the top and the slices,
+may differ by up to 13 ps. The top's clock tree balances the levels to a few
+picoseconds (section Clocking). Scan inputs and ``scan_en`` come straight from
+the top's pins and keep a minimum of 0 ps. Flat timing across both levels is
+the check that the budgets add up.
 
 Floorplan
 ---------

@@ -80,14 +80,17 @@ FEC_SLICE_PLACE_SETTINGS = \
 # clock tree
 # The macros' clock pins lead the registers' mean arrival by at least
 # SRAM_CLOCK_LEAD ps at the slow corner, and by enough at the fast one that
-# their 50 ps of input hold is met by skew rather than by buffers.
+# their 50 ps of input hold is met by skew rather than by buffers. Their
+# branch is built of SLVT gates and buffers, so that it leads without delay
+# stages in front of the register tree, which would add to every register's
+# latency and to the top's tree.
 FEC_SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS))
 FEC_SLICE_CLOCK_SETTINGS = \
   FAST_LIBS='$(strip $(FEC_SLICE_FAST_LIBS))' \
   CLOCK_WIRE_LAYER=M5 \
   CLOCK_MAX_SKEW=20 \
-  SRAM_CLOCK_GATE=ICGx5_ASAP7_75t_R \
-  SRAM_CLOCK_BUFFERS='BUFx16f_ASAP7_75t_R BUFx6f_ASAP7_75t_R' \
+  SRAM_CLOCK_GATE=ICGx5_ASAP7_75t_SL \
+  SRAM_CLOCK_BUFFERS='BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
   SRAM_CLOCK_LEAD=60 \
   REGISTER_DELAY_BUFFER=BUFx24_ASAP7_75t_R \
   SETUP_MARGIN=20 \
@@ -333,5 +336,5 @@ $(FEC_SLICE_VIEWS)/fec_slice_$(1).lib: $(FEC_SLICE_VIEWS)/views.inputs
 endef
 $(foreach corner,SS TT FF,$(eval $(call fec_slice_view,$(corner))))
 
-$(FEC_SLICE_VIEWS)/fec_slice_SS.spef: $(FEC_SLICE_VIEWS)/fec_slice_SS.lib
-$(FEC_SLICE_VIEWS)/fec_slice_FF.spef: $(FEC_SLICE_VIEWS)/fec_slice_FF.lib
+$(FEC_SLICE_VIEWS)/fec_slice_SS.spef $(FEC_SLICE_VIEWS)/fec_slice_SS.latency: $(FEC_SLICE_VIEWS)/fec_slice_SS.lib
+$(FEC_SLICE_VIEWS)/fec_slice_FF.spef $(FEC_SLICE_VIEWS)/fec_slice_FF.latency: $(FEC_SLICE_VIEWS)/fec_slice_FF.lib

@@ -24,11 +24,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# partition budgets, derived in the plan (section Partition budgets)
+# partition budgets, derived in the plan (section Partition budgets); inputs
+# from registers change no earlier than 25 ps after the mean clock arrival,
+# scan inputs and scan_en come from the top's pins and may change at once
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.025, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -36,10 +38,24 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.025, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift"]
 
 # The slice's own outputs, one and three cycles after its inputs, hide some
 # of its faults from the top's pins; this bench watches them directly.

@@ -24,19 +24,25 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Every in_ pin and rst_n is driven by a register of the top or of the
+# neighbour slice, and every out_ pin changes at least 30 ps plus the hold
+# uncertainty after the mean clock arrival, so inputs are taken to change no
+# earlier than 25 ps after it. The difference covers the skew between the
+# register means of the two levels (Plan, Partition budgets).
+
 # lanes and control bundle, west
 set west_inputs [get_ports {in_lanes* in_ctrl*}]
 set_input_delay {*}$outside -max 600 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min 25 $west_inputs
 
 # lanes and control bundle, east
 set east_outputs [get_ports {out_lanes* out_ctrl*}]
 set_output_delay {*}$outside -max 600 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_output_delay {*}$outside -min -30 $east_outputs
 
 # reset station and scan, spine side
-set spine_inputs [get_ports {rst_n scan_in*}]
-set_input_delay {*}$outside -max 600 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -max 600 [get_ports {rst_n scan_in*}]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -24,6 +24,12 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Every in_ pin and rst_n is driven by a register of the top or of the
+# neighbour slice, and every out_ pin changes at least 30 ps plus the hold
+# uncertainty after the mean clock arrival, so inputs are taken to change no
+# earlier than 25 ps after it. The difference covers the skew between the
+# register means of the two levels (Plan, Partition budgets).
+
 # scan chains, spine side
 set_input_delay {*}$outside -max 6000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
@@ -32,12 +38,12 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset station, spine side
 set_input_delay {*}$outside -max 6000 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
 
 # lanes and control bundle, west and east
 set west_inputs [get_ports {in_lanes* in_ctrl*}]
 set_input_delay {*}$outside -max 6000 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min 25 $west_inputs
 set east_outputs [get_ports {out_lanes* out_ctrl*}]
 set_output_delay {*}$outside -max 6000 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_output_delay {*}$outside -min -30 $east_outputs

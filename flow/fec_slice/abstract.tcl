@@ -92,4 +92,13 @@ if {!$routed} {
 report_wns
 report_tns
 report_worst_slack -min
+
+# The top balances its own registers against the slice's, so it takes the
+# mean clock arrival at the slice's registers from the clock pin, which the
+# model does not carry.
+if {$routed} {
+  set file [open [file rootname $::env(VIEW_FILE)].latency w]
+  puts $file [format "%.1f" [mean_clock_arrival clk]]
+  close $file
+}
 write_timing_model -library_name fec_slice_$::env(VIEW) -cell_name fec_slice $::env(VIEW_FILE)
