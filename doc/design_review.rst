@@ -80,8 +80,8 @@ First review
        passes no clock through it, so the flow repaired no shift hold at the
        gated registers.
      - serious
-     - The flow's SDC leaves ``scan_en`` free. The sign-off modes hold it by
-       case analysis.
+     - The flow's SDC leaves ``scan_en`` free. Mode ``func`` holds it at 0 by
+       case analysis, and mode ``shift`` times it at the 10 ns period.
      - Sign-off hold in mode ``shift`` at FF at both levels, and the scan shift
        simulation.
    * - R8

@@ -81,6 +81,57 @@ Test
 ``scan_en`` high shifts 32 chains: chains 0 to 7 are the top's own, and chain
 8 + 3s + k is chain k of slice s (``u_slice_n0`` to ``u_slice_n3``, then
 ``u_slice_s0`` to ``u_slice_s3``). Chains are at most 380 flops. ASAP7's scan
-flop has only an inverting output, so some chains invert; ``make scan-sim``
-traces each chain in the routed netlists and reports its length and polarity.
-In mode ``func`` ``scan_en`` must be held low.
+flop has only an inverting output, so some chains invert. ``make scan-sim``
+traces each chain in the routed netlists, reports its length and polarity,
+and shifts a pattern through every chain. In mode ``func`` ``scan_en`` must
+be held low.
+
+The tester shifts with ``clk`` at a period of 10 ns. It may change
+``scan_en`` only in a cycle of at least 10 ns, between 1 ns and 4 ns after
+the rising edge of ``clk`` that starts the cycle, as seen at the pins. The
+next rising edge, which is the first to capture the new value, then comes at
+least 6 ns after the change.
+
+==================  ======================  ==================================
+clock               change after the edge   stable before the next edge
+==================  ======================  ==================================
+10 ns (shift)       0.1 to 0.4 cycles       at least 0.6 cycles
+1 ns (mission)      1 to 4 cycles           at least 6 cycles
+==================  ======================  ==================================
+
+A tester that runs ``clk`` at 1 ns around a change of ``scan_en`` must give
+no rising edge in the nine cycles after the edge that precedes the change,
+by stopping the clock or by stretching that cycle to 10 ns.
+
+The rule follows from the layout flow's constraints. Layout times
+``scan_en`` on the 1 ns clock with a multicycle path of 10 cycles for setup
+and 9 for hold, so a change launched at one rising edge is needed only at the
+edge 10 ns later, and its hold is checked against the launch edge itself.
+That is true only when no edge of ``clk`` falls between the two. The window
+ends at 4 ns because the port budget of mode ``shift`` is 4,000 ps. It starts
+at 1 ns because the port budgets count from the mean clock arrival at the
+registers, about 0.5 ns after the ``clk`` pin at SS, and a change must not
+reach the registers before the launch edge has been taken.
+
+``scan_en`` is timed in these places:
+
+=========================  =================================================
+where                      ``scan_en``
+=========================  =================================================
+layout flow                free, with the multicycle path above, so that
+                           shift paths and ``scan_en`` itself get hold repair
+sign-off, mode ``func``    held at 0 by case analysis
+sign-off, mode ``shift``   free, at the 10 ns period with the budget of the
+                           mode (6,000 ps at the slice's pins), from its port
+                           to the scan enable of every scan flop and the test
+                           enable of every clock gate; shift and functional
+                           paths are timed in the same mode
+flat timing                as in the two sign-off modes, across both levels
+scan shift simulation      driven by the rule above, which an assertion
+                           checks at every change of ``scan_en``
+=========================  =================================================
+
+Mode ``shift`` therefore signs off the paths that the multicycle path covers,
+at the period that the rule gives them. The scan shift simulation runs
+without delays. It checks the sequence that a tester must follow, not the
+timing of the netlist.

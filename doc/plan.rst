@@ -277,8 +277,11 @@ the first global placement. Scan flops have no reset pin, so every reset is
 synchronous. Each slice has three chains of about 380 flops, with ports
 declared in its RTL, and the top has eight. The flow's constraints leave
 ``scan_en`` free, so that shift paths through the clock gates get hold repair.
-The sign-off modes hold it by case analysis, 0 in ``func`` and 1 in ``shift``,
-where the clock runs at 10 ns.
+Mode ``func`` holds it at 0 by case analysis. Mode ``shift``, where the clock
+runs at 10 ns, leaves it free and times it from its port to every scan enable
+and clock-gate test enable, which is what the flow's multicycle path on
+``scan_en`` stands for. The tester's rule for ``scan_en`` is in the
+document *Integration notes*, section *Test*.
 
 Power
 -----

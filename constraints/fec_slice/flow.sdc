@@ -45,9 +45,10 @@ set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Layout leaves scan_en free, so that shift paths and the clock gates' test
-# enables get hold repair. It only changes in test, where clk runs at the 10 ns
-# shift period, so its paths get ten cycles for setup and keep hold at the
-# launch edge, and its budget is the one of mode shift.
+# enables get hold repair. The tester changes scan_en only in a cycle of the
+# 10 ns shift period (Integration notes, section Test), so its paths get ten
+# cycles for setup and keep hold at the launch edge, with the budget of mode
+# shift. Mode shift signs the same paths off at the 10 ns period.
 set_input_delay {*}$outside -max 6000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]

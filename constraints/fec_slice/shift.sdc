@@ -14,9 +14,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# shift mode holds scan_en high, so every scan flop loads its chain neighbour
-set_case_analysis 1 [get_ports scan_en]
-
 # neighbour drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -31,8 +28,12 @@ set outside [at_mean_arrival clk]
 # register means of the two levels (Plan, Partition budgets).
 
 # scan chains, spine side
-set_input_delay {*}$outside -max 6000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan_en is timed here, not held high, so that its own paths to the scan
+# flops and the clock gates' test enables are signed off at the shift period.
+# The flow's ten-cycle multicycle on scan_en stands for this check.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 6000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 6000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
