@@ -257,13 +257,30 @@ Clocking
 --------
 
 ``clk`` enters at the west edge at the spine's height and runs east on a trunk
-along the spine. The top tree balances the eight slice clock pins, each with
-the slice's own insertion delay taken from its timing view, against the top's
-registers. Inside a slice the SRAM clock gates are taken about 60 ps ahead of
-the register tree, so that the 50 ps of hold at the SRAM inputs is met by skew
-rather than by delay buffers. The read side has the setup margin to pay for
-it: read data reaches the write data pins about 320 ps after the clock edge in
-a 1,000 ps cycle.
+of BUFx24 repeaters along the spine to its middle, where two equal branches
+run to the middles of the two column pairs. Each branch drives a leaf buffer
+at the middle of each of its columns, under which the tree builder balances
+the top's registers of that column, and a slice buffer in the spine between
+the clock pins of the column's two slices, a stage ahead of the leaves.
+
+The slices' registers see the clock at their pin plus the mean latency of
+their own tree, which the slice's views step writes for each corner (185 ps at
+SS and 101 ps at FF on the last routed slice). The top's tree is balanced on
+the mean arrival over the registers of both levels, because the port budgets
+of both levels and the flat timing count from it: delay stages go in front of
+the four leaves or the four slice buffers until the top's register mean lies
+within a few picoseconds of the slices' at SS. The same stages then bring FF
+within about 10 ps, since buffers slow down alike at both corners.
+
+Inside a slice the SRAM clock gates are taken off the clock net before the
+register tree is built, placed beside their macros' clock pins at the outer
+ends of the channels, and fed from a branch of their own, made of SLVT cells:
+a BUFx24 root at the clock pin and a BUFx12f leaf for each channel. The macros'
+clock pins thus lead the register mean by about 90 ps at SS and 35 ps at FF,
+so that the 50 ps of hold at the SRAM inputs is met by skew rather than by
+delay buffers, with no delay stage in front of the register tree. The read
+side has the setup margin to pay for it: read data reaches the write data pins
+about 320 ps after the clock edge in a 1,000 ps cycle.
 
 Clock gates are the ASAP7 ICG cell behind the wrapper ``clock_gate``, with the
 test enable on ``scan_en``. Each macro's ``rclk`` and ``wclk`` and each row of

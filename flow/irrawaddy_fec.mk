@@ -123,8 +123,15 @@ IRRAWADDY_FEC_LAYOUT = $(IRRAWADDY_FEC_KIT) \
   RCX_RULES=$(ASAP7)/rcx_patterns.rules \
   REPORT_DIR=$(IRRAWADDY_FEC_BUILD)
 
+# The slices' clock pins hang on the trunk a stage ahead of the registers'
+# trees, and delay stages on one side or the other bring the top's register
+# mean within CLOCK_BALANCE ps of the slices' at the slow corner.
 IRRAWADDY_FEC_CTS_SETTINGS = \
   TRUNK_CELL=BUFx24_ASAP7_75t_R \
+  SLICE_LATENCY_SLOW=$(SLICE_VIEWS)/fec_slice_SS.latency \
+  SLICE_LATENCY_FAST=$(SLICE_VIEWS)/fec_slice_FF.latency \
+  CLOCK_DELAY_CELLS='BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx24_ASAP7_75t_R' \
+  CLOCK_BALANCE=5 \
   TRUNK_SPACING=160 \
   CLOCK_MAX_SKEW=30 \
   CLOCK_MAX_SLEW=60
@@ -141,7 +148,8 @@ IRRAWADDY_FEC_FINAL_SETTINGS = \
   FILL_CELLS='$(foreach flavour,$(FEC_SLICE_FLAVOURS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))' \
   TAP_CELL=TAPCELL_ASAP7_75t_R
 
-IRRAWADDY_FEC_VIEWS = $(SLICE_VIEWS)/fec_slice_SS.lib $(SLICE_VIEWS)/fec_slice_FF.lib
+IRRAWADDY_FEC_VIEWS = $(SLICE_VIEWS)/fec_slice_SS.lib $(SLICE_VIEWS)/fec_slice_FF.lib \
+  $(SLICE_VIEWS)/fec_slice_SS.latency $(SLICE_VIEWS)/fec_slice_FF.latency
 
 .PHONY: irrawaddy_fec-cts irrawaddy_fec-route irrawaddy_fec-eco irrawaddy_fec-final irrawaddy_fec-gds
 irrawaddy_fec-cts: $(IRRAWADDY_FEC_BUILD)/06_cts.odb

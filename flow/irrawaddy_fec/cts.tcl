@@ -56,11 +56,20 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   set net [trunk_buffer repeater_$index [expr {$index * $stride}] $net]
 }
 set center_net [trunk_buffer center $center_x $net]
+# Each branch also drives one buffer a column in the spine, between the clock
+# pins of the column's two slices, a stage ahead of the registers' trees.
 set leaf_nets {}
+set slice_nets {}
 foreach side {0 1} {
   set branch_net [trunk_buffer branch_$side [lindex $branch_x $side] $center_net]
   foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
     lappend leaf_nets [trunk_buffer leaf_$column [lindex $leaf_x $column] $branch_net]
+    set pins_x {}
+    foreach row {n s} {
+      lassign [[[dict get $slices $row$column] findITerm clk] getAvgXY] found x y
+      lappend pins_x [microns $x]
+    }
+    lappend slice_nets [trunk_buffer slices_$column [expr {([lindex $pins_x 0] + [lindex $pins_x 1]) / 2}] $branch_net]
   }
 }
 puts [format "trunk: %d repeaters %.1f um apart to the middle at %.1f um, branches at %.1f and %.1f um, leaves at %s um" \
@@ -76,6 +85,10 @@ foreach iterm $sinks {
   }
   if {[[$inst getMaster] isBlock]} {
     regexp {_[ns]([0-3])$} [$inst getName] -> column
+    $iterm disconnect
+    $iterm connect [lindex $slice_nets $column]
+    dict set leaf_of [$inst getName] [[lindex $slice_nets $column] getName]
+    continue
   } else {
     set x [microns [lindex [$inst getLocation] 0]]
     set column 0
@@ -129,6 +142,116 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 report_leaf_latencies
+
+# balance between the levels
+# A slice's registers see the clock at its pin plus the mean latency of its
+# own tree, which its views step writes for each corner. Delay stages go in
+# front of the four leaves when the slices are late, or in front of the four
+# slice buffers when they are early, each the cell that brings the two means
+# nearest at the slow corner, until they are within the balance.
+proc read_latency {file} {
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  return $value
+}
+set slice_latency [dict create slow [read_latency $::env(SLICE_LATENCY_SLOW)] fast [read_latency $::env(SLICE_LATENCY_FAST)]]
+
+proc level_means {corner} {
+  set registers {}
+  set slices {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [expr {$arrival + [dict get $::slice_latency $corner]}]
+    } else {
+      lappend registers $arrival
+    }
+  }
+  list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+    [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]
+}
+
+proc report_balance {stage} {
+  foreach corner {slow fast} {
+    lassign [level_means $corner] top slices
+    puts [format "%s %s: top registers %.1f ps, slice registers %.1f ps, slices %+.1f ps" \
+      $stage $corner $top $slices [expr {$slices - $top}]]
+  }
+}
+
+# A stage is one buffer in front of each of the four leaves or slice
+# buffers. Its cell is chosen by trying each in turn, and the stage is taken
+# out again, by hand, when none brings the means nearer.
+proc stage_targets {gap} {
+  lmap column {0 1 2 3} {
+    $::block findInst [expr {$gap > 0 ? "clock_trunk_leaf_$column" : "clock_trunk_slices_$column"}]
+  }
+}
+
+proc remove_stage {buffers} {
+  foreach buffer $buffers {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_balance before
+for {set stage 0} {$stage < 8} {incr stage} {
+  lassign [level_means slow] top slices
+  set gap [expr {$slices - $top}]
+  if {abs($gap) <= $::env(CLOCK_BALANCE)} {
+    break
+  }
+  set buffers {}
+  foreach inst [stage_targets $gap] {
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $::env(CLOCK_DELAY_CELLS) 0] \
+      -load_pins [list [get_pins [$inst getName]/A]] \
+      -buffer_name clock_balance_${stage}_[$inst getName] -net_name clknet_balance_${stage}_[$inst getName] \
+      -location [list [microns $x] [microns [expr {$y + [database_units 0.270]}]]]]
+    lappend buffers [$block findInst [get_name $buffer]]
+  }
+  set best ""
+  foreach cell $::env(CLOCK_DELAY_CELLS) {
+    foreach buffer $buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
+    lassign [level_means slow] trial_top trial_slices
+    set trial_gap [expr {$trial_slices - $trial_top}]
+    if {$best eq "" || abs($trial_gap) < abs([lindex $best 1])} {
+      set best [list $cell $trial_gap]
+    }
+  }
+  lassign $best cell trial_gap
+  if {abs($trial_gap) >= abs($gap)} {
+    remove_stage $buffers
+    break
+  }
+  foreach buffer $buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "balance stage %d: %s in front of the %s, slices %+.1f ps from the top" $stage $cell \
+    [expr {$gap > 0 ? "leaves" : "slice buffers"}] $trial_gap]
+}
+report_balance balanced
 
 # port budgets from the mean arrival of the tree, then repair at both corners
 set ::clock_tree_built 1

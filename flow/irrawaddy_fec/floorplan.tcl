@@ -205,20 +205,24 @@ proc spread_pins {names layer edge from to} {
   }
 }
 
-set north_top [expr {$die_height - $margin}]
-set spine_bottom [expr {$margin + $slice_height}]
+# Pins follow the rows as placed, which sit on the tracks a little off the
+# planned heights.
+set north_bottom [edge n0 yMin]
+set north_top [edge n0 yMax]
+set south_bottom [edge s0 yMin]
+set spine_bottom [edge s0 yMax]
 
 # data: bit 0 at the top of the west and east edges
-spread_pins [lreverse [bus_bits mb_data 0 255]] M4 west $north_y $north_top
-spread_pins [lreverse [bus_bits mb_data 256 511]] M4 west $margin $spine_bottom
-spread_pins [lreverse [bus_bits tx_data 0 255]] M4 east $north_y $north_top
-spread_pins [lreverse [bus_bits tx_data 256 511]] M4 east $margin $spine_bottom
+spread_pins [lreverse [bus_bits mb_data 0 255]] M4 west $north_bottom $north_top
+spread_pins [lreverse [bus_bits mb_data 256 511]] M4 west $south_bottom $spine_bottom
+spread_pins [lreverse [bus_bits tx_data 0 255]] M4 east $north_bottom $north_top
+spread_pins [lreverse [bus_bits tx_data 256 511]] M4 east $south_bottom $spine_bottom
 
 # descriptors, handshakes, clock and reset at the spine
 set west_spine [concat [bus_bits mb_desc 32 63] {mb_ready rst_n clk mb_valid} [bus_bits mb_desc 0 31]]
-spread_pins $west_spine M4 west $spine_bottom $north_y
+spread_pins $west_spine M4 west $spine_bottom $north_bottom
 set east_spine [concat [bus_bits tx_desc 32 63] {tx_credit tx_valid} [bus_bits tx_desc 0 31]]
-spread_pins $east_spine M4 east $spine_bottom $north_y
+spread_pins $east_spine M4 east $spine_bottom $north_bottom
 
 # loss reports at the west end of the north edge
 spread_pins [concat lr_valid [bus_bits lr_data 0 31]] M5 north 2.0 [expr {$west_width - 4.0}]
