@@ -47,13 +47,15 @@ define irrawaddy_fec_run
 	if [ $$status -ne 0 ]; then rm -f $@; tail -20 $(4)/$(2).log; exit $$status; fi
 endef
 
-.PHONY: irrawaddy_fec irrawaddy_fec-views irrawaddy_fec-synth irrawaddy_fec-floorplan irrawaddy_fec-pdn irrawaddy_fec-place FORCE
+.PHONY: irrawaddy_fec irrawaddy_fec-views irrawaddy_fec-synth irrawaddy_fec-floorplan irrawaddy_fec-pdn irrawaddy_fec-place
+.PHONY: irrawaddy_fec-place-check FORCE
 irrawaddy_fec: irrawaddy_fec-place irrawaddy_fec-final irrawaddy_fec-gds
 irrawaddy_fec-views: fec_slice-views
 irrawaddy_fec-synth: $(IRRAWADDY_FEC_BUILD)/01_synth.v
 irrawaddy_fec-floorplan: $(IRRAWADDY_FEC_BUILD)/02_floorplan.odb
 irrawaddy_fec-pdn: $(IRRAWADDY_FEC_BUILD)/03_pdn.odb
-irrawaddy_fec-place: $(IRRAWADDY_FEC_BUILD)/05_report.log $(IRRAWADDY_FEC_BUILD)/place.png
+irrawaddy_fec-place: $(IRRAWADDY_FEC_BUILD)/04_place.checked $(IRRAWADDY_FEC_BUILD)/05_report.log $(IRRAWADDY_FEC_BUILD)/place.png
+irrawaddy_fec-place-check: $(IRRAWADDY_FEC_BUILD)/04_place.checked
 
 # 01 synthesis
 $(IRRAWADDY_FEC_BUILD)/01_synth.inputs: $(IRRAWADDY_FEC_RTL) $(SLICE_VIEWS)/fec_slice_SS.lib \
@@ -96,6 +98,34 @@ $(IRRAWADDY_FEC_BUILD)/04_place.inputs: $(IRRAWADDY_FEC_BUILD)/03_pdn.odb $(SLIC
 $(IRRAWADDY_FEC_BUILD)/04_place.odb: $(IRRAWADDY_FEC_BUILD)/04_place.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) $(IRRAWADDY_FEC_PLACE_SETTINGS) FLOW_SDC=constraints/irrawaddy_fec/flow.sdc \
 	  IN_DB=$(IRRAWADDY_FEC_BUILD)/03_pdn.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),04_place,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/place.tcl,$(IRRAWADDY_FEC_BUILD))
+
+# floorplan and scan targets of the placed top
+IRRAWADDY_FEC_FLOORPLAN_TARGETS = \
+  SLICE=fec_slice \
+  NORTH_ROW='u_slice_n0 u_slice_n1 u_slice_n2 u_slice_n3' \
+  SOUTH_ROW='u_slice_s0 u_slice_s1 u_slice_s2 u_slice_s3' \
+  NORTH_ORIENTATION=R0 \
+  SOUTH_ORIENTATION=MX \
+  OUTLINE_ASPECT=3 \
+  CHANNEL_LIMIT=$(CHECKS_CHANNEL_LIMIT) \
+  LEAST_MARGIN=2 \
+  EAST_REGION=12 \
+  SLICE_HALO=1.0 \
+  PIN_EDGES='mb_:west lr_:north tx_:east scan_:south clk:west rst_n:west' \
+  PIN_LAYERS='mb_:M4 lr_:M5 tx_:M4 scan_:M5 clk:M4 rst_n:M4' \
+  SPINE_PINS='mb_desc mb_valid mb_ready clk rst_n tx_desc tx_valid tx_credit' \
+  ROW_BUSES='mb_data tx_data' \
+  TOP_SIGNAL_LAYER=M7 \
+  POWER_LAYERS='M8 M9' \
+  SCAN_CHAIN_FLOPS=400
+
+$(IRRAWADDY_FEC_BUILD)/04_place.checked: $(IRRAWADDY_FEC_BUILD)/04_place.odb $(SLICE_LEF) \
+  scripts/check_top_floorplan.py scripts/layout_reader.py
+	$(call irrawaddy_fec_run,,04_check_floorplan,python3 scripts/check_top_floorplan.py \
+	  $(IRRAWADDY_FEC_FLOORPLAN_TARGETS) $(IRRAWADDY_FEC_PLACE_SETTINGS) \
+	  --def $(IRRAWADDY_FEC_BUILD)/04_place.def --netlist $(IRRAWADDY_FEC_BUILD)/01_synth.v \
+	  --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(SLICE_LEF),$(IRRAWADDY_FEC_BUILD))
+	@touch $@
 
 # 05 reports at the slow corner in mode func, and a picture
 $(IRRAWADDY_FEC_BUILD)/bumps.toml: $(IRRAWADDY_FEC_BUILD)/03_pdn.odb

@@ -40,13 +40,14 @@ define checks_run
 	if [ $$status -ne 0 ]; then tail -20 $(CHECKS_BUILD)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: checks flat-timing vt-mix utilization bus-plan port-clocks checks-placed
-checks: flat-timing vt-mix utilization bus-plan port-clocks
+.PHONY: checks flat-timing vt-mix utilization bus-plan port-clocks top-floorplan checks-placed
+checks: flat-timing vt-mix utilization bus-plan port-clocks top-floorplan
 flat-timing: $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/flat/$(mode)_$(corner).passed))
 vt-mix: $(CHECKS_BUILD)/vt_mix.passed
 utilization: $(CHECKS_BUILD)/utilization.passed
 bus-plan: $(CHECKS_BUILD)/bus_plan.rst
 port-clocks: $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/port_clocks_$(corner).passed)
+top-floorplan: $(CHECKS_BUILD)/top_floorplan.passed
 
 # flat timing, one session for each mode and corner
 # A run that times the design leaves its report and net slack even where it
@@ -107,6 +108,14 @@ $(CHECKS_BUILD)/utilization.passed: $(CHECKS_SLICE_FLOORPLAN) $(CHECKS_SLICE_DEF
 	  --slice-def $(CHECKS_SLICE_DEF) --top-def $(CHECKS_TOP_DEF) --lef $(CHECKS_LEFS) \
 	  --target $(CHECKS_START_UTILIZATION) --tolerance $(CHECKS_UTILIZATION_TOLERANCE) \
 	  --channel-limit $(CHECKS_CHANNEL_LIMIT) --report $(CHECKS_BUILD)/utilization.rpt)
+	@touch $@
+
+# the top's floorplan and scan targets, with the settings of its flow
+$(CHECKS_BUILD)/top_floorplan.passed: $(CHECKS_TOP_DEF) $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_LEF) \
+  scripts/check_top_floorplan.py scripts/layout_reader.py
+	$(call checks_run,top_floorplan,python3 scripts/check_top_floorplan.py \
+	  $(IRRAWADDY_FEC_FLOORPLAN_TARGETS) $(IRRAWADDY_FEC_PLACE_SETTINGS) \
+	  --def $(CHECKS_TOP_DEF) --netlist $(CHECKS_TOP_NETLIST) --lef $(FEC_SLICE_TECH_LEF) $(CHECKS_LEFS))
 	@touch $@
 
 # bus plan, from both routed layouts and the flat timing
