@@ -44,20 +44,24 @@ signoff: fec_slice irrawaddy_fec
 # The flat timing reports go with them whatever their verdict, which is
 # printed above and judged by make signoff.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_SDC = func shift
 
 .PHONY: handoff
-handoff: fec_slice irrawaddy_fec bus-plan
+handoff: fec_slice irrawaddy_fec irrawaddy_fec-abstract bus-plan
 	-$(MAKE) -k flat-timing
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/flat
+	mkdir -p $(HANDOFF)/constraints/fec_slice $(HANDOFF)/constraints/irrawaddy_fec $(HANDOFF)/flat
 	cp $(BUILD)/irrawaddy_fec/final.gds $(HANDOFF)/irrawaddy_fec.gds
 	cp $(BUILD)/irrawaddy_fec/final.v $(HANDOFF)/irrawaddy_fec.v
 	cp $(BUILD)/irrawaddy_fec/final.def $(HANDOFF)/irrawaddy_fec.def
 	cp $(BUILD)/signoff/irrawaddy_fec/parasitics/SS.spef $(HANDOFF)/irrawaddy_fec_SS.spef
 	cp $(BUILD)/signoff/irrawaddy_fec/parasitics/FF.spef $(HANDOFF)/irrawaddy_fec_FF.spef
+	cp $(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec.lef $(HANDOFF)/
+	cp $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec_$(corner).lib) $(HANDOFF)/
 	cp $(BUILD)/fec_slice/final.gds $(HANDOFF)/fec_slice.gds
 	cp $(BUILD)/fec_slice/views/fec_slice.lef $(BUILD)/fec_slice/views/fec_slice.v $(HANDOFF)/
 	cp $(BUILD)/fec_slice/views/fec_slice_*.lib $(BUILD)/fec_slice/views/fec_slice_*.spef $(HANDOFF)/
-	cp -r constraints/fec_slice constraints/irrawaddy_fec $(HANDOFF)/constraints/
+	cp $(foreach mode,$(HANDOFF_SDC),constraints/fec_slice/$(mode).sdc) $(HANDOFF)/constraints/fec_slice/
+	cp $(foreach mode,$(HANDOFF_SDC),constraints/irrawaddy_fec/$(mode).sdc) $(HANDOFF)/constraints/irrawaddy_fec/
 	cp $(BUILD)/checks/bus_plan.rst $(HANDOFF)/
 	cp $(BUILD)/checks/flat/*.rpt $(HANDOFF)/flat/

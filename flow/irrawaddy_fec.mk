@@ -247,3 +247,63 @@ IRRAWADDY_FEC_GDS_INPUTS = \
 $(IRRAWADDY_FEC_BUILD)/final.gds: $(IRRAWADDY_FEC_BUILD)/final.odb $(SLICE_GDS) $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/stream.py
 	$(call irrawaddy_fec_run,,11_gds,$(PYTHON_EXE) $(IRRAWADDY_FEC_FLOW)/stream.py \
 	  --def $(IRRAWADDY_FEC_BUILD)/final.def $(IRRAWADDY_FEC_GDS_INPUTS) --out $@,$(IRRAWADDY_FEC_BUILD))
+
+# 12 views for chip integration, each in a session of its own
+# The timing views are written from the routed database with the slices as
+# their own views and the parasitics of the top's sign-off run.
+IRRAWADDY_FEC_VIEW_DIR = $(IRRAWADDY_FEC_BUILD)/views
+IRRAWADDY_FEC_VIEW_SDC = constraints/irrawaddy_fec/flow.sdc
+IRRAWADDY_FEC_PARASITICS = $(BUILD)/signoff/irrawaddy_fec/parasitics
+IRRAWADDY_FEC_CORNERS = SS TT FF
+IRRAWADDY_FEC_VIEW_LIBS_SS = $(FEC_SLICE_SLOW_LIBS) $(SLICE_VIEWS)/fec_slice_SS.lib
+IRRAWADDY_FEC_VIEW_LIBS_TT = $(subst _SS_,_TT_,$(FEC_SLICE_SLOW_LIBS)) $(SLICE_VIEWS)/fec_slice_TT.lib
+IRRAWADDY_FEC_VIEW_LIBS_FF = $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS)) $(SLICE_VIEWS)/fec_slice_FF.lib
+IRRAWADDY_FEC_SUPPLY_PIN_LAYERS = M8 M9
+
+.PHONY: irrawaddy_fec-abstract
+irrawaddy_fec-abstract: $(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec.lef \
+  $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec_$(corner).lib) \
+  $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(IRRAWADDY_FEC_VIEW_DIR)/readback_$(corner).passed)
+
+$(IRRAWADDY_FEC_VIEW_DIR)/views.inputs: $(IRRAWADDY_FEC_BUILD)/final.odb \
+  $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(SLICE_VIEWS)/fec_slice_$(corner).lib $(IRRAWADDY_FEC_PARASITICS)/$(corner).spef) \
+  $(IRRAWADDY_FEC_VIEW_SDC) $(IRRAWADDY_FEC_FLOW)/abstract.tcl $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(TOP_PNR) SUPPLY_PIN_LAYERS=$(IRRAWADDY_FEC_SUPPLY_PIN_LAYERS) \
+	  $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(IRRAWADDY_FEC_VIEW_LIBS_$(corner))))
+
+$(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec.lef: $(IRRAWADDY_FEC_VIEW_DIR)/views.inputs
+	$(call irrawaddy_fec_run,IN_DB=$(IRRAWADDY_FEC_BUILD)/final.odb VIEW=lef VIEW_FILE=$@ \
+	  SUPPLY_PIN_LAYERS='$(IRRAWADDY_FEC_SUPPLY_PIN_LAYERS)',12_view_lef,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/abstract.tcl,$(IRRAWADDY_FEC_VIEW_DIR))
+
+define irrawaddy_fec_view
+$(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec_$(1).lib: $(IRRAWADDY_FEC_VIEW_DIR)/views.inputs
+	$$(call irrawaddy_fec_run,IN_DB=$(IRRAWADDY_FEC_BUILD)/final.odb VIEW=$(1) VIEW_FILE=$$@ \
+	  VIEW_LIBS='$(strip $(IRRAWADDY_FEC_VIEW_LIBS_$(1)))' VIEW_SDC=$(IRRAWADDY_FEC_VIEW_SDC) \
+	  SPEF_FILE=$(IRRAWADDY_FEC_PARASITICS)/$(1).spef,12_view_$(1),$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/abstract.tcl,$(IRRAWADDY_FEC_VIEW_DIR))
+endef
+$(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(eval $(call irrawaddy_fec_view,$(corner))))
+
+# read-back of the views in a wrapper, linked and timed at each corner
+# It fails on a link error, a port that differs from the routed netlist, a
+# pin without an arc or an unconstrained path.
+IRRAWADDY_FEC_WRAPPER = tests/cases/irrawaddy_fec_wrapper.v
+IRRAWADDY_FEC_WRAPPER_SDC = tests/cases/irrawaddy_fec_wrapper.sdc
+
+$(IRRAWADDY_FEC_VIEW_DIR)/ports.tsv: $(IRRAWADDY_FEC_BUILD)/final.odb $(SLICE_VIEWS)/fec_slice_SS.lib scripts/view_readback.tcl
+	@mkdir -p $(@D)
+	$(call irrawaddy_fec_run,STEP=netlist TOP=irrawaddy_fec NETLIST=$(IRRAWADDY_FEC_BUILD)/final.v \
+	  LIBS='$(strip $(IRRAWADDY_FEC_VIEW_LIBS_SS))' PORT_TABLE=$@,12_readback_netlist, \
+	  $(TOP_PNR) scripts/view_readback.tcl,$(IRRAWADDY_FEC_VIEW_DIR))
+
+define irrawaddy_fec_readback
+$(IRRAWADDY_FEC_VIEW_DIR)/readback_$(1).passed: $(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec.lef \
+  $(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec_$(1).lib $(IRRAWADDY_FEC_VIEW_DIR)/ports.tsv \
+  $(IRRAWADDY_FEC_WRAPPER) $(IRRAWADDY_FEC_WRAPPER_SDC) scripts/view_readback.tcl
+	$$(call irrawaddy_fec_run,STEP=views TOP=irrawaddy_fec WRAPPER=$(IRRAWADDY_FEC_WRAPPER) WRAPPER_TOP=irrawaddy_fec_wrapper \
+	  SDC=$(IRRAWADDY_FEC_WRAPPER_SDC) TECH_LEF=$(FEC_SLICE_TECH_LEF) CELL_LEFS='$(strip $(FEC_SLICE_CELL_LEFS))' \
+	  LIBS='$(strip $(subst _SS_,_$(1)_,$(FEC_SLICE_SLOW_LIBS)))' VIEW_LEF=$(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec.lef \
+	  VIEW_LIB=$(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec_$(1).lib PORT_TABLE=$(IRRAWADDY_FEC_VIEW_DIR)/ports.tsv \
+	  REPORT=$$(@:.passed=.rpt),12_readback_$(1),$(TOP_PNR) scripts/view_readback.tcl,$(IRRAWADDY_FEC_VIEW_DIR))
+	@touch $$@
+endef
+$(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(eval $(call irrawaddy_fec_readback,$(corner))))
