@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 from layout_reader import LayoutError, read_def, read_lef
@@ -19,34 +20,47 @@ def cell_area(layout, masters):
     return area, macros
 
 
-# The logic rows are those that span the core beside the macro band, and the
-# start utilization is taken over them, as the floorplan sizes them.
+# The logic rows are the rows outside the macros' keep-outs, less their parts
+# in the macro channels, which a soft blockage keeps free for pin escapes, as
+# the floorplan sizes them.
+def soft_blockages(path, units):
+    with open(path) as file:
+        text = file.read()
+    boxes = []
+    for coordinates in re.findall(r"PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+        boxes.append(tuple(int(value) / units for value in coordinates))
+    return boxes
+
+
 def logic_rows(layout):
-    width = layout.die[2] - layout.die[0]
     heights = sorted({round(y, 4) for x, y, length in layout.rows})
     steps = [upper - lower for lower, upper in zip(heights, heights[1:]) if upper > lower]
     if not steps:
         raise LayoutError(f"{layout.path} has too few rows to tell their height")
     row_height = min(steps)
-    full = [y for x, y, length in layout.rows if length > width / 2]
-    if not full:
-        raise LayoutError(f"{layout.path} has no row across the core")
-    top = max(full) + row_height
-    bottom = min(full)
-    return width * (top - bottom), top
+    channels = soft_blockages(layout.path, layout.units)
+    if not channels:
+        raise LayoutError(f"{layout.path} has no macro channel")
+    area = 0.0
+    for x, y, length in layout.rows:
+        area += length * row_height
+        for left, bottom, right, top in channels:
+            if bottom <= y + 1e-6 and y + row_height <= top + 1e-6:
+                area -= max(0.0, min(right, x + length) - max(left, x)) * row_height
+    return area, len(channels)
 
 
 def utilization(path, masters):
     layout = read_def(path, wires=False)
     cells, macros = cell_area(layout, masters)
-    logic_area, top = logic_rows(layout)
+    logic_area, channel_count = logic_rows(layout)
     die = layout.die
     core_area = (die[2] - die[0]) * (die[3] - die[1])
     return {
         "layout": layout,
         "cells": cells,
         "logic_area": logic_area,
-        "logic_top": top,
+        "channels": channel_count,
         "logic": 100.0 * cells / logic_area,
         "core": 100.0 * (cells + macros) / core_area,
     }
@@ -120,8 +134,8 @@ def main():
         lines.append(f"{stage:<10} {figures['cells']:>13.1f} {figures['logic_area']:>16.1f} "
                      f"{figures['logic']:>10.1f} % {figures['core']:>10.1f} %   {figures['layout'].path}")
     lines.append("")
-    lines.append(f"Cell area counts standard cells other than taps, fillers and decaps. The logic rows end at "
-                 f"{start['logic_top']:.3f} um, below the macro band.")
+    lines.append(f"Cell area counts standard cells other than taps, fillers and decaps. The logic rows are the "
+                 f"rows outside the macros' keep-outs and the {start['channels']} macro channels.")
     lines.append(f"start target {arguments.target:g} % +- {arguments.tolerance:g} points over the logic rows")
     if abs(start["logic"] - arguments.target) > arguments.tolerance:
         failures.append(f"start utilization {start['logic']:.1f} %, target {arguments.target:g} +- "
