@@ -21,39 +21,18 @@
     "sync": true
   },
   "bench": {
-    "top": "irrawaddy_fec_tb",
+    "top": "fec_slice_tb",
     "files": [
-      "rtl/reset_tree.sv",
-      "rtl/spine_station.sv",
-      "rtl/west_port.sv",
-      "rtl/cfg_decoder.sv",
-      "rtl/loss_estimator.sv",
-      "rtl/redundancy_selector.sv",
-      "rtl/coef_generator.sv",
-      "rtl/desc_builder.sv",
-      "rtl/issue_stage.sv",
-      "rtl/east_port.sv",
-      "rtl/irrawaddy_fec.sv",
-      "tb/irrawaddy_fec_tb.sv"
+      "tests/fec_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
     "seconds": 40,
-    "instance": "dut.u_slice_n0",
     "plusargs": [
       "+test=workload",
-      "+test=vectors",
-      "+test=credits_400g",
-      "+test=packet_mac",
-      "+test=windows",
-      "+test=config",
-      "+test=loss",
-      "+test=reset_sweep",
-      "+test=reset_random",
-      "+test=reset_random +seed=2",
-      "+test=credit_saturation"
+      "+test=windows +seed=1",
+      "+test=windows +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

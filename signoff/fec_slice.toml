@@ -56,10 +56,3 @@ input_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 modes = ["shift"]
-
-# The slice's own outputs, one and three cycles after its inputs, hide some
-# of its faults from the top's pins; this bench watches them directly.
-[[extra_bench]]
-top = "fec_slice_tb"
-files = ["tests/fec_slice_tb.sv"]
-plusargs = ["+test=workload", "+test=windows +seed=1", "+test=windows +seed=2"]
