@@ -164,3 +164,94 @@ Second review
      - Configuration applies to every packet accepted after it. ``mb_ready``
        is low for three cycles after a configuration beat.
      - ``config``: a configuration beat directly before a window's first beat.
+
+Floorplan review
+----------------
+
+The floorplan was redesigned so that the slice rows fill the 3:1 die (document
+*Plan*, section *Floorplan*). One reviewer who had no part in it got the
+requirement and the revised section, and worked the cases below through it
+with the kit's views. The reviewer also found sound: the read, XOR and write
+path through each macro at SS (more than 500 ps of slack with the wire lengths
+of either band), the drain select to the output register, the edge pins'
+share of the M4 and M6 tracks (20 % and 31 %), the lanes over the north band
+on M6, the top's bus lengths against the pass-through limit, and the die
+equation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Each pair's keep-out counted apart (three north pairs of 28.38 x
+       29.08 um, two south pairs of 27.30 x 29.09 um) leaves 3,291 um2 of
+       logic, 55.0 % at start.
+     - serious
+     - None needed: the north pairs stand 0.16 um apart, so their keep-outs
+       overlap, and the floorplan sizes the slice on their union. The start
+       utilization is measured on the placed floorplan over the rows outside
+       the keep-outs and channels.
+     - Slice floorplan check (53.2 %) and ``make utilization`` (53.1 %).
+   * - F2
+     - With the planned row heights the slice's edge pins miss the top's M4
+       tracks by up to 18 nm in the mirrored row, and no y puts both M4 and
+       M6 pins on track with the kit's M6 offset.
+     - serious
+     - Both levels start their M6 tracks on the M4 offset (12 nm), and the top
+       places each row where its pins land on track, a few nanometres off the
+       planned height; the top's pins follow the rows as placed.
+     - Top floorplan check: every slice pin on the top's tracks in both rows;
+       routed top with no router violation.
+   * - F3
+     - A north channel mouth carries 256 data, 24 address, 8 control and 128
+       write-mask tie nets, 416 against about 460 vertical tracks.
+     - serious
+     - The tie cells and the SRAM clock gates stand in the channel beside
+       their pins, which the plan now states, so the mouth carries the data,
+       address and control nets only (about 63 %).
+     - Slice global route with no overflow, and detailed route with no
+       violation (run 12).
+   * - F4
+     - The plan put the addresses at the north edge. They are 14.7 to 16.9 um
+       up the pin side, and the north edge has 0.89 um above the band, less
+       than a keep-out, so no cell stands there.
+     - minor
+     - The pin order is given as in the macro's LEF, and the gates stand in
+       the channel beside the clock pins.
+     - Plan text.
+   * - F5
+     - Macros on whole rows put their pins on M4 tracks only every 2.16 um,
+       and a 9.5 um channel puts the second macro off the site grid.
+     - minor
+     - Macros are placed exactly, off the site grid, with their origin on the
+       M4 pitch; the 0.89 um strip above the north band and the sites beside
+       the macros lie inside the keep-outs.
+     - Slice floorplan check (macros legal, pins on tracks) and sign-off
+       ``placement`` and ``macros``.
+   * - F6
+     - The section's sums did not close: 2 x 72.1 + 11.9 + 2 x 2.2 is 160.5,
+       and 481.1 x 160.4 is 77,168.
+     - minor
+     - The plan quotes the floorplan scripts' exact terms.
+     - Plan text, from the floorplan logs of run 12 and 13.
+   * - F7
+     - With a lane through all three slice stages in every slice, the chain
+       would take 14 cycles.
+     - minor
+     - None needed: each lane passes six registers over the four slices, as
+       the plan's Data path states; the section now refers to it.
+     - ``make routed-latency``: 10 cycles on the routed netlists.
+   * - F8
+     - At the macros' Liberty power (about 5.9 mW a macro with both clocks
+       running) an M5 strap at one end of a macro's supply bar drops about
+       10 mV, and the channel rows float unless a strap crosses them.
+     - minor
+     - M5 straps every 2.64 um cross every macro and channel, and each pair
+       is moved by whole sites until no strap ends on a supply bar. The macro
+       clocks are gated, so the workload's power is below the Liberty figure.
+     - Sign-off ``ir`` at both levels (run 12 and 13).

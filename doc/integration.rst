@@ -1,79 +1,140 @@
 Integration notes
 =================
 
-irrawaddy-fec is delivered as one hard block, ``irrawaddy_fec``, which holds
-eight instances of the hardened partition ``fec_slice``. The ports and their
-behaviour are specified in the document *Interface*; the floorplan, clocking
-and budgets in the document *Plan*.
+irrawaddy-fec is delivered as one hard block, ``irrawaddy_fec``, of
+481.140 x 160.380 um, which holds eight instances of the hardened partition
+``fec_slice``. The ports and their behaviour are specified in the document
+*Interface*; the floorplan, clocking and budgets in the document *Plan*. The
+figures below come from the whole sign-off runs and the project's own checks
+on the layouts named in the README.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view and copies it to ``build/handoff``. The
-top's parasitics come from its whole sign-off run (``make signoff``), which
-must have run first. No abstract or timing view of the top itself is built.
+top's parasitics and timing views come from its whole sign-off run
+(``make signoff``), which must have run first.
 
-===============================  ==================================================
-view                             source
-===============================  ==================================================
-``irrawaddy_fec.gds``            top GDS with the slice GDS merged in every instance
-``irrawaddy_fec.v``              routed top netlist, slices as cells
-``irrawaddy_fec.def``            routed top layout
-``irrawaddy_fec_{SS,FF}.spef``   top parasitics, from the top's sign-off run
-``fec_slice.gds``                partition GDS
-``fec_slice.lef``                partition abstract
-``fec_slice_{SS,TT,FF}.lib``     partition timing views, one corner a session
-``fec_slice.v``                  routed partition netlist
-``fec_slice_{SS,FF}.spef``       partition parasitics
-``constraints/``                 SDC of both levels, modes ``func`` and ``shift``
-``bus_plan.rst``                 the bus plan, also in the document *Bus plan*
-``flat/``                        flat timing reports across both levels
-===============================  ==================================================
+==================================  ===================================================
+view                                what it is
+==================================  ===================================================
+``irrawaddy_fec.gds``               top GDS with the slice GDS merged in every instance
+``irrawaddy_fec.lef``               abstract of the top: signal pins, VDD and VSS on the
+                                    M8 and M9 straps, obstructions on M1 to M7
+``irrawaddy_fec_{SS,TT,FF}.lib``    timing model of the routed top, one corner a
+                                    session, with the slices as their own views
+``irrawaddy_fec.v``                 routed top netlist, slices as cells
+``irrawaddy_fec.def``               routed top layout
+``irrawaddy_fec_{SS,FF}.spef``      top parasitics, from the top's sign-off run
+``fec_slice.gds``                   partition GDS
+``fec_slice.lef``                   partition abstract
+``fec_slice_{SS,TT,FF}.lib``        partition timing views, one corner a session
+``fec_slice.v``                     routed partition netlist
+``fec_slice_{SS,FF}.spef``          partition parasitics
+``constraints/``                    SDC of both levels, modes ``func`` and ``shift``
+``bus_plan.rst``                    the bus plan, also in the document *Bus plan*
+``flat/``                           flat timing reports across both levels
+==================================  ===================================================
 
-The partition's timing views were written from the routed partition with its
-extracted parasitics. The SRAM macro has a typical timing view only, so every
-path that touches it is an estimate, derated by 10 % each way in the SDC.
+The timing views are written from the layout constraints without their
+driving cells, so that no port driver is counted into the arcs. The read-back
+of the top's views (``make irrawaddy_fec-abstract``) links a wrapper that
+instantiates the block on its LEF and Liberty and times it at each corner.
 ASAP7 has one set of RC rules, so the SS and FF parasitics are the same
 extraction.
+
+Clock
+-----
+
+``clk`` enters on the west edge at the spine's height, on M4. Port budgets
+count from the mean arrival of the clock at the registers of both levels,
+which the block's tree balances (document *Interface*, section *Port timing*).
+
+======  ====================  ==========================  =========================
+corner  mean arrival at the   spread at the port          slices' register mean
+        top's registers (ps)  registers (ps, limit 50)    less the top's (ps)
+======  ====================  ==========================  =========================
+SS      481                   9.8                         +8.7 to +12.6
+TT      360                   10.4                        +0.7 to +4.3
+FF      289                   11.2                        -3.2 to 0.0
+======  ====================  ==========================  =========================
+
+The clock slew at the register pins is at most 48 ps at TT. In mode ``shift``
+the clock runs at 10 ns.
 
 Connection
 ----------
 
-The message buffer drives ``mb_*`` on the west edge, with ``mb_data[255:0]``
-on the upper half and ``mb_data[511:256]`` on the lower half. Loss reports
-enter on the north edge at its west end. The MAC takes ``tx_*`` on the east
-edge in the same bit order. ``clk`` and ``rst_n`` enter on the west edge at
-the spine's height, and the scan ports lie on the south edge.
+The pins lie on the edges and layers below, and every pin is on its layer's
+track grid.
+
+==========  =====  ===========================================================
+edge        layer  pins
+==========  =====  ===========================================================
+west        M4     ``mb_data[255:0]`` beside the north slice row, bit 0 at the
+                   top; ``mb_desc``, ``mb_valid``, ``mb_ready``, ``clk`` and
+                   ``rst_n`` at the spine; ``mb_data[511:256]`` beside the
+                   south row
+north       M5     ``lr_valid`` and ``lr_data`` over the west region
+east        M4     ``tx_data[255:0]`` beside the north row, bit 0 at the top;
+                   ``tx_desc``, ``tx_valid`` and ``tx_credit`` at the spine;
+                   ``tx_data[511:256]`` beside the south row
+south       M5     ``scan_en`` and chains 0 to 7 under the west region, each
+                   slice column's chains under the channel west of it
+==========  =====  ===========================================================
 
 =======================  ==========================  ==================
 interface                input delay (ps)            output delay (ps)
 =======================  ==========================  ==================
 ``mb_*``                 400                         450
 ``lr_*``                 550
-``tx_*``                 400 (``tx_credit``)          450
+``tx_*``                 400 (``tx_credit``)         450
 others in ``func``       400                         450
 every port in ``shift``  4,000                       4,000
 =======================  ==========================  ==================
 
-Delays count from the mean clock arrival at the block's registers. Drivers
-are taken as ``BUFx2_ASAP7_75t_R`` and loads as 5 fF.
+Every minimum delay is 0 ps. Drivers are taken as ``BUFx2_ASAP7_75t_R`` and
+loads as 5 fF.
 
 The MAC must advertise at least 64 (``N_ROWS`` + 1) + L credits, where L is
-the credit loop (13 cycles plus the MAC's own delay), and must clear its
+the credit loop (13 cycles plus the MAC's own delay), 718 credits for a MAC
+that returns a credit one cycle after it takes a beat, and must clear its
 credit state whenever ``rst_n`` is low. The message buffer must restart at a
 message boundary after a reset. Both rules are in the document *Interface*,
 sections *Credits* and *Reset*.
 
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It passes four registers to every
+register of both levels, so all registers enter and leave reset in the same
+cycle, and ``mb_ready`` is low from the cycle after ``rst_n`` is first sampled
+low. The minimum reset length is 4 cycles. The first cycle in which
+``tx_credit`` counts and the first accepted transfer on each port are given in
+the document *Interface*, section *Reset*.
+
 Power
 -----
 
-The block's grid runs to M9. It is meant to be fed from bumps on M9 at a pitch
-of 40 um per rail over the SRAM bands of both slice rows, as placed by the
-flow and listed in the sign-off configuration as pad-sized feeds. The static
-drop limit of 3 % per rail is shared as 1.0 % inside a slice and 2.0 % at the
-top. The SRAM's Liberty charges energy on every edge of its clocks; the block
-gates both clocks of every macro by its enables, and the power figures use the
-Liberty values, which are above the requirement's estimate of 2 mW a macro.
+The block's grid has rails on M1 and M2, straps on M5 to M7 and a mesh on M8
+and M9 (2 um straps every 6 um), which are the supply pins. It is fed from
+bumps on M9, 40 um apart on each rail, in two rows over the north macro band
+of each slice row; ``signoff/irrawaddy_fec_bumps.toml`` lists their places.
+Each slice joins the top's grid through its M6 straps. The static drop limit of
+3 % per rail is shared as 1.0 % inside a slice and 2.0 % at the top; sign-off
+measured 0.45 % in the slice and 1.18 % at the top, both estimates (below).
+
+The SRAM's Liberty charges energy on every edge of its clocks; the block gates
+both clocks of every macro by its enables. The workload's power is 335 mW,
+326 mW of it in the 80 macros.
+
+SRAM views
+----------
+
+``fakeregfile_64x64`` has a typical timing and power view only. Every path
+that touches a macro is timed with that view derated by 10 % each way, and
+the power, the IR drop and those paths' slack are estimates. The macro has no
+layout; its GDS cell is empty and it is checked by its LEF pins.
 
 Test
 ----

@@ -38,6 +38,36 @@ with the slices in the order ``u_slice_n0`` to ``u_slice_n3``, then
 ``u_slice_s0`` to ``u_slice_s3``. In mode ``func`` ``scan_en`` must be 0 and
 ``scan_in`` is ignored.
 
+Port timing
+-----------
+
+Every input is sampled and every output launched by a register clocked by
+``clk``. Port budgets count from the mean arrival of the rising clock edge at
+the registers of both levels: the top's own registers and those inside the
+eight slices. The clock tree balances the two groups, so the mean over the
+top's own registers, which the top's sign-off takes, lies within 13 ps of
+that reference at SS and within 4 ps at FF. An input budget is the latest
+(and earliest) time after the reference at which the input may change; an
+output budget is the time that the receiver needs before the next reference
+edge.
+
+=========================================  ==========  ==========  ===========
+ports                                      mode        input (ps)  output (ps)
+=========================================  ==========  ==========  ===========
+``mb_valid``, ``mb_data``, ``mb_desc``     ``func``    400, min 0
+``mb_ready``                               ``func``                450, min 0
+``lr_valid``, ``lr_data``                  ``func``    550, min 0
+``tx_valid``, ``tx_data``, ``tx_desc``     ``func``                450, min 0
+``tx_credit``, ``rst_n``, ``scan_in``      ``func``    400, min 0
+``scan_en``                                ``func``    held at 0
+``scan_out``                               ``func``                450, min 0
+every port                                 ``shift``   4,000       4,000
+=========================================  ==========  ==========  ===========
+
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF. Mode
+``shift`` runs ``clk`` at 10 ns; the rule for ``scan_en`` is in the document
+*Integration notes*, section *Test*.
+
 Message buffer input
 --------------------
 

@@ -203,9 +203,10 @@ floorplan script solves the two, and the top floorplan script derives the die
 from the slice as placed, printing both sums.
 
 Each repair row is one ``fakeregfile_64x64`` of 8.36 x 28 um with all 208
-signal pins on one 28 um side on M4: read data at one end of that side, write
-data next to it, then the write mask, and the clocks, addresses and enables at
-the other end. The macros stand in mirrored pairs whose pin sides face a
+signal pins on one 28 um side on M4. Counted from the data end of that side,
+read data take 0.1 to 6.2 um, write data 7.4 to 13.5 um, the read and write
+addresses 14.7 to 16.9 um, the write mask 18.1 to 24.2 um, and the enables and
+clocks 25.4 to 25.8 um. The macros stand in mirrored pairs whose pin sides face a
 shared channel of 9.5 um, so a pair is 26.22 um wide. The pairs lie in two
 bands along the slice's long edges:
 
@@ -222,11 +223,13 @@ south              the other pairs (two), one at the west end and one at the
 
 The data pins of every macro thus open onto the logic between the bands,
 which forms a T: a strip of about 14 um across the slice between the bands,
-and the middle of the south edge between the two south pairs. The clocks and
-addresses of the north macros lie at the north edge and those of the south
-macros at the south edge, where the SRAM clock gates stand. The channels are
-kept free of logic by a soft blockage, for the pin escapes and the buffers
-that repair adds there, and every macro has a keep-out of 1.08 um. Each pair
+and the middle of the south edge between the two south pairs. The clock pins
+lie at the far end of each channel, near the north edge for the north band and
+near the south edge for the south pairs, and the SRAM clock gates stand in
+the channel beside them. The channels are kept free of logic by a soft
+blockage, for the pin escapes and the cells that repair adds there: the tie
+cell of each write-mask pin, which is tied high, and hold buffers. Every macro
+has a keep-out of 1.08 um. Each pair
 stands on whole sites where no M5 strap ends over the macros' M4 supply bars,
 and the flipped macros are lifted by 8 nm so that their pins lie on the M4
 tracks.
@@ -234,21 +237,29 @@ tracks.
 The ``in_`` pins lie on the west edge and the ``out_`` pins on the east edge at
 equal heights, on M4 and M6 in turn, over the height above the south pairs
 (about 29 to 71 um). Adjacent slices therefore join by straight wires across
-the column channel, and lanes pass over the macros on M6. ``clk``, ``rst_n``,
+the column channel, and lanes pass over the macros on M6. Each lane passes
+six registers over the four slices of its chain (section *Data path*), so the
+hops need no station of their own. ``clk``, ``rst_n``,
 ``scan_en`` and the scan ports face the spine on M5, between the two south
 pairs.
 
 At ``N_ROWS`` = 10 the slice synthesizes to 12,467 cells, macros and clock
 gates included; with scan flops and a tie cell for each tied load they take
 1,809 um2 as placed. At 53 % that is 3,414 um2 of logic, and with the keep-outs
-of the five pairs the slice is 102.0 x 72.1 um (7,354 um2). The die is
-481.1 x 160.4 um (77,165 um2), 3:1, with channels of 12.0 um between slice
-columns, a spine of 11.9 um and no empty margin beyond 2.2 um at the north
-and south edges.
+of the five pairs the slice is 102.006 x 72.090 um (267 rows, 7,354 um2). The
+floorplan check measures 53.2 % over the area outside the placed pairs and
+their keep-outs. The die is 481.140 x 160.380 um (77,165 um2): a west region
+of 25.104 um, four slices, three column channels of 11.994 um and an east
+region of 12.030 um wide, and two slices, a spine of 11.880 um and two
+margins of 2.160 um high.
 
 The south row is placed mirrored (MX), so that both rows face the spine with
-their clock and control pins. An edge pin lands on the top's M4 and M6 tracks
-in both orientations because the slice starts its M6 tracks on the M4 offset.
+their clock and control pins. The slice starts its M6 tracks on the M4 offset
+(12 nm), so that its edge pins lie on one residue of each layer's pitch, and
+the top starts its M4 and M6 tracks on the same offsets. The top then places
+each row where its pins land on those tracks, upright at a multiple of
+0.192 um and mirrored with its top edge at 0.024 um plus a multiple of
+0.192 um, which moves the rows a few nanometres off their planned heights.
 
 Slice signals use M1 to M6 and the top's signals M1 to M7. M8 and M9 carry
 only power.

@@ -20,9 +20,13 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 9      slice, port fix     sign-off        +80.6      0       +11.7      0         0      2,036        006_top_route_and_fixes
 10     top                 sign-off        +66.9      0       +6.9       0         0      1,946        006_top_route_and_fixes
 11     top, 15 ps hold     sign-off        +71.9      0       +14.8      0         0      1,951        007_flat_hold
+12     slice, two bands    sign-off        +93.6      0       +10.4      0         0      1,997        008_filled_die_and_clock_balance
+13     top, filled die     sign-off        +71.9      0       +8.2       0         0      2,102        008_filled_die_and_clock_balance
+14     slice, own bench    sign-off        +93.6      0       +10.4      0         0      1,997        005_mutants
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 (1) ideal clocks. (2) not recorded. DRC counts the router's markers (shorts
 and spacing); the KLayout deck found no marker beyond those that stock blocks
 also break in any run. Runs 5 to 11 are whole sign-off runs; figures of runs 9
-to 11 are excerpted in ``signoff/``.
+to 13 are excerpted in ``signoff/``. Run 13 failed only ``goals``, on a row of
+the pending list that no longer failed; the row was removed.

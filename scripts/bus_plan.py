@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from dataclasses import dataclass, field
@@ -295,6 +296,20 @@ def read_slack(paths):
     return runs
 
 
+# Setup is given at the slow corner and hold at the fast one, for each mode.
+def slack_columns(runs):
+    columns = []
+    for check, column, corner in (("setup", 0, "SS"), ("hold", 1, "FF")):
+        for path, table in runs:
+            label = os.path.splitext(os.path.basename(path))[0]
+            mode, _, run_corner = label.rpartition("_")
+            if run_corner == corner:
+                columns.append((f"{check} {corner} {mode} (ns)", column, [(path, table)]))
+    if not columns:
+        raise LayoutError("no flat slack table is named MODE_SS or MODE_FF")
+    return columns
+
+
 def worst(runs, bus, nets, column):
     values = []
     for path, table in runs:
@@ -340,16 +355,15 @@ def measure(bus, top, partition, runs):
                     ends.append(name)
     route += sorted(name for name in ends if name not in route)
 
-    setup = worst(runs, bus.name, top_nets, 0)
-    hold = worst(runs, bus.name, top_nets, 1)
+    slacks = [f"{worst(table, bus.name, top_nets, column):.3f}" for head, column, table in slack_columns(runs)]
     low, high = min(stations), max(stations)
     return (bus.name, str(len(starts)), f"{wire:.0f}", f"{longest:.0f}", str(high) if low == high else f"{low} to {high}",
-            " ".join(layers) if layers else "not routed", compress(route), f"{setup:.3f}", f"{hold:.3f}")
+            " ".join(layers) if layers else "not routed", compress(route), *slacks)
 
 
-def write_table(arguments, rows):
+def write_table(arguments, rows, runs):
     head = ("bus", "width", "top wire (um)", "longest bit (um)", "stations", "layers", "instances",
-            "setup slack (ns)", "hold slack (ns)")
+            *[head for head, column, table in slack_columns(runs)])
     estimate = " Both are estimated from placement, since the layouts are not routed." if arguments.placed else ""
     lines = [
         "Bus plan",
@@ -359,9 +373,9 @@ def write_table(arguments, rows):
         "wires at the top, summed over its bits. Longest bit adds the wires inside the slices that a bit passes, for "
         f"the longest bit.{estimate} Stations are the registers that a bit passes between the ends of the bus, other "
         "than the port registers and the three stages of the slice that takes a lane, and the highest count over the "
-        "bits is given. The instances are the bus's source, those that it passes and its destinations. The "
-        "slack is the worst over the paths through the bus's wires in the flat timing of both levels, at both corners "
-        "and in both modes.",
+        "bits is given. The instances are the bus's source, those that it passes and its destinations. Each "
+        "slack is the worst over the paths through the bus's wires in the flat timing of both levels, setup at SS and "
+        "hold at FF, in each mode.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -398,7 +412,7 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    write_table(arguments, rows)
+    write_table(arguments, rows, runs)
     for row in rows:
         print(" | ".join(row))
     return 0

@@ -2,6 +2,7 @@ CHECKS_BUILD = $(BUILD)/checks
 CHECKS_THREADS = 2
 CHECKS_MODES = func shift
 CHECKS_CORNERS = SS FF
+CHECKS_CLOCK_CORNERS = SS TT FF
 
 # routed layouts, netlists and parasitics of both levels
 CHECKS_SLICE_VIEWS = $(FEC_SLICE_BUILD)/views
@@ -10,16 +11,20 @@ CHECKS_SLICE_FLOORPLAN = $(FEC_SLICE_BUILD)/02_floorplan.def
 CHECKS_SLICE_NETLIST = $(CHECKS_SLICE_VIEWS)/fec_slice.v
 CHECKS_SLICE_SPEF_SS = $(CHECKS_SLICE_VIEWS)/fec_slice_SS.spef
 CHECKS_SLICE_SPEF_FF = $(CHECKS_SLICE_VIEWS)/fec_slice_FF.spef
+# ASAP7 has one set of RC rules, so the slice's typical parasitics are its SS extraction.
+CHECKS_SLICE_SPEF_TT = $(CHECKS_SLICE_VIEWS)/fec_slice_SS.spef
 CHECKS_TOP_DEF = $(IRRAWADDY_FEC_BUILD)/final.def
 CHECKS_TOP_NETLIST = $(IRRAWADDY_FEC_BUILD)/final.v
 CHECKS_TOP_PARASITICS = $(BUILD)/signoff/irrawaddy_fec/parasitics
 CHECKS_TOP_SPEF_SS = $(CHECKS_TOP_PARASITICS)/SS.spef
 CHECKS_TOP_SPEF_FF = $(CHECKS_TOP_PARASITICS)/FF.spef
+CHECKS_TOP_SPEF_TT = $(CHECKS_TOP_PARASITICS)/TT.spef
 CHECKS_SDC_DIR = constraints/irrawaddy_fec
 CHECKS_SLICE_LEF = $(CHECKS_SLICE_VIEWS)/fec_slice.lef
 CHECKS_LEFS = $(FEC_SLICE_CELL_LEFS) $(FEC_SLICE_MACRO_LEFS) $(CHECKS_SLICE_LEF)
 CHECKS_LIBS_SS = $(FEC_SLICE_SLOW_LIBS) $(FEC_SLICE_MACRO_LIBS)
 CHECKS_LIBS_FF = $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS)) $(FEC_SLICE_MACRO_LIBS)
+CHECKS_LIBS_TT = $(subst _SS_,_TT_,$(FEC_SLICE_SLOW_LIBS)) $(FEC_SLICE_MACRO_LIBS)
 CHECKS_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 CHECKS_CLOCKS = propagated
 CHECKS_LAYOUT = routed
@@ -46,7 +51,7 @@ flat-timing: $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$
 vt-mix: $(CHECKS_BUILD)/vt_mix.passed
 utilization: $(CHECKS_BUILD)/utilization.passed
 bus-plan: $(CHECKS_BUILD)/bus_plan.rst
-port-clocks: $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/port_clocks_$(corner).passed)
+port-clocks: $(foreach corner,$(CHECKS_CLOCK_CORNERS),$(CHECKS_BUILD)/port_clocks_$(corner).passed)
 top-floorplan: $(CHECKS_BUILD)/top_floorplan.passed
 
 # flat timing, one session for each mode and corner
@@ -93,7 +98,7 @@ $(CHECKS_BUILD)/port_clocks_$(1).passed: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NE
 	  TABLE=$(CHECKS_BUILD)/port_clocks_$(1).tsv $$(PNR) scripts/port_clocks.tcl)
 	@touch $$@
 endef
-$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_port_clocks,$(corner))))
+$(foreach corner,$(CHECKS_CLOCK_CORNERS),$(eval $(call checks_port_clocks,$(corner))))
 
 # vt mix of both levels
 $(CHECKS_BUILD)/vt_mix.passed: $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_SLICE_LEF) scripts/vt_mix.py scripts/layout_reader.py
@@ -150,4 +155,5 @@ checks-placed: $(CHECKS_PLACED)/fec_slice.spef $(CHECKS_PLACED)/irrawaddy_fec.sp
 	  CHECKS_SLICE_DEF=$(CHECKS_PLACED_SLICE_DEF) CHECKS_TOP_DEF=$(CHECKS_PLACED_TOP_DEF) \
 	  CHECKS_SLICE_NETLIST=$(CHECKS_PLACED)/fec_slice.v CHECKS_TOP_NETLIST=$(CHECKS_PLACED)/irrawaddy_fec.v \
 	  CHECKS_SLICE_SPEF_SS=$(CHECKS_PLACED)/fec_slice.spef CHECKS_SLICE_SPEF_FF=$(CHECKS_PLACED)/fec_slice.spef \
+	  CHECKS_SLICE_SPEF_TT=$(CHECKS_PLACED)/fec_slice.spef CHECKS_TOP_SPEF_TT=$(CHECKS_PLACED)/irrawaddy_fec.spef \
 	  CHECKS_TOP_SPEF_SS=$(CHECKS_PLACED)/irrawaddy_fec.spef CHECKS_TOP_SPEF_FF=$(CHECKS_PLACED)/irrawaddy_fec.spef
