@@ -122,11 +122,12 @@ bumps on M9, 40 um apart on each rail, in two rows over the north macro band
 of each slice row; ``signoff/irrawaddy_fec_bumps.toml`` lists their places.
 Each slice joins the top's grid through its M6 straps. The static drop limit of
 3 % per rail is shared as 1.0 % inside a slice and 2.0 % at the top; sign-off
-measured 0.45 % in the slice and 1.18 % at the top, both estimates (below).
+measured 0.45 % in the slice and 1.32 % at the top, both estimates (below).
 
 The SRAM's Liberty charges energy on every edge of its clocks; the block gates
-both clocks of every macro by its enables. The workload's power is 335 mW,
-326 mW of it in the 80 macros.
+both clocks of every macro by its enables. The workload's power is 372 mW,
+363 mW of it in the 80 macros; each slice counts with the 45.4 mW of its own
+bench's workload.
 
 SRAM views
 ----------

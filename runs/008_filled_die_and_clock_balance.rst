@@ -106,5 +106,10 @@ The top's hold at FF fell from +14.8 to +8.2 ps with its hold margin
 unchanged at 15 ps: the flow repairs on estimates, and the routed slack sits
 below the margin.
 
+Run 14 signed the slice off with its own bench (record 005), whose workload
+gives the slice 45.4 mW in place of 40.7 mW. The top counts each slice with
+its own run's power, so the top's power rose to 372.2 mW and its IR drop to
+1.32 %; the figure was recorded from a power run on the same layouts.
+
 Not done: the SRAM branch's lead is still set by a target at SS, and the
 slice's register tree was not made shallower than the tree builder gives.

@@ -27,6 +27,6 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 
 (1) ideal clocks. (2) not recorded. DRC counts the router's markers (shorts
 and spacing); the KLayout deck found no marker beyond those that stock blocks
-also break in any run. Runs 5 to 11 are whole sign-off runs; figures of runs 9
+also break in any run. Runs 5 to 14 are whole sign-off runs; figures of runs 9
 to 13 are excerpted in ``signoff/``. Run 13 failed only ``goals``, on a row of
 the pending list that no longer failed; the row was removed.

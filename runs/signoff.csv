@@ -22,7 +22,7 @@ irrawaddy_fec,excepted_endpoints,0
 irrawaddy_fec,exceptions,1
 irrawaddy_fec,hold_slack_ns,0.008234
 irrawaddy_fec,period_ns,1
-irrawaddy_fec,power_mw,334.538
+irrawaddy_fec,power_mw,372.15
 irrawaddy_fec,setup_slack_ns,0.071912
 irrawaddy_fec,synth_cells,7791
 irrawaddy_fec,timed_endpoints,20611
