@@ -23,10 +23,15 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 12     slice, two bands    sign-off        +93.6      0       +10.4      0         0      1,997        008_filled_die_and_clock_balance
 13     top, filled die     sign-off        +71.9      0       +8.2       0         0      2,102        008_filled_die_and_clock_balance
 14     slice, own bench    sign-off        +93.6      0       +10.4      0         0      1,997        005_mutants
+15     slice, release      sign-off        +93.6      0       +10.4      0         0      1,997        009_release_1_0
+16     top, release        sign-off        +71.9      0       +8.2       0         0      2,102        009_release_1_0
+17     slice, --release    sign-off        +93.6      0       +10.4      0         0      1,997        009_release_1_0
+18     top, --release      sign-off        +71.9      0       +8.2       0         0      2,102        009_release_1_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
-(1) ideal clocks. (2) not recorded. DRC counts the router's markers (shorts
-and spacing); the KLayout deck found no marker beyond those that stock blocks
-also break in any run. Runs 5 to 14 are whole sign-off runs; figures of runs 9
-to 13 are excerpted in ``signoff/``. Run 13 failed only ``goals``, on a row of
-the pending list that no longer failed; the row was removed.
+(1) ideal clocks. (2) not recorded. DRC counts the router's markers (shorts and
+spacing); the KLayout deck found no marker beyond those that stock blocks also
+break in any run. Runs 5 to 18 are whole sign-off runs; runs 15 to 18 are those
+of release 1.0, from a clean checkout, and runs 17 and 18 are excerpted in
+``signoff/``. Run 13 failed only ``goals``, on a row of the pending list that
+no longer failed; the row was removed.

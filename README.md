@@ -7,79 +7,87 @@ for every window of up to 32 blocks, and sprays source and repair packets over
 up to 16 paths. The design is in ASAP7 at 1.0 GHz: a top level with the port
 logic and five units, and eight instances of the hardened partition
 `fec_slice`, each holding ten two-port SRAMs, one per repair row (80 macros,
-107,421 cells in all by the sign-off count).
+107,478 cells in all by the sign-off count).
 
 ![Routed top level](doc/images/irrawaddy_fec_final.png)
 
-The routed top: the west region with the ports and units, two rows of four
-slices facing the clock and descriptor spine, and the east port. The picture
-is drawn by `make irrawaddy_fec` (flow/irrawaddy_fec/picture.tcl) and copied
-here by hand.
+The routed top, 481.1 x 160.4 um: the west region with the ports and units,
+two rows of four slices facing the clock and descriptor spine, and the east
+port. Each slice ([picture](doc/images/fec_slice_final.png)) holds three pairs
+of macros along its outer edge and one pair at each end of its inner edge.
+The pictures are drawn by the flows' picture stages and copied here by hand.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs and the project's own checks made on
-the layouts built from commit 7de912c (the flow and RTL are unchanged since),
-excerpted in [runs/signoff/](runs/signoff/).
+Release 1.0 is commit cf7e50b. Every figure below comes from the layouts that
+a clean checkout of that commit built with `make signoff`: its whole sign-off
+runs (runs 15 and 16 in [runs/runs.rst](runs/runs.rst); the `--release` runs 17
+and 18 are excerpted in [runs/signoff/](runs/signoff/)) and the project's own
+checks run by the same command
+([runs/009_release_1_0.rst](runs/009_release_1_0.rst)).
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +80.6 ps, top +71.9 ps, flat +9 ps | sign-off `slack`, `make checks` |
-| hold at FF | 8 ps uncertainty | slice +11.7 ps, top +14.8 ps, flat **-0.7 ps** (open, below) | sign-off `slack`, `make checks` |
+| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | sign-off `slack`, `make checks` |
+| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | sign-off `slack`, `make checks` |
 | modes | `func` and `shift` | both timed at SS, TT and FF | sign-off `slack` |
 | input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | sign-off `sdc` |
 | output delay | 450 ps to the MAC | in the SDC, held by sign-off | sign-off `sdc` |
-| Vt mix | SLVT at most 28 % of cells | 1.5 % overall (slice 0.4 %, top 10.7 %) | `make vt-mix` |
-| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.8 % by the own check | floorplan stage, `make utilization` |
-| channels | at most 12 um | columns 11.98 um, spine 11.88 um | `make utilization` |
-| outline | 3:1, long side west to east | 597.8 x 199.3 um | top floorplan stage |
-| pin edges | data west to east, loss reports north | as placed by the floorplan scripts | slice: `scripts/check_floorplan.py`; top: not checked by a script |
+| Vt mix | SLVT at most 28 % of cells | 4.3 % overall (slice 3.8 %, top 8.1 %) | `make vt-mix` |
+| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | floorplan stage, `make utilization` |
+| channels | at most 12 um | columns 11.99 um, spine 11.88 um | `make utilization`, top floorplan check |
+| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | sign-off `goals`, top floorplan check |
+| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | sign-off `goals` |
+| pin edges | data west to east, loss reports north | as placed, held by the top and slice floorplan checks | `make checks`, flow |
 | layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | sign-off `routing` |
-| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.41 %, top 1.16 % (estimates, see below) | sign-off `ir` |
+| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates, see below) | sign-off `ir` |
 | pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | bench, `make routed-latency` |
 | repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | bench, `make routed-latency` |
 | throughput | one beat per cycle | 512 Gbit/s | bench `workload` |
 
 ## Status
 
-Both levels are signed off by the sign-off command: the last whole runs gave
-SIGNOFF PASS for `fec_slice` (27 checks) and for `irrawaddy_fec` (29 checks,
-including `levels`, which reads the slice's run on the same GDS). The bench,
-coverage (100 % of lines and branches), mutants, equivalence, timing in both
-modes at SS, TT and FF with extracted parasitics, DRC, LVS, power and IR drop
-all pass at both levels. The latency checks pass on the routed netlists
-(`make routed-latency`), as do the scan shift through all 32 chains and the
-four-state reset run.
+Closed: both levels give SIGNOFF PASS in whole runs and in `--release` runs
+(runs 15 to 18, from a clean checkout with an empty build folder), and the
+project's own checks pass: flat timing across both levels in both modes at SS and FF, the Vt mix, utilization and channels, the
+clock arrival at the port registers of both levels, the top's floorplan
+check, the bus plan, the latency checks on the routed netlists, the scan shift
+through all 32 chains and the four-state reset run. The pending list
+([signoff/pending](signoff/pending)) is empty.
 
-The design is not yet signed off as the requirement defines it, because one of
-the project's own checks fails. Flat timing across both levels misses hold at
-FF by 0.7 ps on five output ports (`tx_desc[26]` is the worst). The flat run
-takes the port budgets' reference from the mean clock arrival over all
-registers of both levels, which lies about 78 ps later than the mean over the
-top's own registers that the top's sign-off uses, so an output with 15 ps of
-hold margin at the top reads negative there. Either the specification settles
-which registers the port budget counts from, or the top repairs its outputs
-against the flat reference. This and the other open items are listed in
-[signoff/pending](signoff/pending):
-
-- the top's pin sides are placed by script but held by no own check;
-- the flow's multicycle on `scan_en` (used only for repair) has no proof or
-  bench assertion;
-- the slice's mutant score needs its extra bench, which a release run does not
-  count.
-
-The SRAM macro has a typical timing and power view only, so every path through
-it, the power figures (334 mW at the top, 326 mW of it in the 80 macros) and
-the IR drop are estimates. ASAP7 has one set of RC rules, so the slow and fast
-corners share one extraction. The flat timing reads the top's parasitics from
-its sign-off run, and the bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)) is
-generated from the same data.
+Open and estimated: the SRAM macro has a typical timing and power view only,
+so every path through it, the power figures (372 mW at the top, 363 mW of it
+in the 80 macros) and the IR drop are estimates. ASAP7 has one set of RC
+rules, so the slow and fast corners share one extraction. The scan shift
+simulation runs without delays and checks the tester's sequence for
+`scan_en`, not its timing, which sign-off times in mode `shift`. Eight of the
+slice's 30 mutants survive every bench, none of which changes a slice output
+(record runs/005_mutants.rst).
 
 `N_ROWS` is 10, not the planned 8: a repair row costs about 1,150 cells a slice
 rather than the requirement's 2,000, and ten rows come nearest the planned size
-(record runs/003_row_count.rst). The design therefore has 80 SRAM macros and a
-wider slice. The RTL was frozen at commit ed04b84 ("Add the RTL of both levels
-with N_ROWS = 10").
+(record runs/003_row_count.rst). The design therefore has 80 SRAM macros. The
+RTL was frozen at commit ed04b84 ("Add the RTL of both levels with
+N_ROWS = 10") and has not changed since.
+
+## Hand-off views
+
+`make handoff` builds these into `build/handoff` from the layouts and the
+top's sign-off run ([doc/integration.rst](doc/integration.rst) says how they
+were made); for release 1.0 they came from runs 15 and 16.
+
+| view | what it is |
+|---|---|
+| `irrawaddy_fec.gds` | top GDS with the slice GDS merged in every instance |
+| `irrawaddy_fec.lef` | abstract of the top: pins, VDD and VSS on M8 and M9, obstructions |
+| `irrawaddy_fec_{SS,TT,FF}.lib` | timing model of the routed top, read back into a wrapper and timed |
+| `irrawaddy_fec.v`, `irrawaddy_fec.def` | routed top netlist and layout |
+| `irrawaddy_fec_{SS,FF}.spef` | top parasitics from its sign-off run |
+| `fec_slice.gds`, `fec_slice.lef` | partition GDS and abstract |
+| `fec_slice_{SS,TT,FF}.lib`, `fec_slice_{SS,FF}.spef` | partition timing views and parasitics |
+| `fec_slice.v` | routed partition netlist |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `bus_plan.rst`, `flat/` | the bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)) and the flat timing reports |
 
 ## Repository
 
@@ -117,5 +125,6 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make checks` | flat timing across both levels, Vt mix, utilization and channels, bus plan |
 | `make routed-latency` | latency checks of the top bench on the routed netlists |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain, and the four-state reset run |
+| `make irrawaddy_fec-abstract` | the top's LEF and Liberty views and their read-back (needs the top's sign-off run) |
 | `make handoff` | the hand-off views in `build/handoff` |
 | `bash .ci/run` | the CI run, which is the test command |
