@@ -255,3 +255,73 @@ equation.
        is moved by whole sites until no strap ends on a supply bar. The macro
        clocks are gated, so the workload's power is below the Liberty figure.
      - Sign-off ``ir`` at both levels (run 12 and 13).
+
+Closure findings
+----------------
+
+After both levels first passed sign-off, the layouts and their runs were read
+again against the requirement and the plan. These findings were fixed at
+their cause; runs/008 holds the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The slice of 131.1 x 54.8 um set a 3:1 die of 597.8 x 199.3 um whose
+       rows and spine took 121.5 um of its height: 37 % of the die was empty
+       (119,114 um2 against a goal of 80,000).
+     - serious
+     - Two macro bands and a slice shaped by 4 w + 73 = 3 (2 h + 16) at 53 %
+       (Plan, Floorplan); the floorplan review above.
+     - Sign-off ``goals`` at both levels (77,165 um2), top floorplan check,
+       runs 15 to 18.
+   * - C2
+     - The top's tree balanced the slices' clock pins by their views'
+       clock-tree paths, so the slices' registers were clocked 78 ps after the
+       top's at SS, and flat timing missed hold by 0.7 ps at five outputs.
+     - serious
+     - The slices hang a stage ahead of the leaves and delay stages bring the
+       two register means together, with the slice's register latency from its
+       views step (Plan, Clocking); the port reference is stated in the
+       document *Interface*, section *Port timing*.
+     - ``make port-clocks`` at SS, TT and FF, and flat timing in both modes
+       at SS and FF (hold +7 ps).
+   * - C3
+     - The slice's inputs had a minimum budget of 0 ps against a register
+       latency of about 270 ps, so each slice carried about 640 hold buffers.
+     - minor
+     - Minimum budgets from what drives the pins (Plan, Partition budgets).
+     - Slice sign-off ``sdc`` and ``slack`` (373 hold buffers), flat timing
+       across slice edges (hold +30 ps at FF).
+   * - C4
+     - The flow's 10-cycle multicycle on ``scan_en`` had no proof or
+       assertion, and both sign-off modes held ``scan_en`` by case analysis,
+       so no signed-off constraint stood behind it.
+     - minor
+     - Mode ``shift`` times ``scan_en`` at 10 ns; the tester's rule is in the
+       document *Integration notes*, section *Test*, and the scan shift
+       simulation asserts it at every change.
+     - Sign-off ``slack`` in mode ``shift`` at both levels, ``make scan-sim``.
+   * - C5
+     - No own check held the placed top's pin edges and layers, slice rows,
+       channels, outline or halos.
+     - minor
+     - A floorplan check of the top, run after its placement, in
+       ``make checks`` and in CI.
+     - Top floorplan check; bad DEFs with a moved slice, a pin on the wrong
+       edge or layer, or a 2.97:1 die each failed it.
+   * - C6
+     - The slice's mutant score needed an extra bench, which a release does
+       not count (25 of 30 with the top bench alone). A watcher in the top
+       bench cannot be used: sign-off rejects a bench that reaches inside the
+       design.
+     - minor
+     - The slice bench, which predicts every slice output in every cycle, is
+       the slice's own bench (runs/005).
+     - Slice ``mutants`` at release: 27 of 30 and 15 of 20 (run 17).
