@@ -12,7 +12,7 @@ N_ROWS     slice cells     top cells     total
 10         12,353          about 8,500   about 107,000
 =========  ==============  ============  ==============
 
-Slice counts include the macros and clock gates (gatesyn, SS libraries). The
+Slice counts include the macros and clock gates (synthesis with the SS libraries). The
 top at 10 rows is estimated from the 8-row run plus the wider coefficient
 broadcast. A row costs about 1,150 cells a slice, against the requirement's
 estimate of 2,000, and the logic is not padded to reach a size. Ten rows come
