@@ -6,6 +6,7 @@ BUILD ?= build
 -include tools/netlist_sim.mk
 -include flow/fec_slice.mk
 -include flow/irrawaddy_fec.mk
+-include flow/irrawaddy_fec_eco.mk
 -include model/model.mk
 -include scripts/scan.mk
 -include scripts/checks.mk

@@ -234,11 +234,22 @@ East output
 [30:27]        R of the window
 [31]           first beat of the packet
 [32]           last beat of the packet
-[33]           end of message: the block's end-of-message bit (source), 0 (repair)
+[33]           end of message: the block's end-of-message bit (source), that of the
+               window's last block (repair)
 [38:34]        number of source blocks in the window minus 1 (repair), 0 (source)
 [39]           0
-[63:40]        tag of the same ``mb_desc`` beat (source), 0 (repair)
+[63:40]        tag of the same ``mb_desc`` beat (source), tag of the window's last
+               accepted data beat (repair)
 =============  ==================================================================
+
+Every beat of every repair packet of a window carries the tag of the window's
+last accepted data beat, which is beat 63 of its last block, and the
+end-of-message bit of that block. A repair packet is therefore 1 in bit 33
+exactly when its window was closed by an end of message, and this also holds
+for a window whose 32nd block carries the mark. Configuration beats and beats of
+a reserved kind are not data beats, so they never give their tag to a repair
+packet. Release 1.0 sent 0 in both fields of every repair beat. Release 1.1
+changed only these two fields of repair beats.
 
 A source beat accepted in cycle c is on the east pins in cycle c + 9, so the
 pass-through latency counted with both end cycles is 10 cycles. The repair
@@ -320,5 +331,11 @@ end of message on any block of a window         the window closes after that blo
 no active path                                  packets go to path 0, W = 0
 R = 0                                           no drain, no pause in admission
 R = ``N_ROWS``                                  all rows drained
+R = 0 in one window, R > 0 in the next          the second window's repair packets carry its own
+                                                last tag and end-of-message bit
+reset between a window's last beat and its      no repair beat of that window is sent, and the
+drain, or during the drain                      first window after reset carries its own tag
+configuration beat directly after a window's    the drain carries the tag of the window's last
+last data beat                                  data beat, not that of the configuration beat
 reserved kind in ``mb_desc``                    beat accepted and discarded
 ==============================================  ==================================================
