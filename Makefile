@@ -11,6 +11,7 @@ BUILD ?= build
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include scripts/netlist_bench.mk
+-include scripts/eco_checks.mk
 
 .PHONY: all
 all: fec_slice irrawaddy_fec
@@ -30,39 +31,57 @@ bumps-check: $(BUILD)/irrawaddy_fec/03_pdn.odb
 
 # Every level from RTL to GDS, one whole sign-off run a level, slice first
 # (the top's run reads the slice's verdict), then the project's own checks,
-# which read the top's extracted parasitics from its run. A failing step does
-# not stop the others; make fails at the end.
-.PHONY: signoff
+# which read the top's extracted parasitics from its run. Release 1.1 follows:
+# the functional ECO on release 1.0's routed top, its own sign-off run and the
+# own checks on its layout. A failing step does not stop the others; make
+# fails at the end.
+.PHONY: signoff signoff-eco
 signoff: fec_slice irrawaddy_fec
 	status=0; \
 	$(MAKE) bumps-check || status=1; \
 	signoff run signoff/fec_slice.toml || status=1; \
 	signoff run signoff/irrawaddy_fec.toml || status=1; \
 	$(MAKE) -k checks routed-latency scan-sim xprop-sim || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
-# views handed to chip integration
+signoff-eco: irrawaddy_fec_eco
+	status=0; \
+	signoff run signoff/irrawaddy_fec_eco.toml || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	exit $$status
+
+# views handed to chip integration, for release 1.0 and for release 1.1
 # The flat timing reports go with them whatever their verdict, which is
-# printed above and judged by make signoff.
-HANDOFF = $(BUILD)/handoff
+# printed above and judged by make signoff. Release 1.1 changes the top only,
+# so both releases hand over the same slice.
 HANDOFF_SDC = func shift
 
-.PHONY: handoff
+# Arguments: folder, top build folder, top views, top parasitics, checks folder.
+define handoff_copy
+	rm -rf $(1)
+	mkdir -p $(1)/constraints/fec_slice $(1)/constraints/irrawaddy_fec $(1)/flat
+	cp $(2)/final.gds $(1)/irrawaddy_fec.gds
+	cp $(2)/final.v $(1)/irrawaddy_fec.v
+	cp $(2)/final.def $(1)/irrawaddy_fec.def
+	cp $(4)/SS.spef $(1)/irrawaddy_fec_SS.spef
+	cp $(4)/FF.spef $(1)/irrawaddy_fec_FF.spef
+	cp $(3)/irrawaddy_fec.lef $(1)/
+	cp $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(3)/irrawaddy_fec_$(corner).lib) $(1)/
+	cp $(BUILD)/fec_slice/final.gds $(1)/fec_slice.gds
+	cp $(BUILD)/fec_slice/views/fec_slice.lef $(BUILD)/fec_slice/views/fec_slice.v $(1)/
+	cp $(BUILD)/fec_slice/views/fec_slice_*.lib $(BUILD)/fec_slice/views/fec_slice_*.spef $(1)/
+	cp $(foreach mode,$(HANDOFF_SDC),constraints/fec_slice/$(mode).sdc) $(1)/constraints/fec_slice/
+	cp $(foreach mode,$(HANDOFF_SDC),constraints/irrawaddy_fec/$(mode).sdc) $(1)/constraints/irrawaddy_fec/
+	cp $(5)/bus_plan.rst $(1)/
+	cp $(5)/flat/*.rpt $(1)/flat/
+endef
+
+.PHONY: handoff handoff-eco
 handoff: fec_slice irrawaddy_fec irrawaddy_fec-abstract bus-plan
 	-$(MAKE) -k flat-timing
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints/fec_slice $(HANDOFF)/constraints/irrawaddy_fec $(HANDOFF)/flat
-	cp $(BUILD)/irrawaddy_fec/final.gds $(HANDOFF)/irrawaddy_fec.gds
-	cp $(BUILD)/irrawaddy_fec/final.v $(HANDOFF)/irrawaddy_fec.v
-	cp $(BUILD)/irrawaddy_fec/final.def $(HANDOFF)/irrawaddy_fec.def
-	cp $(BUILD)/signoff/irrawaddy_fec/parasitics/SS.spef $(HANDOFF)/irrawaddy_fec_SS.spef
-	cp $(BUILD)/signoff/irrawaddy_fec/parasitics/FF.spef $(HANDOFF)/irrawaddy_fec_FF.spef
-	cp $(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec.lef $(HANDOFF)/
-	cp $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(IRRAWADDY_FEC_VIEW_DIR)/irrawaddy_fec_$(corner).lib) $(HANDOFF)/
-	cp $(BUILD)/fec_slice/final.gds $(HANDOFF)/fec_slice.gds
-	cp $(BUILD)/fec_slice/views/fec_slice.lef $(BUILD)/fec_slice/views/fec_slice.v $(HANDOFF)/
-	cp $(BUILD)/fec_slice/views/fec_slice_*.lib $(BUILD)/fec_slice/views/fec_slice_*.spef $(HANDOFF)/
-	cp $(foreach mode,$(HANDOFF_SDC),constraints/fec_slice/$(mode).sdc) $(HANDOFF)/constraints/fec_slice/
-	cp $(foreach mode,$(HANDOFF_SDC),constraints/irrawaddy_fec/$(mode).sdc) $(HANDOFF)/constraints/irrawaddy_fec/
-	cp $(BUILD)/checks/bus_plan.rst $(HANDOFF)/
-	cp $(BUILD)/checks/flat/*.rpt $(HANDOFF)/flat/
+	$(call handoff_copy,$(BUILD)/handoff,$(BUILD)/irrawaddy_fec,$(IRRAWADDY_FEC_VIEW_DIR),$(IRRAWADDY_FEC_PARASITICS),$(BUILD)/checks)
+
+handoff-eco: fec_slice irrawaddy_fec_eco irrawaddy_fec_eco-abstract
+	-$(MAKE) -k eco-checks
+	$(call handoff_copy,$(BUILD)/handoff_1_1,$(IRRAWADDY_FEC_ECO_BUILD),$(IRRAWADDY_FEC_ECO_VIEW_DIR),$(IRRAWADDY_FEC_ECO_PARASITICS),$(ECO_CHECKS_BUILD))

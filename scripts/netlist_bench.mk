@@ -42,8 +42,10 @@ $(NETLIST_BENCH_CELLS)/$(1)/%.v: $(NETLIST_BENCH_KIT_MODELS)/%.v
 endef
 $(foreach flavour,$(NETLIST_BENCH_FLAVOURS),$(eval $(call netlist_bench_flavour,$(flavour))))
 
+NETLIST_BENCH_PACKAGE = rtl/fec_pkg.sv
+NETLIST_BENCH_TB = tb/irrawaddy_fec_tb.sv
 NETLIST_BENCH_SOURCES = $(NETLIST_BENCH_CELL_MODELS) models/fakeregfile_64x64.v \
-  $(NETLIST_BENCH_SLICE) $(NETLIST_BENCH_TOP) rtl/fec_pkg.sv tb/irrawaddy_fec_tb.sv
+  $(NETLIST_BENCH_SLICE) $(NETLIST_BENCH_TOP) $(NETLIST_BENCH_PACKAGE) $(NETLIST_BENCH_TB)
 
 # The runs take seconds, and the netlists change under other flows, so every
 # call runs them again.
