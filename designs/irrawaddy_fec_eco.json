@@ -47,6 +47,7 @@
       "+test=credits_400g",
       "+test=packet_mac",
       "+test=windows",
+      "+test=repair_tag",
       "+test=config",
       "+test=loss",
       "+test=reset_sweep",

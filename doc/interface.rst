@@ -333,9 +333,11 @@ R = 0                                           no drain, no pause in admission
 R = ``N_ROWS``                                  all rows drained
 R = 0 in one window, R > 0 in the next          the second window's repair packets carry its own
                                                 last tag and end-of-message bit
-reset between a window's last beat and its      no repair beat of that window is sent, and the
-drain, or during the drain                      first window after reset carries its own tag
-configuration beat directly after a window's    the drain carries the tag of the window's last
-last data beat                                  data beat, not that of the configuration beat
+reset between a window's last beat and its      repair beats of that window that are not on the
+drain, or during the drain                      east pins by cycle T + 4 are discarded (see
+                                                `Reset`_), and the first window after reset
+                                                carries its own tag
+configuration or reserved beat as the next      the drain carries the tag of the window's last
+beat accepted after a window's last data beat   data beat, never that of the other beat
 reserved kind in ``mb_desc``                    beat accepted and discarded
 ==============================================  ==================================================
