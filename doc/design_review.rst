@@ -325,3 +325,88 @@ their cause; runs/008 holds the figures before and after.
      - The slice bench, which predicts every slice output in every cycle, is
        the slice's own bench (runs/005).
      - Slice ``mutants`` at release: 27 of 30 and 15 of 20 (run 17).
+
+Release 1.1 review
+------------------
+
+The section *Release 1.1* of the plan was reviewed by a reviewer who had no
+part in it and got only the requirement, the change request and that section.
+The reviewer worked the listed cases through the RTL change (a window closed by
+its 32nd block that carries the end-of-message mark, a configuration beat after
+a window's last data beat, R = 0 then R > 0, a reset before and during a drain,
+back-to-back windows) and found them right. The findings below are the faults
+that the reviewer showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A 2:1 multiplexer cannot give 0 in idle cycles as release 1.0's NOR2
+       did, and the new registers have no reset, so ``tx_desc[33]`` and
+       ``[63:40]`` would be unknown after reset and later hold an old tag.
+     - none
+     - No fault: the east port holds ``tx_desc`` at zero whenever
+       ``tx_valid`` is low (*Interface*, *East output*), and a drain, the
+       only reader of the new registers, follows only the window close that
+       loads them. The plan now says so.
+     - Bench check of zero ``tx_desc`` with ``tx_valid`` low in every cycle of
+       every run; four-state reset run on the patched RTL (0 errors).
+   * - E2
+     - The bound on ``nets_rerouted`` (160) lay below the sum of its own
+       derivation (185), and the router also reroutes neighbours of changed
+       nets: sign-off counted 207.
+     - minor
+     - Bound derived again from the categories that sign-off counts (new,
+       removed and rerouted nets) with one neighbour for each changed
+       released net: 350.
+     - ECO sign-off ``goals``.
+   * - E3
+     - The bounds were upper limits only, so an ECO that skipped the removal
+       of dead logic passed; hold buffers on the 26 changed scan links were
+       not counted.
+     - minor
+     - ``cells_removed`` is exactly 29, ``cells_added`` at least 79 and at
+       most 155 with the scan links counted. Fill is not counted by sign-off
+       (29 removed in the run, none of them fill).
+     - ECO sign-off ``goals``.
+   * - E4
+     - Random patterns only sample the compare, and with logic unfrozen no
+       check held the rest of the top to release 1.0.
+     - minor
+     - ``logic`` is frozen, with the 51 changed registers listed, so every
+       other register keeps release 1.0's next state; the equivalence checks
+       hold the netlist to the patched RTL.
+     - ECO sign-off ``frozen`` (logic, 51 changes allowed) and ``equiv``,
+       ``rtl``.
+   * - E5
+     - New sinks on released clock leaves delay released registers that
+       cannot be repaired, and the top's hold at the fast corner was only
+       +8.2 ps.
+     - minor
+     - Clock leaves with less than 15 ps of hold slack at a released register
+       are passed over, and repair never touches a clock net. Sign-off hold
+       fell from +8.2 to +7.4 ps on ``mb_data[285]``, because the port
+       budgets' reference, the mean clock arrival, moved 0.8 ps later with
+       the new registers.
+     - ECO sign-off ``slack`` and ``clocks``; flat timing on the ECO layout.
+   * - E6
+     - The spare-cell share of a metal-only ECO (0.4 %) was not the share of
+       any stated cell count.
+     - minor
+     - 79 spare cells against the top's 16,958 placed cells, 0.47 %.
+     - Plan, *Release 1.1*.
+   * - E7
+     - The plan did not show that the ECO leaves release 1.0's database
+       untouched, so release 1.0's figures could be lost.
+     - serious
+     - The ECO reads release 1.0's database, netlist and parasitics and writes
+       only to a build folder of its own; release 1.0's sign-off and hand-off
+       read their own files. The plan says so.
+     - ``make signoff`` from a clean checkout: release 1.0 and release 1.1
+       each signed off in the same run.

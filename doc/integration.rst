@@ -11,9 +11,14 @@ on the layouts named in the README.
 Hand-off views
 --------------
 
-``make handoff`` builds every view and copies it to ``build/handoff``. The
-top's parasitics and timing views come from its whole sign-off run
-(``make signoff``), which must have run first.
+``make handoff`` builds every view of release 1.0 and copies it to
+``build/handoff``, and ``make handoff-eco`` does the same for release 1.1 in
+``build/handoff_1_1``. The top's parasitics and timing views come from its
+whole sign-off run (``make signoff``), which must have run first. Release 1.1
+changes only the top, whose repair beats carry their window's tag and
+end-of-message bit (*Interface*, *East output*). Its ports, pins, outline,
+supplies and clock are those of release 1.0, and both releases hand over the
+same slice views.
 
 ==================================  ===================================================
 view                                what it is

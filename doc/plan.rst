@@ -331,3 +331,132 @@ The RTL was frozen at the commit that added it, "Add the RTL of both levels
 with N_ROWS = 10". Every later change came from the layout, the benches or
 the documents, and a change to the RTL now needs a reason from a report, a
 review or a failing test.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two fields of repair beats and nothing else: every beat of
+a repair packet carries the tag of its window's last data beat in
+``tx_desc[63:40]`` and the end-of-message bit of the window's last block in
+``tx_desc[33]`` (*Interface*, *East output*). Release 1.0 sent 0 in both. The
+change is made as a functional ECO on the routed top of release 1.0, so that
+the slice, its database, GDS and views, and every released cell of the top
+stay as signed off.
+
+The change and its size
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor builder keeps the tag and the end-of-message bit of the beat
+that closes a window, beside the repair count and block count that it already
+keeps, and the repair descriptor reads them in place of the two zero fields.
+The descriptor is only formed in the west region, so the change can be made at
+the top alone. No port, pin, slice input or spine station changes, and the
+drain's timing is untouched.
+
+The patch to the RTL is the file ``eco/01_repair_tag_rtl.patch``. Synthesis of
+the patched RTL, with the release's script and settings, gives 25 more
+registers (``drain_tag`` and ``drain_end_of_message``). The registers whose
+inputs change are found by simulating the patched netlist and the released
+layout's netlist on the same 4,096 random patterns at every register output,
+input port and slice output. Exactly 50 differ: the 25 new registers and bits
+33 and 40 to 63 of ``issue_descriptor``. Their new fan-in is one 2:1 multiplexer
+each, which synthesis builds as an OAI22 reading both phases of the select, so
+the patch is 25 registers and 50 gates. Every other input of those gates is a
+net that the released layout already has (the window-close decode, the
+beat-valid phases and the tag and end-of-message registers), and the ECO reads
+those nets rather than build the logic again.
+
+========================================  =====  ===========================================
+item                                      cells  from
+========================================  =====  ===========================================
+new registers                             25     synthesized patch
+new multiplexer gates (OAI22)             50     synthesized patch
+load-isolation buffers                    4      one for each released net given 25 new loads
+released gates left without a load        25     one NOR2 for each changed descriptor bit
+released buffers left without a load      4      on the beat-valid net that fed those gates
+========================================  =====  ===========================================
+
+Method
+~~~~~~
+
+The release database has no spare cells, so this is an all-layer ECO: new
+cells are placed in free sites, which changes the base layers. A metal-only ECO
+would have needed, placed beforehand in the west region and clocked and
+scan-stitched by the release's own flow, at least 25 spare flip-flops and 50
+spare gates able to form a 2:1 multiplexer, plus four buffers, all with tied
+inputs: 79 cells, 0.47 % of the top's 16,958 placed cells.
+
+The ECO reads release 1.0's routed database, its netlist and its parasitics,
+and writes only to a build folder of its own, so release 1.0's databases,
+sign-off and hand-off are rebuilt and judged as before. The stages are:
+
+#. the patch is found as above and written as a list of cells and connections;
+#. fill is taken out, the new cells and registers are created and connected,
+   and the four released nets that each get 25 new loads (the two phases of
+   the window-close select and of the beat-valid select) drive them through a
+   buffer of their own, so that each released net gains one load, not 25;
+#. the 25 changed register inputs are moved to the new logic, and every gate
+   that then drives nothing is removed, back through its inputs;
+#. the new registers take the clock and scan-enable nets of the nearest
+   released registers, at most three new clock loads and two new scan-enable
+   loads a net. A clock leaf is passed over where a released register on it
+   has less than the hold repair margin (15 ps at the fast corner, from the
+   release's parasitics), because its clock arrives later with the new loads
+   and released cells are not repaired. The top has no clock gate, so every
+   leaf is free-running. The new registers are stitched into the top chain
+   that passes nearest to them, which then has 376 flops against the limit of
+   380;
+#. released cells are locked, and the new cells are legalized into free sites;
+#. repair sizes and buffers only new cells and the nets whose pins changed,
+   with the release's margins (20 ps setup, 15 ps hold), and never a clock net;
+#. the wires of every net with a new or changed pin are removed and routed
+   again incrementally;
+#. released fill goes back under its own name wherever no new cell stands, the
+   remaining sites are filled by the release's final stage, and the GDS is
+   written with the slices merged.
+
+The new registers have no reset, like the repair count and block count that
+they sit beside. They are read only by a drain, and a drain follows only a
+window close, which loads them. The east port holds ``tx_desc`` at zero while
+``tx_valid`` is low, so their value after reset never reaches a pin.
+
+Frozen items and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration ``irrawaddy_fec_eco`` includes the same locked
+limits and bump places as ``irrawaddy_fec``. Its frozen start is the routed
+top of release 1.0. Ports, pin shapes, pin order, outline, placement, clock
+tree and logic are kept, with these exceptions and the reason that the change
+needs them:
+
+=====================================  =======  ======================================
+cells                                  count    frozen item that they change
+=====================================  =======  ======================================
+new registers                          25       clock tree (new sinks), logic
+descriptor bits 33 and 40 to 63        25       logic (next state)
+register after the new ones in chain   1        logic (scan input)
+released cells left without a load     29       placement (removed)
+=====================================  =======  ======================================
+
+Added cells need no exception, since placement counts only released cells
+that moved or were removed, and fill is not counted. The netlist is not
+frozen, since the function changes, but frozen logic holds every other
+register's next state to release 1.0, and the equivalence checks hold the
+whole netlist to the patched RTL.
+
+The goals bound the change by the patch's size:
+
+===============  ==========  ===================================================================
+figure           bounds      derivation
+===============  ==========  ===================================================================
+cells_moved      0           no released cell may move
+cells_removed    29 exactly  the released fan-in of the 25 changed bits that serves nothing else
+cells_added      79 to 155   75 cells of the patch and 4 isolation buffers, and at most one
+                             repair buffer for each of the 50 changed inputs and of the 26
+                             changed scan links
+nets_rerouted    up to 350   new nets (79 of the patch and up to 76 of repair), the 29 nets of
+                             removed cells, up to 82 released nets whose pins change (30 read by
+                             the patch, 25 clock and 25 scan-enable leaves, 2 chain links), and
+                             one neighbour for each of those that the router may rip up and
+                             route anew
+===============  ==========  ===================================================================

@@ -80,7 +80,7 @@ IRRAWADDY_FEC_ECO_LAYOUT = $(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FINAL_SETTING
 .PHONY: irrawaddy_fec_eco irrawaddy_fec_eco-route irrawaddy_fec_eco-final irrawaddy_fec_eco-gds
 irrawaddy_fec_eco: irrawaddy_fec_eco-final irrawaddy_fec_eco-gds
 irrawaddy_fec_eco-route: $(IRRAWADDY_FEC_ECO_BUILD)/03_eco.odb
-irrawaddy_fec_eco-final: $(IRRAWADDY_FEC_ECO_BUILD)/final.odb $(IRRAWADDY_FEC_ECO_BUILD)/final.png
+irrawaddy_fec_eco-final: $(IRRAWADDY_FEC_ECO_BUILD)/final.odb $(IRRAWADDY_FEC_ECO_BUILD)/final.png $(IRRAWADDY_FEC_ECO_BUILD)/patch.png
 irrawaddy_fec_eco-gds: $(IRRAWADDY_FEC_ECO_BUILD)/final.gds
 
 $(IRRAWADDY_FEC_ECO_BUILD)/03_eco.inputs: $(IRRAWADDY_FEC_ECO_START).odb $(IRRAWADDY_FEC_ECO_START).spef $(IRRAWADDY_FEC_ECO_BUILD)/02_patch.tcl \
@@ -169,3 +169,9 @@ $(IRRAWADDY_FEC_ECO_VIEW_DIR)/ports.tsv: $(IRRAWADDY_FEC_ECO_BUILD)/final.odb $(
 	$(call irrawaddy_fec_run,STEP=netlist TOP=irrawaddy_fec NETLIST=$(IRRAWADDY_FEC_ECO_BUILD)/final.v \
 	  LIBS='$(strip $(IRRAWADDY_FEC_VIEW_LIBS_SS))' PORT_TABLE=$@,07_readback_netlist, \
 	  $(TOP_PNR) scripts/view_readback.tcl,$(IRRAWADDY_FEC_ECO_VIEW_DIR))
+
+# picture of the patch: the added cells highlighted over the west region
+$(IRRAWADDY_FEC_ECO_BUILD)/patch.png: $(IRRAWADDY_FEC_ECO_BUILD)/final.odb $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/eco_picture.tcl
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) IN_DEF=$(IRRAWADDY_FEC_ECO_BUILD)/final.def \
+	  ADDED_LIST=$(IRRAWADDY_FEC_ECO_BUILD)/added_cells.txt PICTURE=$@,05_patch_picture,$(TOP_PICTURE) \
+	  $(IRRAWADDY_FEC_FLOW)/eco_picture.tcl,$(IRRAWADDY_FEC_ECO_BUILD))

@@ -108,4 +108,4 @@ max = 155
 
 [[goal]]
 figure = "nets_rerouted"
-max = 280
+max = 350
