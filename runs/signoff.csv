@@ -27,3 +27,19 @@ irrawaddy_fec,setup_slack_ns,0.071912
 irrawaddy_fec,synth_cells,7791
 irrawaddy_fec,timed_endpoints,20611
 irrawaddy_fec,wire_length_um,187143
+irrawaddy_fec_eco,bench_drain_gap_cycles,0
+irrawaddy_fec_eco,bench_passthrough_cycles,10
+irrawaddy_fec_eco,bench_repair_start_cycles,1
+irrawaddy_fec_eco,bench_tx_gbps,512
+irrawaddy_fec_eco,cell_area_um2,2116.68
+irrawaddy_fec_eco,core_area_um2,74749.6
+irrawaddy_fec_eco,die_area_um2,77165.2
+irrawaddy_fec_eco,excepted_endpoints,0
+irrawaddy_fec_eco,exceptions,1
+irrawaddy_fec_eco,hold_slack_ns,0.007389
+irrawaddy_fec_eco,period_ns,1
+irrawaddy_fec_eco,power_mw,372.198
+irrawaddy_fec_eco,setup_slack_ns,0.071912
+irrawaddy_fec_eco,synth_cells,7739
+irrawaddy_fec_eco,timed_endpoints,20736
+irrawaddy_fec_eco,wire_length_um,187740

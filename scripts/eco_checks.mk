@@ -14,8 +14,12 @@ eco-checks:
 	$(MAKE) -k checks CHECKS_BUILD=$(ECO_CHECKS_BUILD) CHECKS_TOP_DEF=$(ECO_TOP).def \
 	  CHECKS_TOP_NETLIST=$(ECO_TOP).v CHECKS_TOP_PARASITICS=$(ECO_PARASITICS)
 
+# The routed netlist also runs the bench's repair_tag run, which checks the
+# new fields on the east pins.
 eco-routed-latency: $(ECO_SOURCES)/patched
 	$(MAKE) routed-latency NETLIST_BENCH_BUILD=$(BUILD)/netlist_sim_eco \
+	  NETLIST_BENCH_RUNS='workload windows repair_tag' \
+	  NETLIST_BENCH_FIGURES_repair_tag=passthrough_cycles,repair_start_cycles,drain_gap_cycles \
 	  NETLIST_BENCH_REPORT=$(ECO_CHECKS_BUILD)/routed_latency.txt NETLIST_BENCH_TOP=$(ECO_TOP).v \
 	  NETLIST_BENCH_PACKAGE=$(ECO_SOURCES)/rtl/fec_pkg.sv NETLIST_BENCH_TB=$(ECO_SOURCES)/tb/irrawaddy_fec_tb.sv
 
