@@ -4,47 +4,51 @@ EQUIVALENCE_BUDGET ?= 600
 # netlist under check and the folder of the proof
 FEC_SLICE_EQUIVALENCE_NETLIST ?= $(FEC_SLICE_BUILD)/04_global_place.v
 FEC_SLICE_EQUIVALENCE_DIR ?= $(FEC_SLICE_BUILD)/equivalence
-FEC_SLICE_EQUIVALENCE_INPUTS = $(FEC_SLICE_EQUIVALENCE_DIR)/inputs
 FEC_SLICE_EQUIVALENCE_LIBS = $(FEC_SLICE_SLOW_LIBS) $(FEC_SLICE_MACRO_LIBS)
+
+# Release 1.1's routed top against its patched RTL, with the slices as boxes
+# compared at their pins.
+IRRAWADDY_FEC_ECO_EQUIVALENCE_NETLIST ?= $(IRRAWADDY_FEC_ECO_BUILD)/final.v
+IRRAWADDY_FEC_ECO_EQUIVALENCE_DIR ?= $(IRRAWADDY_FEC_ECO_BUILD)/equivalence
+IRRAWADDY_FEC_ECO_EQUIVALENCE_LIBS = $(FEC_SLICE_SLOW_LIBS)
 
 # The scan outputs are driven by the stitched chains in the netlist and by
 # constants in the RTL, so both sides lose them and scan_en is held at 0.
-FEC_SLICE_SCAN_OUTPUT = scan_out
-FEC_SLICE_SCAN_ENABLE = scan_en
+EQUIVALENCE_SCAN_OUTPUT = scan_out
+EQUIVALENCE_SCAN_ENABLE = scan_en
 
-# The flow's variables are read when the recipe runs, because the flow is
-# included after this file. Each step is quick, so all of them run every time.
-.PHONY: fec_slice-equivalence
-fec_slice-equivalence:
-	@test -f $(FEC_SLICE_EQUIVALENCE_NETLIST) || { echo "missing netlist $(FEC_SLICE_EQUIVALENCE_NETLIST)"; exit 1; }
-	@mkdir -p $(FEC_SLICE_EQUIVALENCE_INPUTS)
+# Arguments: top, netlist, folder, libraries, RTL files, black boxes.
+# Each step is quick, so all of them run every time.
+define equivalence_proof
+	@test -f $(2) || { echo "missing netlist $(2)"; exit 1; }
+	@mkdir -p $(3)/inputs
 
 # reference from the RTL
-	gatesyn ref --top fec_slice --threads $(EQUIVALENCE_THREADS) \
-	  $(addprefix --lib ,$(FEC_SLICE_EQUIVALENCE_LIBS)) \
-	  --remove-port $(FEC_SLICE_SCAN_OUTPUT) \
-	  --findings $(FEC_SLICE_EQUIVALENCE_INPUTS)/reference.findings \
-	  -o $(FEC_SLICE_EQUIVALENCE_INPUTS)/reference.v \
-	  $(FEC_SLICE_PACKAGE) $(FEC_SLICE_RTL) > $(FEC_SLICE_EQUIVALENCE_INPUTS)/reference.log 2>&1 \
-	  || { tail -20 $(FEC_SLICE_EQUIVALENCE_INPUTS)/reference.log; exit 1; }
+	gatesyn ref --top $(1) --threads $(EQUIVALENCE_THREADS) \
+	  $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(6)) \
+	  --remove-port $(EQUIVALENCE_SCAN_OUTPUT) \
+	  --findings $(3)/inputs/reference.findings \
+	  -o $(3)/inputs/reference.v \
+	  $(5) > $(3)/inputs/reference.log 2>&1 \
+	  || { tail -20 $(3)/inputs/reference.log; exit 1; }
 
 # netlist copy without the scan outputs
 # The port leaves the header and its declaration becomes a wire, so that cells
 # that drive it directly stay legal.
 	perl -0p \
-	  -e 's{^(module\s+\S+\s*\()(.*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*$(FEC_SLICE_SCAN_OUTPUT)\s*$$/ } split(/,/, $$2)) . $$3}mse;' \
-	  -e 's{\boutput\s+(?:wire\s+)?((?:\[[^\]]*\]\s*)?$(FEC_SLICE_SCAN_OUTPUT)\s*;)}{wire $$1}g;' \
-	  $(FEC_SLICE_EQUIVALENCE_NETLIST) > $(FEC_SLICE_EQUIVALENCE_INPUTS)/netlist.v
+	  -e 's{^(module\s+\S+\s*\()(.*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*$(EQUIVALENCE_SCAN_OUTPUT)\s*$$/ } split(/,/, $$2)) . $$3}mse;' \
+	  -e 's{\boutput\s+(?:wire\s+)?((?:\[[^\]]*\]\s*)?$(EQUIVALENCE_SCAN_OUTPUT)\s*;)}{wire $$1}g;' \
+	  $(2) > $(3)/inputs/netlist.v
 
 # job
 	@{ \
 	  echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
-	  echo "verilog_design1_top: 'fec_slice'"; \
-	  echo "verilog_design2_top: 'fec_slice'"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
 	  libraries=""; \
-	  for library in $(FEC_SLICE_EQUIVALENCE_LIBS); do \
+	  for library in $(4); do \
 	    path=$$(realpath -e $$library) || exit 1; \
 	    libraries="$$libraries$${libraries:+, }'$$path'"; \
 	  done; \
@@ -53,21 +57,33 @@ fec_slice-equivalence:
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
-	  echo "constants: {$(FEC_SLICE_SCAN_ENABLE): 0}"; \
+	  echo "constants: {$(EQUIVALENCE_SCAN_ENABLE): 0}"; \
 	  echo "threads: $(EQUIVALENCE_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
-	} > $(FEC_SLICE_EQUIVALENCE_DIR)/job.yaml
+	} > $(3)/job.yaml
 
 # proof
 # The checker refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the resolved folder with the inputs one level down.
 # Only exit 0 is a pass, because a real difference can also end as no answer.
-	@work=$$(realpath -e $(FEC_SLICE_EQUIVALENCE_DIR)) || exit 1; \
-	echo "equivalence of $(FEC_SLICE_EQUIVALENCE_NETLIST) in $$work"; \
+	@work=$$(realpath -e $(3)) || exit 1; \
+	echo "equivalence of $(2) in $$work"; \
 	start=$$(date +%s); \
 	(cd $$work && eqcheck --config job.yaml) > $$work/run.log 2>&1; status=$$?; \
 	grep -h -e 'Found difference' -e 'diagnosis:' -e 'Verdict:' $$work/run.log || tail -20 $$work/run.log; \
 	echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
+endef
+
+# The flow's variables are read when the recipe runs, because the flow is
+# included after this file.
+.PHONY: fec_slice-equivalence irrawaddy_fec_eco-equivalence
+fec_slice-equivalence:
+	$(call equivalence_proof,fec_slice,$(FEC_SLICE_EQUIVALENCE_NETLIST),$(FEC_SLICE_EQUIVALENCE_DIR), \
+	  $(FEC_SLICE_EQUIVALENCE_LIBS),$(FEC_SLICE_PACKAGE) $(FEC_SLICE_RTL),)
+
+irrawaddy_fec_eco-equivalence: eco-sources
+	$(call equivalence_proof,irrawaddy_fec,$(IRRAWADDY_FEC_ECO_EQUIVALENCE_NETLIST),$(IRRAWADDY_FEC_ECO_EQUIVALENCE_DIR), \
+	  $(IRRAWADDY_FEC_ECO_EQUIVALENCE_LIBS),$(IRRAWADDY_FEC_ECO_RTL),fec_slice)
