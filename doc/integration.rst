@@ -37,7 +37,8 @@ view                                what it is
 ``fec_slice.v``                     routed partition netlist
 ``fec_slice_{SS,FF}.spef``          partition parasitics
 ``constraints/``                    SDC of both levels, modes ``func`` and ``shift``
-``bus_plan.rst``                    the bus plan, also in the document *Bus plan*
+``bus_plan.rst``                    the bus plan, also in the documents *Bus plan*
+                                    and *Bus plan, release 1.1*
 ``flat/``                           flat timing reports across both levels
 ==================================  ===================================================
 

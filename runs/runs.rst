@@ -27,7 +27,20 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 16     top, release        sign-off        +71.9      0       +8.2       0         0      2,102        009_release_1_0
 17     slice, --release    sign-off        +93.6      0       +10.4      0         0      1,997        009_release_1_0
 18     top, --release      sign-off        +71.9      0       +8.2       0         0      2,102        009_release_1_0
+19     top, release 1.1    sign-off, fail  +71.9      0       +7.5       0         0      2,117        010_release_1_1_eco
+20     top, release 1.1    sign-off        +71.9      0       +7.4       0         0      2,117        010_release_1_1_eco
+21     slice, clean        sign-off        +93.6      0       +10.4      0         0      1,997        010_release_1_1_eco
+22     top, clean          sign-off        +71.9      0       +8.2       0         0      2,102        010_release_1_1_eco
+23     top 1.1, clean      sign-off        +71.9      0       +7.4       0         0      2,117        010_release_1_1_eco
+24     slice, --release    sign-off        +93.6      0       +10.4      0         0      1,997        010_release_1_1_eco
+25     top 1.1, --release  sign-off        +71.9      0       +7.4       0         0      2,117        010_release_1_1_eco
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+
+Runs 19 to 25 are those of release 1.1, the functional ECO on the routed top
+of release 1.0; runs 21 to 25 come from a clean checkout of its commit
+0ea93ae, whose ``make signoff`` rebuilt and signed off release 1.0 (runs 21
+and 22) and then release 1.1 (run 23). Run 19 failed ``parasitics``, ``frozen``
+and the bench (see its record).
 
 (1) ideal clocks. (2) not recorded. DRC counts the router's markers (shorts and
 spacing); the KLayout deck found no marker beyond those that stock blocks also

@@ -9,51 +9,75 @@ logic and five units, and eight instances of the hardened partition
 `fec_slice`, each holding ten two-port SRAMs, one per repair row (80 macros,
 107,478 cells in all by the sign-off count).
 
+Release 1.1 gives every beat of a repair packet the tag of its window's last
+data beat and the end-of-message bit of its last block, where release 1.0 sent
+0 in both fields. It was made as a functional ECO on the routed top of
+release 1.0: 25 registers, 50 gates and 4 buffers were added in free sites and
+29 cells that fed only the old fields were removed, with no released cell
+moved. The slice and every other cell of the top are those of release 1.0,
+which still builds unchanged.
+
 ![Routed top level](doc/images/irrawaddy_fec_final.png)
 
 The routed top, 481.1 x 160.4 um: the west region with the ports and units,
 two rows of four slices facing the clock and descriptor spine, and the east
 port. Each slice ([picture](doc/images/fec_slice_final.png)) holds three pairs
 of macros along its outer edge and one pair at each end of its inner edge.
-The pictures are drawn by the flows' picture stages and copied here by hand.
+Release 1.1's added cells are the shaded boxes in
+[this picture](doc/images/irrawaddy_fec_eco_patch.png) of the west region
+around the descriptor builder. The pictures are drawn by the flows' picture
+stages and copied here by hand.
 
 ## Targets and results
 
-Release 1.0 is commit cf7e50b. Every figure below comes from the layouts that
-a clean checkout of that commit built with `make signoff`: its whole sign-off
-runs (runs 15 and 16 in [runs/runs.rst](runs/runs.rst); the `--release` runs 17
-and 18 are excerpted in [runs/signoff/](runs/signoff/)) and the project's own
-checks run by the same command
-([runs/009_release_1_0.rst](runs/009_release_1_0.rst)).
+Release 1.0 is commit cf7e50b and release 1.1 is commit 0ea93ae. A clean
+checkout of 0ea93ae with an empty build folder built both releases with
+`make signoff`, which gave SIGNOFF PASS for `fec_slice`, `irrawaddy_fec`
+(release 1.0) and `irrawaddy_fec_eco` (release 1.1), and every own check
+passed on both top layouts. Release 1.0's figures are those of its own clean
+build (runs 15 to 18 in [runs/runs.rst](runs/runs.rst),
+[runs/009_release_1_0.rst](runs/009_release_1_0.rst)) and were built again
+unchanged; release 1.1's come from runs 21 to 25
+([runs/010_release_1_1_eco.rst](runs/010_release_1_1_eco.rst)), and the
+`--release` runs are excerpted in [runs/signoff/](runs/signoff/).
 
-| target | requirement | measured | source |
-|---|---|---|---|
-| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | sign-off `slack`, `make checks` |
-| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | sign-off `slack`, `make checks` |
-| modes | `func` and `shift` | both timed at SS, TT and FF | sign-off `slack` |
-| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | sign-off `sdc` |
-| output delay | 450 ps to the MAC | in the SDC, held by sign-off | sign-off `sdc` |
-| Vt mix | SLVT at most 28 % of cells | 4.3 % overall (slice 3.8 %, top 8.1 %) | `make vt-mix` |
-| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | floorplan stage, `make utilization` |
-| channels | at most 12 um | columns 11.99 um, spine 11.88 um | `make utilization`, top floorplan check |
-| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | sign-off `goals`, top floorplan check |
-| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | sign-off `goals` |
-| pin edges | data west to east, loss reports north | as placed, held by the top and slice floorplan checks | `make checks`, flow |
-| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | sign-off `routing` |
-| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates, see below) | sign-off `ir` |
-| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | bench, `make routed-latency` |
-| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | bench, `make routed-latency` |
-| throughput | one beat per cycle | 512 Gbit/s | bench `workload` |
+| target | requirement | release 1.0 | release 1.1 | source |
+|---|---|---|---|---|
+| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | sign-off `slack`, `make checks` |
+| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | sign-off `slack`, `make checks` |
+| modes | `func` and `shift` | both timed at SS, TT and FF | same | sign-off `slack` |
+| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | sign-off `sdc` |
+| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | sign-off `sdc` |
+| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | `make vt-mix` |
+| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | floorplan stage, `make utilization` |
+| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | `make utilization`, top floorplan check |
+| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
+| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | sign-off `goals` |
+| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | `make checks`, sign-off `frozen` |
+| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | sign-off `routing` |
+| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | sign-off `ir` |
+| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | bench, `make routed-latency` |
+| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
+| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | bench `workload` |
+| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | sign-off `frozen`, `goals` |
 
 ## Status
 
-Closed: both levels give SIGNOFF PASS in whole runs and in `--release` runs
-(runs 15 to 18, from a clean checkout with an empty build folder), and the
-project's own checks pass: flat timing across both levels in both modes at SS and FF, the Vt mix, utilization and channels, the
-clock arrival at the port registers of both levels, the top's floorplan
-check, the bus plan, the latency checks on the routed netlists, the scan shift
-through all 32 chains and the four-state reset run. The pending list
-([signoff/pending](signoff/pending)) is empty.
+Closed: release 1.0 and release 1.1 each give SIGNOFF PASS at every level in
+whole runs from a clean checkout with an empty build folder, and in
+`--release` runs (release 1.0: runs 17 and 18; release 1.1: runs 24 and 25).
+The project's own checks pass on both top layouts: flat timing across both
+levels in both modes at SS and FF, the Vt mix, utilization and channels, the
+clock arrival at the port registers of both levels, the top's floorplan check,
+the bus plan, the latency checks on the routed netlists, the scan shift
+through all 32 chains (the top's chain 1 now 376 flops) and the four-state
+reset run. The pending list ([signoff/pending](signoff/pending)) is empty.
+
+Release 1.1's sign-off configuration `irrawaddy_fec_eco` freezes the release
+1.0 top's ports, pins, pin order, outline, placement, clock tree and logic,
+and lists the 51 registers and 29 removed cells that the change needs. Its
+bench is release 1.0's with the patch of `eco/`, and adds the run
+`repair_tag`; it catches 26 of 30 mutants and 19 of 20 in control logic.
 
 Open and estimated: the SRAM macro has a typical timing and power view only,
 so every path through it, the power figures (372 mW at the top, 363 mW of it
@@ -62,19 +86,27 @@ rules, so the slow and fast corners share one extraction. The scan shift
 simulation runs without delays and checks the tester's sequence for
 `scan_en`, not its timing, which sign-off times in mode `shift`. Eight of the
 slice's 30 mutants survive every bench, none of which changes a slice output
-(record runs/005_mutants.rst).
+(record runs/005_mutants.rst). Release 1.1's routed top is proved equal to
+its patched RTL, with the slices as boxes, by `make irrawaddy_fec_eco-equivalence`,
+which was added after commit 0ea93ae and run on its clean build. The ECO cost
+0.8 ps of the top's hold slack (see the record).
 
 `N_ROWS` is 10, not the planned 8: a repair row costs about 1,150 cells a slice
 rather than the requirement's 2,000, and ten rows come nearest the planned size
 (record runs/003_row_count.rst). The design therefore has 80 SRAM macros. The
 RTL was frozen at commit ed04b84 ("Add the RTL of both levels with
-N_ROWS = 10") and has not changed since.
+N_ROWS = 10") and is the released RTL of release 1.0. Release 1.1's change to
+it is the patch `eco/01_repair_tag_rtl.patch`, which make applies to a copy in
+the build folder.
 
 ## Hand-off views
 
-`make handoff` builds these into `build/handoff` from the layouts and the
-top's sign-off run ([doc/integration.rst](doc/integration.rst) says how they
-were made); for release 1.0 they came from runs 15 and 16.
+`make handoff` builds release 1.0's views into `build/handoff` from the
+layouts and the top's sign-off run, and `make handoff-eco` builds release
+1.1's into `build/handoff_1_1` from the ECO layout and its sign-off run
+([doc/integration.rst](doc/integration.rst) says how they were made). Both
+releases hand over the same slice views; for release 1.1 the top's views came
+from the clean build of runs 21 to 23.
 
 | view | what it is |
 |---|---|
@@ -87,13 +119,14 @@ were made); for release 1.0 they came from runs 15 and 16.
 | `fec_slice_{SS,TT,FF}.lib`, `fec_slice_{SS,FF}.spef` | partition timing views and parasitics |
 | `fec_slice.v` | routed partition netlist |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `bus_plan.rst`, `flat/` | the bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)) and the flat timing reports |
+| `bus_plan.rst`, `flat/` | the bus plan ([doc/bus_plan.rst](doc/bus_plan.rst); release 1.1: [doc/bus_plan_1_1.rst](doc/bus_plan_1_1.rst)) and the flat timing reports |
 
 ## Repository
 
 | path | contents |
 |---|---|
-| `rtl/` | RTL, one module per file; `fec_pkg.sv` sets `N_ROWS` |
+| `rtl/` | RTL of release 1.0, one module per file; `fec_pkg.sv` sets `N_ROWS` |
+| `eco/` | release 1.1's patches to the RTL, the reference model and the bench |
 | `models/` | simulation model of the SRAM macro |
 | `tb/`, `tests/` | top-level testbench, own benches, and the model's vectors in `tests/cases/` |
 | `model/` | Python reference model of the repair coding and decoder |
@@ -121,10 +154,12 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make model` | reference model self-check, and the vectors compared with the committed ones |
 | `make fec_slice` | slice from RTL to routed database, GDS and views |
 | `make irrawaddy_fec` | top from RTL to routed database and merged GDS |
-| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks |
+| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout |
+| `make irrawaddy_fec_eco` | release 1.1: the patched RTL synthesized, the ECO on release 1.0's routed top, merged GDS |
+| `make eco-own-checks` | the project's own checks on the ECO layout, with the patched bench and RTL |
 | `make checks` | flat timing across both levels, Vt mix, utilization and channels, bus plan |
 | `make routed-latency` | latency checks of the top bench on the routed netlists |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain, and the four-state reset run |
 | `make irrawaddy_fec-abstract` | the top's LEF and Liberty views and their read-back (needs the top's sign-off run) |
-| `make handoff` | the hand-off views in `build/handoff` |
+| `make handoff`, `make handoff-eco` | the hand-off views of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
 | `bash .ci/run` | the CI run, which is the test command |
