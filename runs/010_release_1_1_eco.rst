@@ -5,8 +5,9 @@ Release 1.1 gives every repair beat the tag of its window's last data beat and
 the end-of-message bit of its last block (*Interface*, *East output*). It was
 made as a scripted ECO on the routed release 1.0 top (*Plan*, *Release 1.1*).
 Runs 19 and 20 are whole sign-off runs of the configuration
-``irrawaddy_fec_eco`` in the working build; run 21 and the ``--release`` run
-22 come from a clean checkout (see *Release runs* below).
+``irrawaddy_fec_eco`` in the working build; runs 21 to 23 and the
+``--release`` runs 24 and 25 come from a clean checkout (see *Release runs*
+below).
 
 Finding the patch
 -----------------
