@@ -1,5 +1,7 @@
 BUILD ?= build
 
+-include flow/release_2_0.mk
+
 -include tools/tools.mk
 -include tools/top.mk
 -include tools/equivalence.mk
@@ -12,6 +14,8 @@ BUILD ?= build
 -include scripts/checks.mk
 -include scripts/netlist_bench.mk
 -include scripts/eco_checks.mk
+-include scripts/spares.mk
+-include scripts/release_2_0_checks.mk
 
 .PHONY: all
 all: fec_slice irrawaddy_fec

@@ -1,4 +1,4 @@
-FEC_SLICE_BUILD = $(BUILD)/fec_slice
+FEC_SLICE_BUILD ?= $(BUILD)/fec_slice
 FEC_SLICE_FLOW = flow/fec_slice
 FEC_SLICE_RTL = rtl/fec_slice.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv rtl/gf_mul.sv
 
@@ -143,7 +143,7 @@ endef
 
 define fec_slice_check_floorplan
 	$(call fec_slice_run,,$(2),python3 scripts/check_floorplan.py $(3) \
-	  $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) $(FEC_SLICE_PLACE_SETTINGS) \
+	  $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_SPARE_CHECK) \
 	  --def $(1) --floorplan $(FEC_SLICE_BUILD)/02_floorplan.def \
 	  --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(FEC_SLICE_MACRO_LEFS))
 endef
@@ -205,24 +205,37 @@ $(FEC_SLICE_BUILD)/04_global_place.odb: $(FEC_SLICE_BUILD)/04_global_place.input
 # Checks that CI runs on the globally placed slice: constraints that match
 # nothing, unconstrained endpoints, macros off their legal places, supplies
 # that reach no pin, and the floorplan and scan targets.
-$(FEC_SLICE_BUILD)/04_global_place.checked: $(FEC_SLICE_BUILD)/04_global_place.odb \
-  $(FEC_SLICE_FLOW)/check_setup.tcl scripts/check_floorplan.py
+# spare cells, placed after global placement where a release has them
+# The later stages read this database in place of the global placement.
+FEC_SLICE_SPARE_SETTINGS ?=
+FEC_SLICE_PLACED = $(FEC_SLICE_BUILD)/$(if $(FEC_SLICE_SPARE_SETTINGS),04_spares,04_global_place)
+
+$(FEC_SLICE_BUILD)/04_spares.inputs: $(FEC_SLICE_BUILD)/04_global_place.odb flow/spares.tcl fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_SPARE_SETTINGS))
+
+$(FEC_SLICE_BUILD)/04_spares.odb: $(FEC_SLICE_BUILD)/04_spares.inputs
+	$(call fec_slice_run,$(FEC_SLICE_SPARE_SETTINGS) SPARE_IN_DB=$(FEC_SLICE_BUILD)/04_global_place.odb SPARE_OUT_DB=$@ \
+	  SPARE_OUT_DEF=$(@:.odb=.def) SPARE_OUT_NETLIST=$(@:.odb=.v),04_spares,$(PNR) flow/spares.tcl)
+
+$(FEC_SLICE_BUILD)/04_global_place.checked: $(FEC_SLICE_PLACED).odb \
+  $(FEC_SLICE_FLOW)/check_setup.tcl scripts/check_floorplan.py scripts/spare_cells.py scripts/layout_reader.py
 	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) \
-	  INPUT_DB=$(FEC_SLICE_BUILD)/04_global_place.odb,04_check_setup,$(PNR) $(FEC_SLICE_FLOW)/check_setup.tcl)
-	$(call fec_slice_check_floorplan,$(FEC_SLICE_BUILD)/04_global_place.def,04_check_floorplan,--global-placement)
+	  INPUT_DB=$(FEC_SLICE_PLACED).odb,04_check_setup,$(PNR) $(FEC_SLICE_FLOW)/check_setup.tcl)
+	$(call fec_slice_check_floorplan,$(FEC_SLICE_PLACED).def,04_check_floorplan,--global-placement)
 	@touch $@
 
 # 05 port buffers, repair, detailed placement
-$(FEC_SLICE_BUILD)/05_place.inputs: $(FEC_SLICE_BUILD)/04_global_place.odb $(FEC_SLICE_FLOW)/load.tcl \
+$(FEC_SLICE_BUILD)/05_place.inputs: $(FEC_SLICE_PLACED).odb $(FEC_SLICE_FLOW)/load.tcl \
   $(FEC_SLICE_FLOW)/place.tcl constraints/fec_slice/flow.sdc fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS))
 
 $(FEC_SLICE_BUILD)/05_place.odb: $(FEC_SLICE_BUILD)/05_place.inputs
 	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) \
-	  INPUT_DB=$(FEC_SLICE_BUILD)/04_global_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  INPUT_DB=$(FEC_SLICE_PLACED).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
 	  OUTPUT_NETLIST=$(@:.odb=.v),05_place,$(PNR) $(FEC_SLICE_FLOW)/place.tcl)
 
-$(FEC_SLICE_BUILD)/05_place.checked: $(FEC_SLICE_BUILD)/05_place.odb scripts/check_floorplan.py
+$(FEC_SLICE_BUILD)/05_place.checked: $(FEC_SLICE_BUILD)/05_place.odb scripts/check_floorplan.py \
+  scripts/spare_cells.py scripts/layout_reader.py
 	$(call fec_slice_check_floorplan,$(FEC_SLICE_BUILD)/05_place.def,05_check_floorplan)
 	@touch $@
 

@@ -1,8 +1,8 @@
-IRRAWADDY_FEC_BUILD = $(BUILD)/irrawaddy_fec
+IRRAWADDY_FEC_BUILD ?= $(BUILD)/irrawaddy_fec
 IRRAWADDY_FEC_FLOW = flow/irrawaddy_fec
 
 # The slice is read only for its declaration, and stands as a cell of its views.
-IRRAWADDY_FEC_RTL = $(filter-out $(FEC_SLICE_RTL),$(wildcard rtl/*.sv)) rtl/fec_slice.sv
+IRRAWADDY_FEC_RTL ?= $(filter-out $(FEC_SLICE_RTL),$(wildcard rtl/*.sv)) rtl/fec_slice.sv
 
 # views and layout of the slice, built by its own flow
 SLICE_VIEWS = $(FEC_SLICE_BUILD)/views
@@ -99,6 +99,18 @@ $(IRRAWADDY_FEC_BUILD)/04_place.odb: $(IRRAWADDY_FEC_BUILD)/04_place.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) $(IRRAWADDY_FEC_PLACE_SETTINGS) FLOW_SDC=constraints/irrawaddy_fec/flow.sdc \
 	  IN_DB=$(IRRAWADDY_FEC_BUILD)/03_pdn.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),04_place,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/place.tcl,$(IRRAWADDY_FEC_BUILD))
 
+# spare cells, placed after placement where a release has them
+# The later stages read this database in place of the placement.
+IRRAWADDY_FEC_SPARE_SETTINGS ?=
+IRRAWADDY_FEC_PLACED = $(IRRAWADDY_FEC_BUILD)/$(if $(IRRAWADDY_FEC_SPARE_SETTINGS),04_spares,04_place)
+
+$(IRRAWADDY_FEC_BUILD)/04_spares.inputs: $(IRRAWADDY_FEC_BUILD)/04_place.odb flow/spares.tcl $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(TOP_PNR) $(IRRAWADDY_FEC_SPARE_SETTINGS))
+
+$(IRRAWADDY_FEC_BUILD)/04_spares.odb: $(IRRAWADDY_FEC_BUILD)/04_spares.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_SPARE_SETTINGS) SPARE_IN_DB=$(IRRAWADDY_FEC_BUILD)/04_place.odb SPARE_OUT_DB=$@ \
+	  SPARE_OUT_DEF=$(@:.odb=.def),04_spares,$(TOP_PNR) flow/spares.tcl,$(IRRAWADDY_FEC_BUILD))
+
 # floorplan and scan targets of the placed top
 IRRAWADDY_FEC_FLOORPLAN_TARGETS = \
   SLICE=fec_slice \
@@ -119,44 +131,45 @@ IRRAWADDY_FEC_FLOORPLAN_TARGETS = \
   POWER_LAYERS='M8 M9' \
   SCAN_CHAIN_FLOPS=400
 
-$(IRRAWADDY_FEC_BUILD)/04_place.checked: $(IRRAWADDY_FEC_BUILD)/04_place.odb $(SLICE_LEF) \
-  scripts/check_top_floorplan.py scripts/layout_reader.py
+$(IRRAWADDY_FEC_BUILD)/04_place.checked: $(IRRAWADDY_FEC_PLACED).odb $(SLICE_LEF) \
+  scripts/check_top_floorplan.py scripts/layout_reader.py scripts/spare_cells.py
 	$(call irrawaddy_fec_run,,04_check_floorplan,python3 scripts/check_top_floorplan.py \
-	  $(IRRAWADDY_FEC_FLOORPLAN_TARGETS) $(IRRAWADDY_FEC_PLACE_SETTINGS) \
-	  --def $(IRRAWADDY_FEC_BUILD)/04_place.def --netlist $(IRRAWADDY_FEC_BUILD)/01_synth.v \
+	  $(IRRAWADDY_FEC_FLOORPLAN_TARGETS) $(IRRAWADDY_FEC_PLACE_SETTINGS) $(IRRAWADDY_FEC_SPARE_CHECK) \
+	  --def $(IRRAWADDY_FEC_PLACED).def --netlist $(IRRAWADDY_FEC_BUILD)/01_synth.v \
 	  --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(SLICE_LEF),$(IRRAWADDY_FEC_BUILD))
 	@touch $@
 
 # 05 reports at the slow corner in mode func, and a picture
 $(IRRAWADDY_FEC_BUILD)/bumps.toml: $(IRRAWADDY_FEC_BUILD)/03_pdn.odb
 
-$(IRRAWADDY_FEC_BUILD)/05_report.inputs: $(IRRAWADDY_FEC_BUILD)/04_place.odb $(IRRAWADDY_FEC_BUILD)/bumps.toml $(SLICE_VIEWS)/fec_slice_SS.lib \
+$(IRRAWADDY_FEC_BUILD)/05_report.inputs: $(IRRAWADDY_FEC_PLACED).odb $(IRRAWADDY_FEC_BUILD)/bumps.toml $(SLICE_VIEWS)/fec_slice_SS.lib \
   $(IRRAWADDY_FEC_FLOW)/report.tcl constraints/irrawaddy_fec/func.sdc $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_KIT))
 
 $(IRRAWADDY_FEC_BUILD)/05_report.log: $(IRRAWADDY_FEC_BUILD)/05_report.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) FUNC_SDC=constraints/irrawaddy_fec/func.sdc \
-	  IN_DB=$(IRRAWADDY_FEC_BUILD)/04_place.odb REPORT_DIR=$(IRRAWADDY_FEC_BUILD) \
+	  IN_DB=$(IRRAWADDY_FEC_PLACED).odb REPORT_DIR=$(IRRAWADDY_FEC_BUILD) \
 	  BUMPS=$(IRRAWADDY_FEC_BUILD)/bumps.toml SLICE_POWER_MW=$(SLICE_POWER_MW),05_report,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/report.tcl,$(IRRAWADDY_FEC_BUILD))
 
-$(IRRAWADDY_FEC_BUILD)/place.png: $(IRRAWADDY_FEC_BUILD)/04_place.odb $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/picture.tcl
-	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) IN_DEF=$(IRRAWADDY_FEC_BUILD)/04_place.def \
+$(IRRAWADDY_FEC_BUILD)/place.png: $(IRRAWADDY_FEC_PLACED).odb $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/picture.tcl
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) IN_DEF=$(IRRAWADDY_FEC_PLACED).def \
 	  PICTURE=$@,05_picture,$(TOP_PICTURE) $(IRRAWADDY_FEC_FLOW)/picture.tcl,$(IRRAWADDY_FEC_BUILD))
 
 # From the clock tree on, stages time and repair at the slow and the fast corner.
+IRRAWADDY_FEC_HOLD_CELLS ?= */HB*xp67_ASAP7_75t_*
 IRRAWADDY_FEC_LAYOUT = $(IRRAWADDY_FEC_KIT) \
   FLOW_DIR=$(IRRAWADDY_FEC_FLOW) \
   FAST_LIBS='$(strip $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS)))' \
   SLICE_FAST_LIB=$(SLICE_VIEWS)/fec_slice_FF.lib \
   FLOW_SDC=constraints/irrawaddy_fec/flow.sdc \
-  HOLD_CELLS='*/HB*xp67_ASAP7_75t_*' \
+  HOLD_CELLS='$(IRRAWADDY_FEC_HOLD_CELLS)' \
   RCX_RULES=$(ASAP7)/rcx_patterns.rules \
   REPORT_DIR=$(IRRAWADDY_FEC_BUILD)
 
 # The slices' clock pins hang on the trunk a stage ahead of the registers'
 # trees, and delay stages on one side or the other bring the top's register
 # mean within CLOCK_BALANCE ps of the slices' at the slow corner.
-IRRAWADDY_FEC_CTS_SETTINGS = \
+IRRAWADDY_FEC_CTS_SETTINGS ?= \
   TRUNK_CELL=BUFx24_ASAP7_75t_R \
   SLICE_LATENCY_SLOW=$(SLICE_VIEWS)/fec_slice_SS.latency \
   SLICE_LATENCY_FAST=$(SLICE_VIEWS)/fec_slice_FF.latency \
@@ -169,7 +182,7 @@ IRRAWADDY_FEC_CTS_SETTINGS = \
 # Flat timing measures port budgets from the mean clock arrival over the
 # slices' registers too, which lie later than the top's own: with 5 ps of
 # hold margin an output missed hold by 1.5 ps there while the top passed alone.
-IRRAWADDY_FEC_REPAIR_SETTINGS = \
+IRRAWADDY_FEC_REPAIR_SETTINGS ?= \
   SETUP_MARGIN=20 \
   HOLD_MARGIN=15 \
   LAYER_ADJUSTMENT=0.3
@@ -181,6 +194,10 @@ IRRAWADDY_FEC_FINAL_SETTINGS = \
 IRRAWADDY_FEC_VIEWS = $(SLICE_VIEWS)/fec_slice_SS.lib $(SLICE_VIEWS)/fec_slice_FF.lib \
   $(SLICE_VIEWS)/fec_slice_SS.latency $(SLICE_VIEWS)/fec_slice_FF.latency
 
+# scripts of the stages from the clock tree on
+IRRAWADDY_FEC_CTS_SCRIPT ?= $(IRRAWADDY_FEC_FLOW)/cts.tcl
+IRRAWADDY_FEC_ROUTE_SCRIPT ?= $(IRRAWADDY_FEC_FLOW)/global_route.tcl
+
 .PHONY: irrawaddy_fec-cts irrawaddy_fec-route irrawaddy_fec-eco irrawaddy_fec-final irrawaddy_fec-gds
 irrawaddy_fec-cts: $(IRRAWADDY_FEC_BUILD)/06_cts.odb
 irrawaddy_fec-route: $(IRRAWADDY_FEC_BUILD)/08_detail_route.odb
@@ -189,22 +206,22 @@ irrawaddy_fec-final: $(IRRAWADDY_FEC_BUILD)/final.odb $(IRRAWADDY_FEC_BUILD)/fin
 irrawaddy_fec-gds: $(IRRAWADDY_FEC_BUILD)/final.gds
 
 # 06 clock trunk and tree, repair
-$(IRRAWADDY_FEC_BUILD)/06_cts.inputs: $(IRRAWADDY_FEC_BUILD)/04_place.odb $(IRRAWADDY_FEC_VIEWS) \
-  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/cts.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+$(IRRAWADDY_FEC_BUILD)/06_cts.inputs: $(IRRAWADDY_FEC_PLACED).odb $(IRRAWADDY_FEC_VIEWS) \
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_CTS_SCRIPT) constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_CTS_SETTINGS) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/06_cts.odb: $(IRRAWADDY_FEC_BUILD)/06_cts.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_CTS_SETTINGS) $(IRRAWADDY_FEC_REPAIR_SETTINGS) \
-	  IN_DB=$(IRRAWADDY_FEC_BUILD)/04_place.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),06_cts,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/cts.tcl,$(IRRAWADDY_FEC_BUILD))
+	  IN_DB=$(IRRAWADDY_FEC_PLACED).odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),06_cts,$(TOP_PNR) $(IRRAWADDY_FEC_CTS_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
 # 07 global route, repair
 $(IRRAWADDY_FEC_BUILD)/07_global_route.inputs: $(IRRAWADDY_FEC_BUILD)/06_cts.odb $(IRRAWADDY_FEC_VIEWS) \
-  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/global_route.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_ROUTE_SCRIPT) constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/07_global_route.odb: $(IRRAWADDY_FEC_BUILD)/07_global_route.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS) CLOCK_TREE_BUILT=1 \
-	  IN_DB=$(IRRAWADDY_FEC_BUILD)/06_cts.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),07_global_route,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/global_route.tcl,$(IRRAWADDY_FEC_BUILD))
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/06_cts.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),07_global_route,$(TOP_PNR) $(IRRAWADDY_FEC_ROUTE_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
 # 08 detailed route
 $(IRRAWADDY_FEC_BUILD)/08_detail_route.inputs: $(IRRAWADDY_FEC_BUILD)/07_global_route.odb $(IRRAWADDY_FEC_VIEWS) \

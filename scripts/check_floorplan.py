@@ -7,6 +7,9 @@ import re
 import sys
 from collections import defaultdict
 
+import layout_reader
+from spare_cells import check_spares
+
 START_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL = 9.5
@@ -443,6 +446,15 @@ def main():
     check_tracks(report, layout)
     check_chains(report, layout, settings)
     check_layers(report, layout)
+
+    # The spare check reads the DEF again with the strict reader, which fails
+    # on a missing section or a count that does not match.
+    if settings.get("SPARE_PREFIX"):
+        try:
+            check_spares(report, layout_reader.read_def(arguments.layout, wires=False),
+                         layout_reader.read_lef(arguments.lef), settings)
+        except layout_reader.LayoutError as error:
+            report.check(False, f"spare cells not checked: {error}")
     print(f"{report.failures} failed" if report.failures else "floorplan and scan targets met")
     return 1 if report.failures else 0
 

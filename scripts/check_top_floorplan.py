@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 from layout_reader import LayoutError, plain, read_def, read_lef
+from spare_cells import check_spares
 
 EPSILON = 1e-6
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MX90": "FW", "MY90": "FE"}
@@ -573,7 +574,9 @@ def main():
         row_height = check_outline(report, setup)
         check_ports(report, setup, pins, ports)
         check_layers(report, setup, layers, supply)
+        west_edge = None
         if check_slices(report, setup):
+            west_edge = min(box[0] for box in setup.boxes.values())
             check_channels(report, setup)
             check_keepouts(report, setup, row_height, regions)
             netlist = Netlist(layout, masters, ports)
@@ -582,6 +585,9 @@ def main():
             check_slice_tracks(report, setup, layers, tracks, arguments.lef)
         else:
             report.check(False, "channels, keep-outs, chains and pin places not checked without every slice placed")
+
+        if settings.get("SPARE_PREFIX"):
+            check_spares(report, layout, masters, settings, west_edge)
     except (LayoutError, OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1

@@ -28,6 +28,7 @@ CHECKS_LIBS_TT = $(subst _SS_,_TT_,$(FEC_SLICE_SLOW_LIBS)) $(FEC_SLICE_MACRO_LIB
 CHECKS_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 CHECKS_CLOCKS = propagated
 CHECKS_LAYOUT = routed
+CHECKS_TOP_SPARES ?=
 
 # the specification's targets
 CHECKS_SLVT_LIMIT = 28
@@ -117,9 +118,9 @@ $(CHECKS_BUILD)/utilization.passed: $(CHECKS_SLICE_FLOORPLAN) $(CHECKS_SLICE_DEF
 
 # the top's floorplan and scan targets, with the settings of its flow
 $(CHECKS_BUILD)/top_floorplan.passed: $(CHECKS_TOP_DEF) $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_LEF) \
-  scripts/check_top_floorplan.py scripts/layout_reader.py
+  scripts/check_top_floorplan.py scripts/layout_reader.py scripts/spare_cells.py
 	$(call checks_run,top_floorplan,python3 scripts/check_top_floorplan.py \
-	  $(IRRAWADDY_FEC_FLOORPLAN_TARGETS) $(IRRAWADDY_FEC_PLACE_SETTINGS) \
+	  $(IRRAWADDY_FEC_FLOORPLAN_TARGETS) $(IRRAWADDY_FEC_PLACE_SETTINGS) $(CHECKS_TOP_SPARES) \
 	  --def $(CHECKS_TOP_DEF) --netlist $(CHECKS_TOP_NETLIST) --lef $(FEC_SLICE_TECH_LEF) $(CHECKS_LEFS))
 	@touch $@
 
