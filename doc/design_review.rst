@@ -410,3 +410,114 @@ that the reviewer showed.
        read their own files. The plan says so.
      - ``make signoff`` from a clean checkout: release 1.0 and release 1.1
        each signed off in the same run.
+
+Release 2.0 review
+------------------
+
+The section *Release 2.0* of the plan was reviewed by a reviewer who had no
+part in it and got only the change request and that section. The reviewer
+worked a register at the worst place that the spare grid allows, a change of
+release 1.1's size built from the west region's groups, the minimum-budget
+derivation and the input paths' hold need, and each frozen item against the
+new flow. The spare flops' clocking and scan choice, the chain-end spares of
+the slice, the top's logic left unfrozen, the exception for the product
+registers and the hold table's totals were found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - F1
+     - A group stands at the register nearest its square's middle, which
+       bounds a register's distance to it only by the square's width plus
+       height: 40 um in the slice and 48 um at the top, over the 30 um bar.
+     - serious
+     - The plan states the rule's bound and that the bar is held by
+       measurement, not by the rule: the placed-design checks measure every
+       register's distance to a spare of each kind and fail above 30 um. The
+       farthest is 18.3 um in the slice and 19.5 um at the top.
+     - Spare spread items of the slice's checks after global placement and
+       placement and of the top's check after placement and routing;
+       ``make spares-check-fails`` (247 registers over the bar without the
+       slice's west third).
+   * - F2
+     - A change of release 1.1's size takes 13 of the west region's 14
+       groups, the farthest about 48 um from the change, and leaves no room
+       for a second such change there.
+     - serious
+     - Not changed: the request sizes the spares from one change of release
+       1.1's size, which fits. The plan says that it takes 13 groups with
+       wires of up to about 48 um, and that a second change of that size would
+       use the spine's groups.
+     - Top floorplan check, item "spares in the west region" (28 flops, 56
+       multiplexer gates, 14 buffers; at least 25, 50 and 4).
+   * - F3
+     - The hold-buffer count leaves out the input port buffers that became
+       delay cells, and 523 buffers for "one for nearly every input" did not
+       match the reviewer's 470 inputs.
+     - serious
+     - The message-buffer group has 577 inputs. Every input has exactly one
+       port buffer in both releases, which the electrical rules need, so a
+       delay cell in that place adds no cell. The count and the record give
+       the 556 port delay cells apart (release 1.1 had 196). On those paths
+       release 1.1 had 1,988 cells and release 2.0 has 1,120.
+     - ``make release-2-0-hold-buffers`` (prints both counts, fails above
+       1,000; fails on release 1.1's top with 2,374).
+   * - F4
+     - The budget derivation took the skew of both sides' port registers,
+       53 - 100 ps, where only the driving register's 50 ps counts against
+       the receiving block's mean: 53 - 50 = +3 ps.
+     - serious
+     - Derivation corrected in the plan and the integration notes: +3 ps
+       before any difference between the two blocks' means, so no positive
+       budget is promised for any port group, which is also what the
+       specification's limits hold at the top.
+     - Sign-off ``sdc`` (minimum input delay at most 0 ps); the trial with
+       20 ps failed it (runs/011). A flat run with the neighbour's register
+       50 ps early was not run.
+   * - F5
+     - The hold need of the message-buffer inputs, 20 + 15 + 15 ps, did not
+       add up to the 55 ps stated.
+     - minor
+     - The plan quotes release 1.1's sign-off path instead: reference 269 ps
+       early, capture 318 ps late, 63 ps needed with hold time and
+       uncertainty, 15 ps from the port buffer.
+     - Record runs/011, section *Hold buffers of release 1.1*.
+   * - F6
+     - A margin of 5 ps less a 2 to 3 ps difference cannot give -0.8 ps.
+     - minor
+     - With a margin of 5 ps the flow's repair had stopped at +1.6 ps on four
+       inputs, not at 5 ps, and sign-off read 2.4 ps less. The plan says so.
+       With a margin of 8 ps the flow ends at +8.1 ps.
+     - Runs 28 and 29, hold at FF.
+   * - F7
+     - The group table lists 15 cells and a further tie cell, 16, which
+       would give 288, 224 and 320 spares.
+     - minor
+     - The tie cell that holds a group's inputs is in use and is not a
+       spare. The plan says that a group is 15 spares and 16 cells.
+     - Spare count item of both checks, which leaves out ``*_tie``.
+   * - F8
+     - The spare flops lengthen the scan chains, so the integrator's test
+       patterns change, against "the integrator sees no change".
+     - minor
+     - The plan limits that sentence to the budgets, and the integration
+       notes give the chain lengths and say that patterns must come from
+       release 2.0's netlists.
+     - Scan shift simulation of release 2.0 through all 32 chains (longest
+       395 flops).
+   * - F9
+     - The groups that keep 12 to 62 buffers were not explained by their
+       paths.
+     - minor
+     - The plan gives each group's cause: inputs at the mean arrival with
+       buffer port cells (loss reports, reset, scan inputs), and launches
+       across leaf buffers of the west region's tree, whose sinks spread over
+       about 50 ps at FF (register to register, scan links). No cap a group
+       was added; the total is capped.
+     - ``make release-2-0-hold-buffers``.

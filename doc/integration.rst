@@ -11,14 +11,22 @@ on the layouts named in the README.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.0 and copies it to
-``build/handoff``, and ``make handoff-eco`` does the same for release 1.1 in
+``make handoff`` builds every view of release 2.0 and copies it to
+``build/handoff_2_0``. ``make handoff-1-0`` does the same for release 1.0 in
+``build/handoff``, and ``make handoff-eco`` for release 1.1 in
 ``build/handoff_1_1``. The top's parasitics and timing views come from its
 whole sign-off run (``make signoff``), which must have run first. Release 1.1
 changes only the top, whose repair beats carry their window's tag and
 end-of-message bit (*Interface*, *East output*). Its ports, pins, outline,
 supplies and clock are those of release 1.0, and both releases hand over the
 same slice views.
+
+Release 2.0 has release 1.1's function and new layouts of both levels, with
+spare cells. The slice's and the top's pins, pin order and outline are those
+of release 1.1, and ``make handoff`` compares both new abstracts with the
+released ones (size and every pin shape). The integrator's floorplan and the
+slices' places serve release 2.0 unchanged. Its minimum budgets are release
+1.1's (section *Connection*).
 
 ==================================  ===================================================
 view                                what it is
@@ -99,8 +107,14 @@ others in ``func``       400                         450
 every port in ``shift``  4,000                       4,000
 =======================  ==========================  ==================
 
-Every minimum delay is 0 ps. Drivers are taken as ``BUFx2_ASAP7_75t_R`` and
-loads as 5 fF.
+Every minimum delay is 0 ps, in release 2.0 as before: the chip may change an
+input at the block's mean clock arrival and sample an output there. A
+minimum budget would be a driving register's clock-to-output at FF and its
+shortest wire, about 53 ps for a register and buffer of this library, less
+the skew allowed between the two registers. The port registers of each block
+may lie up to 50 ps from its mean clock arrival, so that skew may reach
+100 ps and no positive budget is derived (*Plan*, *Release 2.0*). Drivers are
+taken as ``BUFx2_ASAP7_75t_R`` and loads as 5 fF.
 
 The MAC must advertise at least 64 (``N_ROWS`` + 1) + L credits, where L is
 the credit loop (13 cycles plus the MAC's own delay), 718 credits for a MAC
@@ -203,3 +217,27 @@ Mode ``shift`` therefore signs off the paths that the multicycle path covers,
 at the period that the rule gives them. The scan shift simulation runs
 without delays. It checks the sequence that a tester must follow, not the
 timing of the netlist.
+
+Spare cells
+-----------
+
+Release 2.0 holds spare cells at both levels for a metal-only change. Each
+group has two scan flops on the clock tree and in a scan chain with D tied
+low, two AOI22, two OAI22, two NAND2, two NOR2, two inverters, a buffer and a
+high and a low tie cell, all with inputs tied low and outputs open. A change
+cuts a spare's tie and wires its pins on the signal layers. Every register is
+within 30 um of a spare of each kind, along x plus along y.
+
+=========  ======  ======  ==============================================
+level      groups  spares  where
+=========  ======  ======  ==============================================
+slice      18      270     every 20 um square that holds a register
+top        34      510     the west region in 12 x 18 um squares, the
+                           spine and east region in 24 um squares
+=========  ======  ======  ==============================================
+
+Their instances are named ``spare_COLUMN_ROW_KIND``, and the tie cell that
+holds a group's inputs ``spare_COLUMN_ROW_tie``. The spare flops lengthen the
+scan chains to at most 395 flops. The slice's three chains end in 16, 8 and 12
+spare flops, and the top's spare flops sit within its chains, so the tester's
+patterns for release 2.0 must be generated from its own netlists.

@@ -460,3 +460,188 @@ nets_rerouted    up to 350   new nets (79 of the patch and up to 76 of repair), 
                              one neighbour for each of those that the router may rip up and
                              route anew
 ===============  ==========  ===================================================================
+
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's function and footprint and new layouts of both
+levels. It is the base for the next change, which is to be made in metal
+alone, so both levels carry spare cells. The top also drops most of its hold
+buffers. The RTL is the released RTL with release 1.1's patch, judged by
+release 1.1's bench.
+
+Both levels are built again from release 1.0's floorplans, macro places and
+power grids, which no run gave a reason to change. The slice keeps release
+1.0's synthesis and global placement, so its scan chains keep their order.
+The top is a new synthesis of the patched RTL with the release's script. The
+slice's pins and outline, and the top's ports, pins, pin order and outline,
+are those of release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1's change is the example to size from. In the west region it
+needed 25 registers, 50 gates that each formed a 2:1 multiplexer from both
+phases of its select, and 4 buffers to keep a released net from 25 new loads.
+A change of that kind reads existing nets and drives existing pins, so it
+needs flops, gates able to form a multiplexer, inverters for a missing phase,
+NAND2 and NOR2 for decode, buffers, and tie cells for constants. The spares
+come in groups of 15, and a group is 16 cells with the tie cell that holds
+its inputs:
+
+=========================  =====  =================================================
+cell                       count  use
+=========================  =====  =================================================
+``SDFHx1``                 2      register, clocked and in a scan chain
+``AOI22x1``, ``OAI22x1``   2, 2   2:1 multiplexer, and AND-OR or OR-AND of two terms
+``NAND2x1``, ``NOR2x1``    2, 2   decode
+``INVx1``                  2      select phase, polarity
+``BUFx2``                  1      load isolation, repeater
+``TIEHIx1``, ``TIELOx1``   1, 1   constants
+=========================  =====  =================================================
+
+A further ``TIELOx1`` in every group ties all inputs of the group's spares.
+The gates are ``dont_touch`` and their outputs are open. Spare flops hang on
+the clock tree like any register and are in a scan chain, with D tied low.
+Using one then changes only its D and Q wiring. Its clock is already balanced,
+since the tree was built with it, and the chain already passes through it, so
+the flop is scan tested with no change to the chains. The cost is the clock
+power of the spare flops, about 2 % of the registers at each level. In the
+slice the spare flops are added at the ends of the chains, so that no
+released register's scan input changes. At the top, whose chains are
+stitched anew, each spare flop joins the chain link where it adds the least
+wire.
+
+The groups stand on a grid. A group is placed in every grid square that
+holds a register, at the register nearest the square's middle, which lies in
+the logic and clear of macros, keep-outs and blockages. The bar is 30 um from
+every register to a spare of each kind, measured along x and along y, which
+a change can route on M2 to M4 in a few tracks. The rule alone bounds that
+distance only by the square's width plus its height (40 um in the slice,
+48 um at the top), so the placed-design checks measure it for every
+register, and the farthest is 18 to 20 um.
+
+=====================  ===========  ======  =======  ===========================
+level                  grid (um)    groups  spares   farthest register (um)
+=====================  ===========  ======  =======  ===========================
+slice                  20 x 20      18      270      18.3
+top, west region       12 x 18      14      210
+top, spine and east    24 x 24      20      300      19.5 over the top
+=====================  ===========  ======  =======  ===========================
+
+The west region holds 28 spare flops, 56 multiplexer gates and 14 buffers,
+more than release 1.1's change used there. Such a change takes 13 of its 14
+groups, so it fits once, and its farthest groups lie up to about 48 um from
+the logic that it changes. A second change of that size in the same region
+would use the spine's groups. The slice has no such example,
+and its grid is set by the reach alone. Spares are 1.8 % of the slice's other
+placed cells (at least 1 %) and 4.6 % of the top's at placement (at least
+1.5 %). The utilization of 53 % at start counts no spare, since the spares
+are added after global placement.
+
+A group joins the placement fence of its register at the top, or
+legalization would move it out of the west and east regions. The
+placed-design checks of both levels hold the spares' count, kinds, ties and
+spread, and the share of the west region at the top.
+
+A metal-only change of release 1.1's size would use the west region's spare
+flops as the 25 new registers and its AOI22 and OAI22 gates as the 50
+multiplexers, with spare inverters where a select phase is missing and
+spare buffers for load isolation. It would cut the ties of the used inputs,
+route to the nearest groups and keep every cell, fill cell and base layer
+in place (``frozen`` keeping ``base_layers``).
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+Release 1.1's top holds 2,374 hold buffers. They were counted by the group of
+paths that they delay, by tracing each one back to the cell or port that
+drives its chain and forward to the pins that it feeds
+(``scripts/hold_groups.py``, run on release 2.0's top by ``make
+release-2-0-hold-buffers``, which fails above 1,000).
+
+============================  ===========  ===========
+group                         release 1.1  release 2.0
+============================  ===========  ===========
+message-buffer inputs         1,411        543
+loss reports                  33           12
+credit                        0            0
+reset and test inputs         15           17
+MAC outputs                   735          1
+scan links                    88           22
+register to register, top     85           61
+top to slice                  7            4
+all                           2,374        660
+============================  ===========  ===========
+
+The MAC outputs' buffers came from repair on estimated wires. On the routed
+top the east port's outputs pass hold at FF by about 90 ps without them: the
+register's clock-to-output, the slew buffers and the output buffer take about
+100 ps. Release 2.0 repairs hold only once, after detailed routing, on
+extracted wires, with a margin of 8 ps, where release 1.0 repaired it after
+the tree, after global routing and after detailed routing with 15 ps. With a
+margin of 5 ps the flow's repair stopped at +1.6 ps on four inputs, and
+sign-off, with its own extraction, read -0.8 ps there.
+
+An input of the message buffer may change at the mean clock arrival of the
+top's registers, taken at a reference register's early arrival. In release
+1.1's sign-off at FF that is 269 ps, and the west port register is clocked at
+318 ps late: its place near the end of the west region's tree and the 5 %
+derates each way on some 300 ps of tree make 49 ps. With 7 ps of hold time
+and 8 ps of uncertainty each such path needs 63 ps, of which a BUFx2 port
+buffer gives 15. Repair gave
+each a buffer and two delay cells. In release 2.0 a port buffer that feeds
+one register is an ``HB4xp67`` delay cell (about 42 ps at FF), kept from
+repair, so most such paths need one delay cell more. That group keeps 543
+buffers, about one for each of its 577 inputs, because the need follows from
+the tree's depth and the derates. The port buffers are counted apart: every
+input has exactly one in both releases, and 556 of them are now delay cells,
+where release 1.1 had 196.
+
+The groups that keep more than a few buffers have these paths. The loss
+reports and the reset and scan inputs may also change at the mean arrival,
+and their port buffers, which feed more than one register or are not on the
+list of delay-cell ports, stay buffers. Between top registers and on scan
+links, a register launches to its neighbour on another leaf buffer of the
+west region's tree, whose sinks spread over about 50 ps at FF, and such a
+path has only a clock-to-output to pay for it.
+
+The minimum budgets at the top's ports stay at 0 ps. A minimum budget is the
+driving register's clock-to-output at FF and its shortest wire, less the
+clock skew allowed between that register and the mean clock arrival that the
+budget counts from. A register and port buffer of this library give about
+53 ps at FF. The specification lets the driving block's port register lie
+up to 50 ps early of its own block's mean (5 % of the period), which leaves
+3 ps before any difference between the two blocks' means is counted, so no
+positive budget can be promised for any port group. The specification's
+limits hold every minimum input delay of the top at 0 ps, and a trial with
+20 ps on the ``mb_`` inputs failed sign-off's ``sdc`` check. The budgets that
+the integrator sees do not change.
+
+Moving the input port registers ahead of the others on a leaf of their own
+was tried and not kept. Paths from those registers to the issue stage then
+needed the buffers that the ports saved, and the tree builder's skew within
+the west region rose to 50 ps (record runs/011).
+
+Frozen items
+~~~~~~~~~~~~
+
+Each level has its own sign-off configuration, with the same locked limits:
+``fec_slice_2_0`` starts from release 1.0's routed slice and
+``irrawaddy_fec_2_0`` from release 1.1's routed top.
+
+==========  ======================================  ==============================================
+level       kept                                    excepted, and why
+==========  ======================================  ==============================================
+slice       ports, pins, pin order, outline, logic  the spares and the scan outputs that the spare
+                                                    flops now drive; 41 product registers whose
+                                                    multiplier full adders release 1.0's timing
+                                                    repair rebuilt as other gates, where the new
+                                                    layout keeps them as synthesized
+top         ports, pins, pin order, outline         logic is not kept: the top is a new synthesis
+                                                    where release 1.1's was release 1.0's with a
+                                                    patch, and its chains are stitched anew
+==========  ======================================  ==============================================
+
+At both levels sign-off's ``equiv`` and ``rtl`` checks and the project's
+equivalence proof of the routed top hold the function.

@@ -270,7 +270,7 @@ $(IRRAWADDY_FEC_BUILD)/final.gds: $(IRRAWADDY_FEC_BUILD)/final.odb $(SLICE_GDS) 
 # their own views and the parasitics of the top's sign-off run.
 IRRAWADDY_FEC_VIEW_DIR = $(IRRAWADDY_FEC_BUILD)/views
 IRRAWADDY_FEC_VIEW_SDC = constraints/irrawaddy_fec/flow.sdc
-IRRAWADDY_FEC_PARASITICS = $(BUILD)/signoff/irrawaddy_fec/parasitics
+IRRAWADDY_FEC_PARASITICS ?= $(BUILD)/signoff/irrawaddy_fec/parasitics
 IRRAWADDY_FEC_CORNERS = SS TT FF
 IRRAWADDY_FEC_VIEW_LIBS_SS = $(FEC_SLICE_SLOW_LIBS) $(SLICE_VIEWS)/fec_slice_SS.lib
 IRRAWADDY_FEC_VIEW_LIBS_TT = $(subst _SS_,_TT_,$(FEC_SLICE_SLOW_LIBS)) $(SLICE_VIEWS)/fec_slice_TT.lib

@@ -80,8 +80,9 @@ IRRAWADDY_FEC_SPARE_CHECK = $(IRRAWADDY_FEC_2_0_SPARE_CHECK)
 
 # clock tree and hold repair
 # The input port buffers that feed one register each become delay cells.
-# Hold is repaired only after detailed routing, on extracted wires, with a
-# margin of 5 ps and the two largest delay cells.
+# Hold is repaired only after detailed routing, on extracted wires, with the
+# two largest delay cells. With a margin of 5 ps, sign-off read 2 to 3 ps
+# less hold than the flow on four message-buffer inputs and missed by 0.8 ps.
 IRRAWADDY_FEC_CTS_SCRIPT = flow/irrawaddy_fec_2_0/cts.tcl
 IRRAWADDY_FEC_ROUTE_SCRIPT = flow/irrawaddy_fec_2_0/global_route.tcl
 IRRAWADDY_FEC_HOLD_CELLS = */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
@@ -96,9 +97,10 @@ IRRAWADDY_FEC_CTS_SETTINGS = \
   CLOCK_MAX_SLEW=60 \
   PORT_DELAY_PORTS='mb_valid mb_data* mb_desc* lr_valid lr_data* tx_credit' \
   PORT_DELAY_CELL=HB4xp67_ASAP7_75t_R
+IRRAWADDY_FEC_PARASITICS = $(BUILD)/signoff/irrawaddy_fec_2_0/parasitics
 IRRAWADDY_FEC_REPAIR_SETTINGS = \
   SETUP_MARGIN=20 \
-  HOLD_MARGIN=5 \
+  HOLD_MARGIN=8 \
   LAYER_ADJUSTMENT=0.3
 
 endif

@@ -34,7 +34,16 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 23     top 1.1, clean      sign-off        +71.9      0       +7.4       0         0      2,117        010_release_1_1_eco
 24     slice, --release    sign-off        +93.6      0       +10.4      0         0      1,997        010_release_1_1_eco
 25     top 1.1, --release  sign-off        +71.9      0       +7.4       0         0      2,117        010_release_1_1_eco
+26     slice 2.0           sign-off, fail  +71.1      0       +11.6      0         0      2,043        011_release_2_0
+27     slice 2.0           sign-off        +71.1      0       +11.6      0         0      2,043        011_release_2_0
+28     top 2.0             sign-off, fail  +73.8      0       -0.8       0         0      2,061        011_release_2_0
+29     top 2.0             sign-off        +73.9      0       +2.8       0         0      2,061        011_release_2_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+
+Runs 26 to 29 are release 2.0's, new layouts of both levels with spare cells
+(*Plan*, *Release 2.0*). Run 26 failed ``frozen`` and ``record``, run 28
+missed hold at FF by 0.8 ps on four inputs (see its record), and the flow
+trials between them are in the record's table.
 
 Runs 19 to 25 are those of release 1.1, the functional ECO on the routed top
 of release 1.0; runs 21 to 25 come from a clean checkout of its commit

@@ -11,6 +11,18 @@ fec_slice,setup_slack_ns,0.09361
 fec_slice,synth_cells,12467
 fec_slice,timed_endpoints,8057
 fec_slice,wire_length_um,135987
+fec_slice_2_0,cell_area_um2,2043.37
+fec_slice_2_0,core_area_um2,7353.61
+fec_slice_2_0,die_area_um2,7353.61
+fec_slice_2_0,excepted_endpoints,0
+fec_slice_2_0,exceptions,1
+fec_slice_2_0,hold_slack_ns,0.011563
+fec_slice_2_0,period_ns,1
+fec_slice_2_0,power_mw,45.5826
+fec_slice_2_0,setup_slack_ns,0.071127
+fec_slice_2_0,synth_cells,12467
+fec_slice_2_0,timed_endpoints,8165
+fec_slice_2_0,wire_length_um,140500
 irrawaddy_fec,bench_drain_gap_cycles,0
 irrawaddy_fec,bench_passthrough_cycles,10
 irrawaddy_fec,bench_repair_start_cycles,1
@@ -27,6 +39,22 @@ irrawaddy_fec,setup_slack_ns,0.071912
 irrawaddy_fec,synth_cells,7791
 irrawaddy_fec,timed_endpoints,20611
 irrawaddy_fec,wire_length_um,187143
+irrawaddy_fec_2_0,bench_drain_gap_cycles,0
+irrawaddy_fec_2_0,bench_passthrough_cycles,10
+irrawaddy_fec_2_0,bench_repair_start_cycles,1
+irrawaddy_fec_2_0,bench_tx_gbps,512
+irrawaddy_fec_2_0,cell_area_um2,2061.17
+irrawaddy_fec_2_0,core_area_um2,74749.6
+irrawaddy_fec_2_0,die_area_um2,77165.2
+irrawaddy_fec_2_0,excepted_endpoints,0
+irrawaddy_fec_2_0,exceptions,1
+irrawaddy_fec_2_0,hold_slack_ns,0.002776
+irrawaddy_fec_2_0,period_ns,1
+irrawaddy_fec_2_0,power_mw,373.302
+irrawaddy_fec_2_0,setup_slack_ns,0.073876
+irrawaddy_fec_2_0,synth_cells,7822
+irrawaddy_fec_2_0,timed_endpoints,20940
+irrawaddy_fec_2_0,wire_length_um,176125
 irrawaddy_fec_eco,bench_drain_gap_cycles,0
 irrawaddy_fec_eco,bench_passthrough_cycles,10
 irrawaddy_fec_eco,bench_repair_start_cycles,1

@@ -14,7 +14,7 @@ release-2-0-own-checks: release-2-0-checks release-2-0-routed-latency release-2-
 # The top's floorplan check also holds the spares on the routed top.
 release-2-0-checks:
 	$(RELEASE_2_0) -k checks CHECKS_BUILD=$(RELEASE_2_0_CHECKS_BUILD) CHECKS_TOP_PARASITICS=$(RELEASE_2_0_PARASITICS) \
-	  CHECKS_TOP_SPARES='$(IRRAWADDY_FEC_2_0_SPARE_CHECK)'
+	  CHECKS_TOP_SPARES="$(IRRAWADDY_FEC_2_0_SPARE_CHECK)"
 
 release-2-0-routed-latency: $(ECO_SOURCES)/patched
 	$(MAKE) routed-latency NETLIST_BENCH_BUILD=$(BUILD)/netlist_sim_2_0 \

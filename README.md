@@ -17,6 +17,15 @@ release 1.0: 25 registers, 50 gates and 4 buffers were added in free sites and
 moved. The slice and every other cell of the top are those of release 1.0,
 which still builds unchanged.
 
+Release 2.0 has release 1.1's function and footprint and new layouts of both
+levels, so that the next change can be made in metal alone. Every level
+carries spare cells in groups of 15 (two scan flops, AOI22, OAI22, NAND2,
+NOR2, inverters, a buffer and tie cells), within 30 um of every register: 270
+in the slice and 510 at the top. The top's hold buffers fell from 2,374 to
+660, mostly because hold is now repaired only on the routed layout's
+extracted wires and the input port buffers are delay cells. Releases 1.0 and
+1.1 still build unchanged, with their own scripts and settings.
+
 ![Routed top level](doc/images/irrawaddy_fec_final.png)
 
 The routed top, 481.1 x 160.4 um: the west region with the ports and units,
@@ -41,27 +50,44 @@ unchanged; release 1.1's come from runs 21 to 25
 ([runs/010_release_1_1_eco.rst](runs/010_release_1_1_eco.rst)), and the
 `--release` runs are excerpted in [runs/signoff/](runs/signoff/).
 
-| target | requirement | release 1.0 | release 1.1 | source |
-|---|---|---|---|---|
-| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | sign-off `slack`, `make checks` |
-| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | sign-off `slack`, `make checks` |
-| modes | `func` and `shift` | both timed at SS, TT and FF | same | sign-off `slack` |
-| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | sign-off `sdc` |
-| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | sign-off `sdc` |
-| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | `make vt-mix` |
-| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | floorplan stage, `make utilization` |
-| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | `make utilization`, top floorplan check |
-| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
-| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | sign-off `goals` |
-| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | `make checks`, sign-off `frozen` |
-| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | sign-off `routing` |
-| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | sign-off `ir` |
-| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | bench, `make routed-latency` |
-| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
-| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | bench `workload` |
-| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | sign-off `frozen`, `goals` |
+| target | requirement | release 1.0 | release 1.1 | release 2.0 | source |
+|---|---|---|---|---|---|
+| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | sign-off `slack`, `make checks` |
+| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | sign-off `slack`, `make checks` |
+| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | sign-off `slack` |
+| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | sign-off `sdc` |
+| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | sign-off `sdc` |
+| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | `make vt-mix` |
+| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | floorplan stage, `make utilization` |
+| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | `make utilization`, top floorplan check |
+| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
+| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | sign-off `goals` |
+| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | `make checks`, sign-off `frozen`, `make handoff` |
+| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | sign-off `routing` |
+| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | sign-off `ir` |
+| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | bench, `make routed-latency` |
+| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
+| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | bench `workload` |
+| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | sign-off `frozen`, `goals` |
+| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | placed-design checks of both levels |
+| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | `make release-2-0-hold-buffers` |
 
 ## Status
+
+Release 2.0 gives SIGNOFF PASS for `fec_slice_2_0` and `irrawaddy_fec_2_0`
+in whole runs of the working build (runs 27 and 29), with `frozen` holding
+the slice's ports, pins, pin order, outline and logic to release 1.0's slice
+and the top's ports, pins, pin order and outline to release 1.1's top. Every
+own check passes on its layouts: flat timing in both modes at SS and FF, the
+clock arrival at the port registers, the placed-design checks with the
+spares, the Vt mix, utilization and channels, the bus plan, the latency
+checks with release 1.1's bench (`repair_tag` included), the scan shift
+through all 32 chains, the four-state reset run, the hold-buffer count and
+the routed top's equivalence to the patched RTL. The minimum budgets at the
+top's ports stay at 0 ps: the derivation gives no positive budget, and the
+specification's limits hold them at 0 (plan, *Release 2.0*).
+The figures of release 2.0 come from runs 27 and 29 of the working build; a
+clean checkout's `make signoff` of release 2.0 has not been run yet.
 
 Closed: release 1.0 and release 1.1 each give SIGNOFF PASS at every level in
 whole runs from a clean checkout with an empty build folder, and in
@@ -101,12 +127,12 @@ the build folder.
 
 ## Hand-off views
 
-`make handoff` builds release 1.0's views into `build/handoff` from the
-layouts and the top's sign-off run, and `make handoff-eco` builds release
-1.1's into `build/handoff_1_1` from the ECO layout and its sign-off run
-([doc/integration.rst](doc/integration.rst) says how they were made). Both
-releases hand over the same slice views; for release 1.1 the top's views came
-from the clean build of runs 21 to 23.
+`make handoff` builds release 2.0's views into `build/handoff_2_0` and
+compares both levels' abstracts with the released ones (size and every pin
+shape). `make handoff-1-0` builds release 1.0's into `build/handoff`, and
+`make handoff-eco` release 1.1's into `build/handoff_1_1`
+([doc/integration.rst](doc/integration.rst) says how they were made).
+Releases 1.0 and 1.1 hand over the same slice views.
 
 | view | what it is |
 |---|---|
@@ -131,7 +157,7 @@ from the clean build of runs 21 to 23.
 | `tb/`, `tests/` | top-level testbench, own benches, and the model's vectors in `tests/cases/` |
 | `model/` | Python reference model of the repair coding and decoder |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
-| `flow/` | layout stages of both levels, as Tcl scripts and make rules |
+| `flow/` | layout stages of both levels, as Tcl scripts and make rules; release 2.0's settings in `release_2_0.mk`, its spare stage `spares.tcl` and its changed top stages in `irrawaddy_fec_2_0/` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, bump places and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
@@ -154,12 +180,15 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make model` | reference model self-check, and the vectors compared with the committed ones |
 | `make fec_slice` | slice from RTL to routed database, GDS and views |
 | `make irrawaddy_fec` | top from RTL to routed database and merged GDS |
-| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout |
+| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout; then release 2.0's two layouts, their sign-off and own checks |
+| `make fec_slice_2_0`, `make irrawaddy_fec_2_0` | release 2.0's slice and top, from the releases' own rules with `RELEASE=2.0` (`flow/release_2_0.mk`) |
+| `make release-2-0-own-checks` | the project's own checks on release 2.0's layouts |
+| `make spares-check-fails` | the placed-design checks of both levels on layouts without the spares of one region, which must fail |
 | `make irrawaddy_fec_eco` | release 1.1: the patched RTL synthesized, the ECO on release 1.0's routed top, merged GDS |
 | `make eco-own-checks` | the project's own checks on the ECO layout, with the patched bench and RTL |
 | `make checks` | flat timing across both levels, Vt mix, utilization and channels, bus plan |
 | `make routed-latency` | latency checks of the top bench on the routed netlists |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain, and the four-state reset run |
 | `make irrawaddy_fec-abstract` | the top's LEF and Liberty views and their read-back (needs the top's sign-off run) |
-| `make handoff`, `make handoff-eco` | the hand-off views of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
+| `make handoff`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
 | `bash .ci/run` | the CI run, which is the test command |
