@@ -109,12 +109,27 @@ every port in ``shift``  4,000                       4,000
 
 Every minimum delay is 0 ps, in release 2.0 as before: the chip may change an
 input at the block's mean clock arrival and sample an output there. A
-minimum budget would be a driving register's clock-to-output at FF and its
+minimum budget would be the driving register's clock-to-output at FF and its
 shortest wire, about 53 ps for a register and buffer of this library, less
-the skew allowed between the two registers. The port registers of each block
-may lie up to 50 ps from its mean clock arrival, so that skew may reach
-100 ps and no positive budget is derived (*Plan*, *Release 2.0*). Drivers are
-taken as ``BUFx2_ASAP7_75t_R`` and loads as 5 fF.
+the offset that the driving block's port register may have from that
+block's mean, up to 50 ps, and less any difference between the two blocks'
+means. That leaves at most 3 ps, so no budget is asked of the chip, and the
+specification's limits hold the top's minimum input delays at 0 ps
+(*Plan*, *Release 2.0*).
+
+=============================  =========  ======================================================
+port group                     minimum    release 2.0 at FF in mode ``func``, on run 29's parasitics
+=============================  =========  ======================================================
+``mb_valid``, ``mb_data``,     0 ps       hold met by 2.8 ps
+``mb_desc``
+``lr_*``                       0 ps       hold met by 8.0 ps
+``tx_credit``                  0 ps       hold met by 20.5 ps
+``rst_n``                      0 ps       hold met by 16.5 ps
+``tx_*`` outputs               0 ps       change no earlier than 57 ps after the mean
+``mb_ready``                   0 ps       changes no earlier than 83 ps after the mean
+=============================  =========  ======================================================
+
+Drivers are taken as ``BUFx2_ASAP7_75t_R`` and loads as 5 fF.
 
 The MAC must advertise at least 64 (``N_ROWS`` + 1) + L credits, where L is
 the credit loop (13 cycles plus the MAC's own delay), 718 credits for a MAC

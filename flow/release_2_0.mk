@@ -133,3 +133,18 @@ irrawaddy_fec_2_0-place-check: eco-sources
 irrawaddy_fec_2_0-equivalence: eco-sources
 	$(MAKE) irrawaddy_fec_eco-equivalence IRRAWADDY_FEC_ECO_EQUIVALENCE_NETLIST=$(BUILD)/irrawaddy_fec_2_0/final.v \
 	  IRRAWADDY_FEC_ECO_EQUIVALENCE_DIR=$(BUILD)/irrawaddy_fec_2_0/equivalence
+
+# pictures of the spare cells of both routed levels
+.PHONY: spares-pictures
+spares-pictures: $(BUILD)/fec_slice_2_0/spares.png $(BUILD)/irrawaddy_fec_2_0/spares.png
+
+$(BUILD)/fec_slice_2_0/spares.png: $(BUILD)/fec_slice_2_0/final.def flow/spares_picture.tcl
+	env TECH_LEF=$(FEC_SLICE_TECH_LEF) CELL_LEFS='$(strip $(FEC_SLICE_CELL_LEFS) $(FEC_SLICE_MACRO_LEFS))' \
+	  IN_DEF=$< SPARE_PREFIX=spare_ RESOLUTION=0.06 PICTURE=$@ $(PICTURE) flow/spares_picture.tcl \
+	  > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+
+$(BUILD)/irrawaddy_fec_2_0/spares.png: $(BUILD)/irrawaddy_fec_2_0/final.def $(BUILD)/fec_slice_2_0/views/fec_slice.lef \
+  flow/spares_picture.tcl
+	env TECH_LEF=$(FEC_SLICE_TECH_LEF) CELL_LEFS='$(strip $(FEC_SLICE_CELL_LEFS) $(BUILD)/fec_slice_2_0/views/fec_slice.lef)' \
+	  IN_DEF=$< SPARE_PREFIX=spare_ RESOLUTION=0.25 PICTURE=$@ $(PICTURE) flow/spares_picture.tcl \
+	  > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }

@@ -64,19 +64,19 @@ buffers were recovered at their other causes.
 Top trials
 ----------
 
-============================================================  =====  =============  ==========  =========
-trial                                                         hold   message-buffer  MAC         setup SS
-                                                              bufs   inputs          outputs     (flow)
-============================================================  =====  =============  ==========  =========
-T1 release flow, margin 5 ps                                  2,294  1,451          668
-T2 margin 5 ps, HB3 and HB4 only                              2,137  1,349          628         +56.2
-T3 as T2, no repair at global route                           1,202  1,085          0           +59.4
-T4 as T3, repair only after detailed routing                  1,261  1,096          0           +31.5
-T5 as T4, input registers on a leaf 35 ps ahead at SS         1,507  873            0           +22.0
-T6 as T4, port buffers made delay cells                       1,055  938            0           +99.1
-T7 as T6, delay cells kept from repair                        633    523            1           +60.6
-T8 as T7, margin 8 ps                                         660    543            1           +60.6
-============================================================  =====  =============  ==========  =========
+============================================================  =====  ==============  =======  ========
+trial                                                         hold   message-buffer  MAC      setup SS
+                                                              bufs   inputs          outputs  (flow)
+============================================================  =====  ==============  =======  ========
+T1 release flow, margin 5 ps                                  2,294  1,451           668
+T2 margin 5 ps, HB3 and HB4 only                              2,137  1,349           628      +56.2
+T3 as T2, no repair at global route                           1,202  1,085           0        +59.4
+T4 as T3, repair only after detailed routing                  1,261  1,096           0        +31.5
+T5 as T4, input registers on a leaf 35 ps ahead at SS         1,507  873             0        +22.0
+T6 as T4, port buffers made delay cells                       1,055  938             0        +99.1
+T7 as T6, delay cells kept from repair                        633    523             1        +60.6
+T8 as T7, margin 8 ps                                         660    543             1        +60.6
+============================================================  =====  ==============  =======  ========
 
 T1 to T4 ran on release 1.0's RTL and slice, T5 to T8 on release 2.0's. T5
 moved the input port registers onto a leaf of their own. Their inputs then
@@ -136,9 +136,7 @@ figure                                 slice 1.0/1.1   slice 2.0       top 1.1  
 hold buffers                           373             383             2,374            660
 placed cells                           15,440          15,774          17,009           15,232
 standard-cell area (um2)               1,997.3         2,043.4         2,116.7          2,061.2
-spares (flop, inv, buf, nand2, nor2,   none            36, 36, 18, 36,  none            68, 68, 34, 68,
-aoi22, oai22, tiehi, tielo)                            36, 36, 36,                      68, 68, 68,
-                                                       18, 18                           34, 34
+spares                                 none            270             none             510
 setup at SS, level (ps)                +93.6           +71.1           +71.9            +73.9
 hold at FF, level (ps)                 +10.4           +11.6           +7.4             +2.8
 setup at SS, flat (ps)                                                 +68              +61
@@ -147,6 +145,15 @@ IR drop (%)                            0.45            0.45            1.32     
 power at the workload (mW)             45.4            45.6            372.2            373.3
 router DRC markers                     0               0               0                0
 =====================================  ==============  ==============  ===============  ===============
+
+The spares by kind, in the routed DEFs:
+
+=========  =====  ========  ========  ========  ========  ========  ========  ========  ========
+level      flop   inverter  buffer    NAND2     NOR2      AOI22     OAI22     TIEHI     TIELO
+=========  =====  ========  ========  ========  ========  ========  ========  ========  ========
+slice      36     36        18        36        36        36        36        18        18
+top        68     68        34        68        68        68        68        34        34
+=========  =====  ========  ========  ========  ========  ========  ========  ========  ========
 
 Sign-off's ``frozen`` check of the slice (run 27):
 

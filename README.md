@@ -34,7 +34,12 @@ port. Each slice ([picture](doc/images/fec_slice_final.png)) holds three pairs
 of macros along its outer edge and one pair at each end of its inner edge.
 Release 1.1's added cells are the shaded boxes in
 [this picture](doc/images/irrawaddy_fec_eco_patch.png) of the west region
-around the descriptor builder. The pictures are drawn by the flows' picture
+around the descriptor builder. Release 2.0's routed top is
+[here](doc/images/irrawaddy_fec_2_0_final.png), and its spare cells are the
+boxes in the pictures of the [top](doc/images/irrawaddy_fec_2_0_spares.png)
+and of the [slice](doc/images/fec_slice_2_0_spares.png) (`make
+spares-pictures`), drawn with every other standard cell left out. The
+pictures are drawn by the flows' picture
 stages and copied here by hand.
 
 ## Targets and results
@@ -48,7 +53,10 @@ build (runs 15 to 18 in [runs/runs.rst](runs/runs.rst),
 [runs/009_release_1_0.rst](runs/009_release_1_0.rst)) and were built again
 unchanged; release 1.1's come from runs 21 to 25
 ([runs/010_release_1_1_eco.rst](runs/010_release_1_1_eco.rst)), and the
-`--release` runs are excerpted in [runs/signoff/](runs/signoff/).
+`--release` runs are excerpted in [runs/signoff/](runs/signoff/). Release
+2.0's figures come from runs 27 and 29 and its own checks
+([runs/011_release_2_0.rst](runs/011_release_2_0.rst)); its bus plan is
+[doc/bus_plan_2_0.rst](doc/bus_plan_2_0.rst).
 
 | target | requirement | release 1.0 | release 1.1 | release 2.0 | source |
 |---|---|---|---|---|---|
