@@ -503,14 +503,14 @@ cell                       count  use
 A further ``TIELOx1`` in every group ties all inputs of the group's spares.
 The gates are ``dont_touch`` and their outputs are open. Spare flops hang on
 the clock tree like any register and are in a scan chain, with D tied low.
-Using one then changes only its D and Q wiring. Its clock is already balanced,
-since the tree was built with it, and the chain already passes through it, so
-the flop is scan tested with no change to the chains. The cost is the clock
-power of the spare flops, about 2 % of the registers at each level. In the
-slice the spare flops are added at the ends of the chains, so that no
-released register's scan input changes. At the top, whose chains are
-stitched anew, each spare flop joins the chain link where it adds the least
-wire.
+Using one then changes only the wiring of its D and QN pins. Its clock is
+already balanced, since the tree was built with it, and the chain already
+passes through it, so the flop is scan tested with no change to the chains.
+The cost is the clock power of the spare flops, 36 in the slice (3 % of its
+registers) and 68 at the top (2.5 %). In the slice the spare flops are added
+at the ends of the chains, so that no released register's scan input changes.
+At the top, whose chains are stitched anew, each spare flop joins the chain
+link where it adds the least wire.
 
 The groups stand on a grid. A group is placed in every grid square that
 holds a register, at the register nearest the square's middle, which lies in

@@ -183,6 +183,39 @@ latency (10 cycles, repair start 1, no drain gap, ``repair_tag`` passing),
 scan shift through 32 chains (longest 395 flops), the four-state reset run
 and equivalence of the routed top to the patched RTL (8 s, exit 0).
 
+Release runs
+------------
+
+A clean checkout of commit 4e75106 with an empty build folder ran ``make
+signoff`` in 2,835 s (exit 0), beside a CI run. It rebuilt and signed off
+release 1.0 (``fec_slice``, ``irrawaddy_fec``), release 1.1
+(``irrawaddy_fec_eco``) and release 2.0 (runs 30 and 31), with every own
+check passing on each release's layouts, and the routed netlists of all five
+layouts equal, byte for byte, to those of the working build. ``signoff run
+--release`` then passed on ``fec_slice_2_0`` (run 32, 228 s) and on
+``irrawaddy_fec_2_0`` (run 33, 597 s), and ``make handoff`` built release 2.0's views
+with their read-back and compared both abstracts with the released ones:
+
+::
+
+    SIGNOFF PASS fec_slice_2_0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS irrawaddy_fec_2_0: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS 660 hold buffers, at most 1000
+    PASS fec_slice: size and 715 signal pins equal to build/fec_slice/views/fec_slice.lef
+    PASS irrawaddy_fec: size and 1256 signal pins equal to build/irrawaddy_fec_eco/views/irrawaddy_fec.lef
+
+The counting script fails on release 1.1's top (2,374 hold buffers, at most
+1,000), and the abstract comparison fails when given the top's abstract
+against the slice's, so both were seen to fail.
+
+CI passed on commit 4e75106 in a fresh clone with an empty HOME, beside the
+clean build: 21 steps in 955 s, the seven new ones being release 2.0's slice
+through global placement with its spares and checks, its equivalence, both
+early runs, the slice's views, the top's placement check and the spare
+checks' failure without the spares of one region.
+
 Not run: a flat run with the neighbour's port register 50 ps early, which the
-review asked for (finding F4), and a spare-cell picture; the layout pictures
-are those of the flows.
+review asked for (finding F4). Weak: release 2.0's clock tree and global
+route stages of the top are copies of release 1.0's scripts with their
+changes, since release 1.0's scripts stay as they were, and the top's hold at
+FF is met by 2.8 ps in sign-off against 8.1 ps in the flow's own extraction.

@@ -38,12 +38,19 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 27     slice 2.0           sign-off        +71.1      0       +11.6      0         0      2,043        011_release_2_0
 28     top 2.0             sign-off, fail  +73.8      0       -0.8       0         0      2,061        011_release_2_0
 29     top 2.0             sign-off        +73.9      0       +2.8       0         0      2,061        011_release_2_0
+30     slice 2.0, clean    sign-off        +71.1      0       +11.6      0         0      2,043        011_release_2_0
+31     top 2.0, clean      sign-off        +73.9      0       +2.8       0         0      2,061        011_release_2_0
+32     slice 2.0, release  sign-off        +71.1      0       +11.6      0         0      2,043        011_release_2_0
+33     top 2.0, release    sign-off        +73.9      0       +2.8       0         0      2,061        011_release_2_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
-Runs 26 to 29 are release 2.0's, new layouts of both levels with spare cells
+Runs 26 to 33 are release 2.0's, new layouts of both levels with spare cells
 (*Plan*, *Release 2.0*). Run 26 failed ``frozen`` and ``record``, run 28
 missed hold at FF by 0.8 ps on four inputs (see its record), and the flow
-trials between them are in the record's table.
+trials between them are in the record's table. Runs 30 to 33 come from a clean
+checkout of commit 4e75106, whose ``make signoff`` also signed off releases
+1.0 and 1.1 again with the same netlists; runs 32 and 33 are its ``--release``
+runs, excerpted in ``signoff/``.
 
 Runs 19 to 25 are those of release 1.1, the functional ECO on the routed top
 of release 1.0; runs 21 to 25 come from a clean checkout of its commit

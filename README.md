@@ -44,7 +44,8 @@ stages and copied here by hand.
 
 ## Targets and results
 
-Release 1.0 is commit cf7e50b and release 1.1 is commit 0ea93ae. A clean
+Release 1.0 is commit cf7e50b, release 1.1 is commit 0ea93ae and release
+2.0 is commit 4e75106. A clean
 checkout of 0ea93ae with an empty build folder built both releases with
 `make signoff`, which gave SIGNOFF PASS for `fec_slice`, `irrawaddy_fec`
 (release 1.0) and `irrawaddy_fec_eco` (release 1.1), and every own check
@@ -54,7 +55,7 @@ build (runs 15 to 18 in [runs/runs.rst](runs/runs.rst),
 unchanged; release 1.1's come from runs 21 to 25
 ([runs/010_release_1_1_eco.rst](runs/010_release_1_1_eco.rst)), and the
 `--release` runs are excerpted in [runs/signoff/](runs/signoff/). Release
-2.0's figures come from runs 27 and 29 and its own checks
+2.0's figures come from its clean build, runs 30 to 33, and its own checks
 ([runs/011_release_2_0.rst](runs/011_release_2_0.rst)); its bus plan is
 [doc/bus_plan_2_0.rst](doc/bus_plan_2_0.rst).
 
@@ -82,8 +83,12 @@ unchanged; release 1.1's come from runs 21 to 25
 
 ## Status
 
-Release 2.0 gives SIGNOFF PASS for `fec_slice_2_0` and `irrawaddy_fec_2_0`
-in whole runs of the working build (runs 27 and 29), with `frozen` holding
+Release 2.0 is commit 4e75106. A clean checkout of it with an empty build
+folder ran `make signoff` (exit 0, 2,835 s), which rebuilt every release and
+gave SIGNOFF PASS for `fec_slice`, `irrawaddy_fec`, `irrawaddy_fec_eco`,
+`fec_slice_2_0` and `irrawaddy_fec_2_0` (runs 30 and 31), and `signoff run
+--release` passed on both release 2.0 configurations (runs 32 and 33). The
+routed netlists of that build equal those of runs 27 and 29. `frozen` holds
 the slice's ports, pins, pin order, outline and logic to release 1.0's slice
 and the top's ports, pins, pin order and outline to release 1.1's top. Every
 own check passes on its layouts: flat timing in both modes at SS and FF, the
@@ -94,8 +99,13 @@ through all 32 chains, the four-state reset run, the hold-buffer count and
 the routed top's equivalence to the patched RTL. The minimum budgets at the
 top's ports stay at 0 ps: the derivation gives no positive budget, and the
 specification's limits hold them at 0 (plan, *Release 2.0*).
-The figures of release 2.0 come from runs 27 and 29 of the working build; a
-clean checkout's `make signoff` of release 2.0 has not been run yet.
+
+Weak or open in release 2.0: the top's hold at FF is met by 2.8 ps, the
+thinnest of the three releases; a change of release 1.1's size would take 13
+of the west region's 14 spare groups, up to about 48 um away; 41 product
+registers of the slice are excepted from frozen logic, because release 1.0's
+timing repair had restructured their multipliers; and the port delay cells
+are counted apart from the hold buffers (findings F2, F3 and the record).
 
 Closed: release 1.0 and release 1.1 each give SIGNOFF PASS at every level in
 whole runs from a clean checkout with an empty build folder, and in
