@@ -68,12 +68,15 @@ which the block's tree balances (document *Interface*, section *Port timing*).
 corner  mean arrival at the   spread at the port          slices' register mean
         top's registers (ps)  registers (ps, limit 50)    less the top's (ps)
 ======  ====================  ==========================  =========================
-SS      481                   9.8                         +8.7 to +12.6
-TT      360                   10.4                        +0.7 to +4.3
-FF      289                   11.2                        -3.2 to 0.0
+SS      482                   17.6                        +13.2 to +16.1
+TT      360                   14.6                        +6.0 to +8.6
+FF      288                   13.3                        +2.4 to +4.7
 ======  ====================  ==========================  =========================
 
-The clock slew at the register pins is at most 48 ps at TT. In mode ``shift``
+The figures are release 2.0's (run 31 and its own checks); release 1.0's were
+481, 360 and 289 ps, with spreads of 9.8 to 11.2 ps and the slices within
+-3.2 to +12.6 ps of the top. The clock slew at the register pins is at most
+49 ps at TT. In mode ``shift``
 the clock runs at 10 ns.
 
 Connection

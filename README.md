@@ -26,21 +26,20 @@ in the slice and 510 at the top. The top's hold buffers fell from 2,374 to
 extracted wires and the input port buffers are delay cells. Releases 1.0 and
 1.1 still build unchanged, with their own scripts and settings.
 
-![Routed top level](doc/images/irrawaddy_fec_final.png)
+![Routed top level, release 2.0](doc/images/irrawaddy_fec_2_0_final.png)
 
-The routed top, 481.1 x 160.4 um: the west region with the ports and units,
-two rows of four slices facing the clock and descriptor spine, and the east
-port. Each slice ([picture](doc/images/fec_slice_final.png)) holds three pairs
-of macros along its outer edge and one pair at each end of its inner edge.
-Release 1.1's added cells are the shaded boxes in
-[this picture](doc/images/irrawaddy_fec_eco_patch.png) of the west region
-around the descriptor builder. Release 2.0's routed top is
-[here](doc/images/irrawaddy_fec_2_0_final.png), and its spare cells are the
-boxes in the pictures of the [top](doc/images/irrawaddy_fec_2_0_spares.png)
-and of the [slice](doc/images/fec_slice_2_0_spares.png) (`make
-spares-pictures`), drawn with every other standard cell left out. The
-pictures are drawn by the flows' picture
-stages and copied here by hand.
+Release 2.0's routed top, 481.1 x 160.4 um: the west region with the ports
+and units, two rows of four slices facing the clock and descriptor spine, and
+the east port. Each slice ([picture](doc/images/fec_slice_final.png), release
+1.0) holds three pairs of macros along its outer edge and one pair at each
+end of its inner edge. Release 2.0's spare cells are the boxes in the
+pictures of the [top](doc/images/irrawaddy_fec_2_0_spares.png) and of the
+[slice](doc/images/fec_slice_2_0_spares.png) (`make spares-pictures`), drawn
+with every other standard cell left out. Release 1.0's routed top is
+[here](doc/images/irrawaddy_fec_final.png), and release 1.1's added cells are
+the shaded boxes in [this picture](doc/images/irrawaddy_fec_eco_patch.png) of
+the west region around the descriptor builder. The pictures are drawn by the
+flows' picture stages and copied here by hand.
 
 ## Targets and results
 
