@@ -237,10 +237,26 @@ East output
 [33]           end of message: the block's end-of-message bit (source), that of the
                window's last block (repair)
 [38:34]        number of source blocks in the window minus 1 (repair), 0 (source)
-[39]           0
+[39]           last packet of the window: 1 on every beat of the window's last
+               packet, 0 on every other beat (release 2.1; 0 on every beat in
+               releases 1.0 to 2.0)
 [63:40]        tag of the same ``mb_desc`` beat (source), tag of the window's last
                accepted data beat (repair)
 =============  ==================================================================
+
+Bit 39 marks the last packet of each window, so that the MAC can retire the
+window's state without counting repair packets against R. The last packet is
+repair row R - 1 when the window's R is greater than 0, and the window's last
+source block when R is 0: its 32nd block, or the block whose end-of-message bit
+closed it. Every beat of that packet carries 1 in bit 39, stalls between its
+beats included, and every other beat carries 0. Bit 39 follows from the other
+fields of the same beat: it is 1 on a repair beat exactly when bits [26:22]
+equal R - 1, and on a source beat exactly when R is 0 and either bit 33 is 1 or
+bits [26:22] are 31. It is registered with the rest of its beat, so it has the
+beat's latency. A window whose last packet does not reach the east pins, because
+a reset discards it, is never marked: the MAC clears its window state at reset
+(see `Reset`_). Releases 1.0 to 2.0 sent 0 in bit 39 of every beat. Release 2.1
+changed only this bit.
 
 Every beat of every repair packet of a window carries the tag of the window's
 last accepted data beat, which is beat 63 of its last block, and the
@@ -340,4 +356,20 @@ drain, or during the drain                      east pins by cycle T + 4 are dis
 configuration or reserved beat as the next      the drain carries the tag of the window's last
 beat accepted after a window's last data beat   data beat, never that of the other beat
 reserved kind in ``mb_desc``                    beat accepted and discarded
+R changed by a configuration beat between       each window's last packet is marked by the R that
+windows                                         the window took at its first beat: row R - 1 of
+                                                the old R, then row R - 1 (or the last source
+                                                block) of the new one
+R = 0 in one window, R > 0 in the next          the first window's last source block is marked
+(last packet)                                   in bit 39, then the second window's row R - 1
+R = ``N_ROWS`` (last packet)                    row ``N_ROWS`` - 1 is marked in bit 39
+``REPAIR_MAX`` = 0                              R is 0 in every window, and the last source block
+                                                of every window is marked in bit 39
+end of message on a window's first block        the window has one block; with R = 0 that block
+                                                is marked in bit 39, with R > 0 row R - 1 is
+reset during a window's drain                   the discarded rows are never sent, so no beat of
+                                                that window carries 1 in bit 39
+credit stall inside a window's last packet      every beat of the packet carries 1 in bit 39,
+                                                before and after the stall, and no cycle with
+                                                ``tx_valid`` low does
 ==============================================  ==================================================

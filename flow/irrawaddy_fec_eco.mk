@@ -1,11 +1,12 @@
 IRRAWADDY_FEC_ECO_BUILD = $(BUILD)/irrawaddy_fec_eco
 
 # patched sources
-# Release 1.1 is release 1.0 with the patches of eco/ applied, in name order,
-# to a copy of the RTL, the bench and the model. The released files stay as
-# they are, so release 1.0 still builds from them.
+# Release 1.1 is release 1.0 with the first three patches of eco/ applied, in
+# name order, to a copy of the RTL, the bench and the model. The released
+# files stay as they are, so release 1.0 still builds from them. Later
+# patches belong to later releases.
 ECO_SOURCES = $(BUILD)/eco
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(sort $(wildcard eco/0[1-3]_*.patch))
 ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv tb/* model/*.py model/*.mk))
 
 .PHONY: eco-sources eco-model
