@@ -16,6 +16,8 @@ BUILD ?= build
 -include scripts/eco_checks.mk
 -include scripts/spares.mk
 -include scripts/release_2_0_checks.mk
+-include flow/release_2_1.mk
+-include scripts/release_2_1_checks.mk
 
 .PHONY: all
 all: fec_slice irrawaddy_fec

@@ -546,6 +546,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF of the top")
     parser.add_argument("--netlist", required=True, help="netlist of the top, for its ports")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, cell LEFs and the slice abstract")
+    parser.add_argument("--count-used-spares", action="store_true",
+                        help="count the spares that a change has wired in as spares, as before the change")
     parser.add_argument("settings", nargs="*", help="targets and flow settings, as NAME=VALUE")
     arguments = parser.parse_args()
 
@@ -587,7 +589,7 @@ def main():
             report.check(False, "channels, keep-outs, chains and pin places not checked without every slice placed")
 
         if settings.get("SPARE_PREFIX"):
-            check_spares(report, layout, masters, settings, west_edge)
+            check_spares(report, layout, masters, settings, west_edge, arguments.count_used_spares)
     except (LayoutError, OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1

@@ -12,6 +12,7 @@ from layout_reader import LayoutError
 KIND = re.compile(r"^(SDFH|AOI22|OAI22|NAND2|NOR2|INV|BUF|TIEHI|TIELO)x")
 REGISTER = re.compile(r"^(SDF|DFF)")
 TIE = re.compile(r"^TIE(HI|LO)x")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 SETTINGS = ("SPARE_PREFIX", "SPARE_KINDS", "SPARE_REACH", "SPARE_SHARE")
 
 
@@ -51,7 +52,69 @@ def west_minimums(text):
     return minimums
 
 
-def check_spares(report, layout, masters, settings, west_edge=None):
+def nets_of(layout, masters):
+    components = layout.components
+    net_of, tie_nets, driven = {}, set(), set()
+    for net in layout.nets.values():
+        for owner, pin in net.connections:
+            net_of[(owner, pin)] = net
+            if owner in components:
+                master = masters[components[owner].master]
+                if pin in master.pins and master.pins[pin].direction == "OUTPUT":
+                    driven.add(net.name)
+                    if TIE.match(master.name):
+                        tie_nets.add(net.name)
+            elif layout.pins.get(pin, {}).get("direction") == "INPUT":
+                driven.add(net.name)
+    return net_of, tie_nets, driven
+
+
+def loads_of(layout, masters, net_of, net, scan):
+    # A spare flop stays on its scan chain, which can pass through repeaters
+    # of the flow before the next SI pin or a scan output, so with scan set
+    # those are followed and not counted as loads.
+    components = layout.components
+    found, pending, seen = [], [net], set()
+    while pending:
+        net = pending.pop()
+        if net.name in seen:
+            continue
+        seen.add(net.name)
+        for owner, pin in net.connections:
+            if owner not in components:
+                if not (scan and pin.startswith("scan_out")):
+                    found.append(f"{owner}/{pin}")
+                continue
+            master = masters[components[owner].master]
+            if pin in master.pins and master.pins[pin].direction == "OUTPUT":
+                continue
+            if scan and pin == "SI":
+                continue
+            if scan and REPEATER.match(master.name) and (owner, "Y") in net_of:
+                pending.append(net_of[(owner, "Y")])
+            else:
+                found.append(f"{owner}/{pin}")
+    return found
+
+
+def usage(layout, masters, nets, name, kind):
+    net_of, tie_nets, driven = nets
+    uses = []
+    for pin, port in masters[layout.components[name].master].pins.items():
+        net = net_of.get((name, pin))
+        if net is None:
+            continue
+        if port.direction == "INPUT" and (kind != "flop" or pin == "D"):
+            if net.name not in tie_nets and net.name in driven:
+                uses.append(f"{pin} on {net.name}")
+        elif port.direction == "OUTPUT":
+            loads = loads_of(layout, masters, net_of, net, kind == "flop")
+            if loads:
+                uses.append(f"{pin} drives {loads[0]}" + (f" and {len(loads) - 1} more" if len(loads) > 1 else ""))
+    return uses
+
+
+def check_spares(report, layout, masters, settings, west_edge=None, count_used=False):
     try:
         missing = [key for key in SETTINGS if not settings.get(key)]
         if missing:
@@ -79,9 +142,26 @@ def check_spares(report, layout, masters, settings, west_edge=None):
                 cells += 1
                 if REGISTER.match(component.master):
                     registers.append((name, centre(component, master)))
+        nets = nets_of(layout, masters)
     except (LayoutError, ValueError) as error:
         report.check(False, f"spare cells not checked: {error}")
         return
+
+    # used spares
+    # A spare that a change has wired into its logic, with an input on a
+    # driven net other than a tie net or an output with a load, becomes an
+    # ordinary cell. An input on no net or on an undriven net leaves it a
+    # spare, so that the tie item below still catches it.
+    used = {name: usage(layout, masters, nets, name, kind) for name, (kind, _) in spares.items()}
+    used = {name: uses for name, uses in used.items() if uses}
+    print(f"{len(used)} spare cells used by a change, {'counted as spares' if count_used else 'not counted'}"
+          + "".join(f"\n  {name} {spares[name][0]}: {', '.join(uses)}" for name, uses in sorted(used.items())))
+    if not count_used:
+        for name in used:
+            kind, point = spares.pop(name)
+            cells += 1
+            if kind == "flop":
+                registers.append((name, point))
 
     # count
     percent = 100 * len(spares) / cells if cells else 0.0
@@ -136,14 +216,7 @@ def check_spares(report, layout, masters, settings, west_edge=None):
 
     # inputs tied, outputs open
     components = layout.components
-    net_of, tie_nets = {}, set()
-    for net in layout.nets.values():
-        for owner, pin in net.connections:
-            net_of[(owner, pin)] = net
-            master = masters[components[owner].master] if owner in components else None
-            if master and TIE.match(master.name) and pin in master.pins and master.pins[pin].direction == "OUTPUT":
-                tie_nets.add(net.name)
-
+    net_of, tie_nets, _ = nets
     inputs, loose, loaded = 0, [], []
     for name, (kind, _) in sorted(spares.items()):
         for pin, port in masters[components[name].master].pins.items():
