@@ -140,3 +140,61 @@ irrawaddy_fec_2_1-equivalence: eco-2-1-sources
 	$(MAKE) irrawaddy_fec_eco-equivalence IRRAWADDY_FEC_ECO_EQUIVALENCE_NETLIST=$(IRRAWADDY_FEC_2_1_BUILD)/final.v \
 	  IRRAWADDY_FEC_ECO_EQUIVALENCE_DIR=$(IRRAWADDY_FEC_2_1_BUILD)/equivalence \
 	  IRRAWADDY_FEC_ECO_RTL='$(patsubst rtl/%,$(ECO_2_1_SOURCES)/rtl/%,$(IRRAWADDY_FEC_RTL))'
+
+# 08 views for chip integration, from the ECO database and the parasitics of
+# its sign-off run, each in a session of its own, and their read-back, with
+# the scripts and settings of release 1.0 and release 2.0's slice views
+IRRAWADDY_FEC_2_1_VIEW_DIR = $(IRRAWADDY_FEC_2_1_BUILD)/views
+IRRAWADDY_FEC_2_1_PARASITICS = $(BUILD)/signoff/irrawaddy_fec_2_1/parasitics
+IRRAWADDY_FEC_2_1_VIEW_LIBS_SS = $(FEC_SLICE_SLOW_LIBS) $(RELEASE_2_1_VIEWS)/fec_slice_SS.lib
+IRRAWADDY_FEC_2_1_VIEW_LIBS_TT = $(subst _SS_,_TT_,$(FEC_SLICE_SLOW_LIBS)) $(RELEASE_2_1_VIEWS)/fec_slice_TT.lib
+IRRAWADDY_FEC_2_1_VIEW_LIBS_FF = $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS)) $(RELEASE_2_1_VIEWS)/fec_slice_FF.lib
+
+.PHONY: irrawaddy_fec_2_1-abstract
+irrawaddy_fec_2_1-abstract: $(IRRAWADDY_FEC_2_1_VIEW_DIR)/irrawaddy_fec.lef \
+  $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(IRRAWADDY_FEC_2_1_VIEW_DIR)/irrawaddy_fec_$(corner).lib) \
+  $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(IRRAWADDY_FEC_2_1_VIEW_DIR)/readback_$(corner).passed)
+
+$(IRRAWADDY_FEC_2_1_VIEW_DIR)/views.inputs: $(IRRAWADDY_FEC_2_1_BUILD)/final.odb \
+  $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(RELEASE_2_1_VIEWS)/fec_slice_$(corner).lib \
+  $(IRRAWADDY_FEC_2_1_PARASITICS)/$(corner).spef) \
+  $(IRRAWADDY_FEC_VIEW_SDC) $(IRRAWADDY_FEC_FLOW)/abstract.tcl $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(TOP_PNR) SUPPLY_PIN_LAYERS=$(IRRAWADDY_FEC_SUPPLY_PIN_LAYERS) \
+	  $(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(IRRAWADDY_FEC_2_1_VIEW_LIBS_$(corner))))
+
+$(IRRAWADDY_FEC_2_1_VIEW_DIR)/irrawaddy_fec.lef: $(IRRAWADDY_FEC_2_1_VIEW_DIR)/views.inputs
+	$(call irrawaddy_fec_run,IN_DB=$(IRRAWADDY_FEC_2_1_BUILD)/final.odb VIEW=lef VIEW_FILE=$@ \
+	  SUPPLY_PIN_LAYERS='$(IRRAWADDY_FEC_SUPPLY_PIN_LAYERS)',08_view_lef,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/abstract.tcl, \
+	  $(IRRAWADDY_FEC_2_1_VIEW_DIR))
+
+define irrawaddy_fec_2_1_view
+$(IRRAWADDY_FEC_2_1_VIEW_DIR)/irrawaddy_fec_$(1).lib: $(IRRAWADDY_FEC_2_1_VIEW_DIR)/views.inputs
+	$$(call irrawaddy_fec_run,IN_DB=$(IRRAWADDY_FEC_2_1_BUILD)/final.odb VIEW=$(1) VIEW_FILE=$$@ \
+	  VIEW_LIBS='$(strip $(IRRAWADDY_FEC_2_1_VIEW_LIBS_$(1)))' VIEW_SDC=$(IRRAWADDY_FEC_VIEW_SDC) \
+	  SPEF_FILE=$(IRRAWADDY_FEC_2_1_PARASITICS)/$(1).spef,08_view_$(1),$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/abstract.tcl, \
+	  $(IRRAWADDY_FEC_2_1_VIEW_DIR))
+
+$(IRRAWADDY_FEC_2_1_VIEW_DIR)/readback_$(1).passed: $(IRRAWADDY_FEC_2_1_VIEW_DIR)/irrawaddy_fec.lef \
+  $(IRRAWADDY_FEC_2_1_VIEW_DIR)/irrawaddy_fec_$(1).lib $(IRRAWADDY_FEC_2_1_VIEW_DIR)/ports.tsv \
+  $(IRRAWADDY_FEC_WRAPPER) $(IRRAWADDY_FEC_WRAPPER_SDC) scripts/view_readback.tcl
+	$$(call irrawaddy_fec_run,STEP=views TOP=irrawaddy_fec WRAPPER=$(IRRAWADDY_FEC_WRAPPER) WRAPPER_TOP=irrawaddy_fec_wrapper \
+	  SDC=$(IRRAWADDY_FEC_WRAPPER_SDC) TECH_LEF=$(FEC_SLICE_TECH_LEF) CELL_LEFS='$(strip $(FEC_SLICE_CELL_LEFS))' \
+	  LIBS='$(strip $(subst _SS_,_$(1)_,$(FEC_SLICE_SLOW_LIBS)))' VIEW_LEF=$(IRRAWADDY_FEC_2_1_VIEW_DIR)/irrawaddy_fec.lef \
+	  VIEW_LIB=$(IRRAWADDY_FEC_2_1_VIEW_DIR)/irrawaddy_fec_$(1).lib PORT_TABLE=$(IRRAWADDY_FEC_2_1_VIEW_DIR)/ports.tsv \
+	  REPORT=$$(@:.passed=.rpt),08_readback_$(1),$(TOP_PNR) scripts/view_readback.tcl,$(IRRAWADDY_FEC_2_1_VIEW_DIR))
+	@touch $$@
+endef
+$(foreach corner,$(IRRAWADDY_FEC_CORNERS),$(eval $(call irrawaddy_fec_2_1_view,$(corner))))
+
+$(IRRAWADDY_FEC_2_1_VIEW_DIR)/ports.tsv: $(IRRAWADDY_FEC_2_1_BUILD)/final.odb $(RELEASE_2_1_VIEWS)/fec_slice_SS.lib \
+  scripts/view_readback.tcl
+	@mkdir -p $(@D)
+	$(call irrawaddy_fec_run,STEP=netlist TOP=irrawaddy_fec NETLIST=$(IRRAWADDY_FEC_2_1_BUILD)/final.v \
+	  LIBS='$(strip $(IRRAWADDY_FEC_2_1_VIEW_LIBS_SS))' PORT_TABLE=$@,08_readback_netlist, \
+	  $(TOP_PNR) scripts/view_readback.tcl,$(IRRAWADDY_FEC_2_1_VIEW_DIR))
+
+# picture of the routed top
+$(IRRAWADDY_FEC_2_1_BUILD)/final.png: $(IRRAWADDY_FEC_2_1_BUILD)/final.odb $(RELEASE_2_1_VIEWS)/fec_slice.lef \
+  $(IRRAWADDY_FEC_FLOW)/picture.tcl
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_2_1_LAYOUT) IN_DEF=$(IRRAWADDY_FEC_2_1_BUILD)/final.def \
+	  PICTURE=$@,09_picture,$(TOP_PICTURE) $(IRRAWADDY_FEC_FLOW)/picture.tcl,$(IRRAWADDY_FEC_2_1_BUILD))

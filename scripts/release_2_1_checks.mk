@@ -97,3 +97,57 @@ else
 spares-used-check-fails:
 	$(RELEASE_2_0) $@
 endif
+
+# The project's own checks on release 2.1's layout: the same targets as for
+# release 2.0, pointed at the patched top with release 2.0's slice, the top's
+# parasitics from its own sign-off run, and the patched bench and RTL. The
+# spare settings are release 2.0's, so the spares left must meet them.
+RELEASE_2_1_SLICE_BUILD = $(BUILD)/fec_slice_2_0
+RELEASE_2_1_PARASITICS = $(BUILD)/signoff/irrawaddy_fec_2_1/parasitics
+
+.PHONY: release-2-1-own-checks release-2-1-checks release-2-1-routed-latency release-2-1-scan-sim
+.PHONY: release-2-1-xprop-sim mapped-patch mapped-patch-check-fails
+release-2-1-own-checks: release-2-1-checks release-2-1-routed-latency release-2-1-scan-sim release-2-1-xprop-sim \
+  irrawaddy_fec_2_1-equivalence mapped-patch gds-layers
+
+release-2-1-checks:
+	$(MAKE) -k checks CHECKS_BUILD=$(RELEASE_2_1_CHECKS_BUILD) \
+	  CHECKS_SLICE_VIEWS=$(RELEASE_2_1_SLICE_BUILD)/views CHECKS_SLICE_DEF=$(RELEASE_2_1_SLICE_BUILD)/final.def \
+	  CHECKS_SLICE_FLOORPLAN=$(RELEASE_2_1_SLICE_BUILD)/02_floorplan.def \
+	  CHECKS_TOP_DEF=$(RELEASE_2_1_TOP)/final.def CHECKS_TOP_NETLIST=$(RELEASE_2_1_TOP)/final.v \
+	  CHECKS_TOP_PARASITICS=$(RELEASE_2_1_PARASITICS) CHECKS_TOP_SPARES="$(IRRAWADDY_FEC_2_0_SPARE_CHECK)"
+
+# The routed netlist also runs the bench's last_packet run, which checks
+# bit 39 on the east pins.
+release-2-1-routed-latency: $(ECO_2_1_SOURCES)/patched
+	$(MAKE) routed-latency NETLIST_BENCH_BUILD=$(BUILD)/netlist_sim_2_1 \
+	  NETLIST_BENCH_RUNS='workload windows repair_tag last_packet' \
+	  NETLIST_BENCH_FIGURES_repair_tag=passthrough_cycles,repair_start_cycles,drain_gap_cycles \
+	  NETLIST_BENCH_FIGURES_last_packet=passthrough_cycles,repair_start_cycles,drain_gap_cycles \
+	  NETLIST_BENCH_REPORT=$(RELEASE_2_1_CHECKS_BUILD)/routed_latency.txt NETLIST_BENCH_TOP=$(RELEASE_2_1_TOP)/final.v \
+	  NETLIST_BENCH_SLICE=$(RELEASE_2_1_SLICE_BUILD)/final.v \
+	  NETLIST_BENCH_PACKAGE=$(ECO_2_1_SOURCES)/rtl/fec_pkg.sv NETLIST_BENCH_TB=$(ECO_2_1_SOURCES)/tb/irrawaddy_fec_tb.sv
+
+release-2-1-scan-sim:
+	$(MAKE) scan-sim SCAN_BUILD=$(BUILD)/scan_2_1 SCAN_TOP_NETLIST=$(RELEASE_2_1_TOP)/final.v \
+	  SCAN_SLICE_NETLIST=$(RELEASE_2_1_SLICE_BUILD)/final.v
+
+release-2-1-xprop-sim: $(ECO_2_1_SOURCES)/patched
+	$(MAKE) xprop-sim XPROP_BUILD=$(BUILD)/xprop_2_1 XPROP_RTL='$(ECO_2_1_RTL)'
+
+# the mapped patch against its rule, for every input, and on a copy with one
+# gate's input swapped, where it must fail
+MAPPED_PATCH = flow/irrawaddy_fec_2_1/last_packet.tcl
+MAPPED_PATCH_NEGATIVE = $(BUILD)/mapped_patch_negative
+
+mapped-patch: $(MAPPED_PATCH) scripts/mapped_patch.py
+	python3 scripts/mapped_patch.py $(MAPPED_PATCH)
+
+mapped-patch-check-fails: $(MAPPED_PATCH) scripts/mapped_patch.py
+	@mkdir -p $(MAPPED_PATCH_NEGATIVE)
+	sed 's/B1 closes_zero_n B2 closes_zero_n/B1 closes_zero_n B2 row_differs/' $(MAPPED_PATCH) \
+	  > $(MAPPED_PATCH_NEGATIVE)/last_packet.tcl
+	@cmp -s $(MAPPED_PATCH) $(MAPPED_PATCH_NEGATIVE)/last_packet.tcl && { echo "the copy was not changed"; exit 1; } || true
+	@if python3 scripts/mapped_patch.py $(MAPPED_PATCH_NEGATIVE)/last_packet.tcl > $(MAPPED_PATCH_NEGATIVE)/check.log; then \
+	  echo "the check passed on the changed copy"; exit 1; fi
+	@grep '^FAIL last_packet differs' $(MAPPED_PATCH_NEGATIVE)/check.log

@@ -48,6 +48,12 @@ names = [
 ]
 reason = "reserved fields that the specification says are ignored"
 
+# The port register of tx_desc[39] is a spare flop in release 2.1, and the
+# released register of that name takes the spare's tie (Plan, Release 2.1).
+[[retimed]]
+registers = ["u_east_port.tx_desc[39]"]
+reason = "release 2.1 moves the port register of tx_desc[39] onto a spare flop beside it, spare_19_3_flop1, in metal alone; the released register of that name holds 0 and stays in its scan chain"
+
 # Release 2.1 is release 2.0's routed top with the patch mapped onto its
 # spare cells and wired in M1 to M4 (Plan, Release 2.1).
 [frozen]
@@ -57,9 +63,11 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = [
   # the issue stage's bit 39 register, which the decode of the spare gates now drives
   "u_issue_stage.issue_descriptor[39]",
-  # the spare flop that became the port register of tx_desc[39], and the port
+  # the spare flop that became the port register of tx_desc[39], the port, and
+  # the released register, which holds 0
   "spare_19_3_flop1",
   "tx_desc[39]",
+  "u_east_port.tx_desc[39]",
 ]
 reason = "release 2.1 drives the descriptor's bit 39 from seven spare gates in the west region, and a spare flop beside the released register drives tx_desc[39]; the released register stays in its scan chain"
 
