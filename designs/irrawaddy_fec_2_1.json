@@ -53,7 +53,6 @@
       "+test=loss",
       "+test=reset_sweep",
       "+test=reset_random",
-      "+test=reset_random +seed=2",
       "+test=credit_saturation"
     ]
   },

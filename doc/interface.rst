@@ -253,9 +253,10 @@ beats included, and every other beat carries 0. Bit 39 follows from the other
 fields of the same beat: it is 1 on a repair beat exactly when bits [26:22]
 equal R - 1, and on a source beat exactly when R is 0 and either bit 33 is 1 or
 bits [26:22] are 31. It is registered with the rest of its beat, so it has the
-beat's latency. A window whose last packet does not reach the east pins, because
-a reset discards it, is never marked: the MAC clears its window state at reset
-(see `Reset`_). Releases 1.0 to 2.0 sent 0 in bit 39 of every beat. Release 2.1
+beat's latency. A reset that discards a window's last packet before its first
+beat reaches the east pins leaves the window unmarked, and one that cuts the
+packet short leaves 1 only on the beats that reached the pins; the MAC clears
+its window state at reset (see `Reset`_). Releases 1.0 to 2.0 sent 0 in bit 39 of every beat. Release 2.1
 changed only this bit.
 
 Every beat of every repair packet of a window carries the tag of the window's
@@ -367,8 +368,10 @@ R = ``N_ROWS`` (last packet)                    row ``N_ROWS`` - 1 is marked in 
                                                 of every window is marked in bit 39
 end of message on a window's first block        the window has one block; with R = 0 that block
                                                 is marked in bit 39, with R > 0 row R - 1 is
-reset during a window's drain                   the discarded rows are never sent, so no beat of
-                                                that window carries 1 in bit 39
+reset during a window's drain                   the discarded rows are never sent; if row R - 1
+                                                had not started to leave, no beat of that window
+                                                carries 1 in bit 39, and if it had, only its beats
+                                                on the east pins by cycle T + 4 do
 credit stall inside a window's last packet      every beat of the packet carries 1 in bit 39,
                                                 before and after the stall, and no cycle with
                                                 ``tx_valid`` low does
