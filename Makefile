@@ -44,9 +44,10 @@ bumps-check-2-0: irrawaddy_fec_2_0
 # (the top's run reads the slice's verdict), then the project's own checks,
 # which read the top's extracted parasitics from its run. Release 1.1 follows:
 # the functional ECO on release 1.0's routed top, its own sign-off run and the
-# own checks on its layout. Release 2.0 comes last, both levels anew. A
-# failing step does not stop the others; make fails at the end.
-.PHONY: signoff signoff-eco signoff-2-0
+# own checks on its layout. Release 2.0 builds both levels anew, and release
+# 2.1 comes last, in metal alone on release 2.0's top. A failing step does not
+# stop the others; make fails at the end.
+.PHONY: signoff signoff-eco signoff-2-0 signoff-2-1
 signoff: fec_slice irrawaddy_fec
 	status=0; \
 	$(MAKE) bumps-check || status=1; \
@@ -55,6 +56,7 @@ signoff: fec_slice irrawaddy_fec
 	$(MAKE) -k checks routed-latency scan-sim xprop-sim || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-2-0 || status=1; \
+	$(MAKE) signoff-2-1 || status=1; \
 	exit $$status
 
 signoff-eco: irrawaddy_fec_eco
@@ -71,7 +73,13 @@ signoff-2-0: fec_slice_2_0 irrawaddy_fec_2_0
 	$(MAKE) -k release-2-0-own-checks spares-check-fails || status=1; \
 	exit $$status
 
-# views handed to chip integration, for releases 1.0, 1.1 and 2.0
+signoff-2-1: irrawaddy_fec_2_1
+	status=0; \
+	signoff run signoff/irrawaddy_fec_2_1.toml || status=1; \
+	$(MAKE) -k release-2-1-own-checks gds-layers-check-fails spares-used-check-fails mapped-patch-check-fails || status=1; \
+	exit $$status
+
+# views handed to chip integration, for releases 1.0, 1.1, 2.0 and 2.1
 # The flat timing reports go with them whatever their verdict, which is
 # printed above and judged by make signoff. Release 1.1 changes the top only,
 # so both releases hand over the same slice.
@@ -97,17 +105,32 @@ define handoff_copy
 	cp $(5)/flat/*.rpt $(1)/flat/
 endef
 
-.PHONY: handoff handoff-1-0 handoff-eco handoff-2-0
+.PHONY: handoff handoff-1-0 handoff-eco handoff-2-0 handoff-2-0-copy handoff-2-1 handoff-2-1-copy
 handoff-1-0: fec_slice irrawaddy_fec irrawaddy_fec-abstract bus-plan
 	-$(MAKE) -k flat-timing
 	$(call handoff_copy,$(BUILD)/handoff,$(BUILD)/irrawaddy_fec,$(IRRAWADDY_FEC_VIEW_DIR),$(IRRAWADDY_FEC_PARASITICS),$(BUILD)/checks)
 
+# Release 2.1's views, with release 2.0's slice. Its top keeps release 2.0's
+# pins and outline, and the layers of its GDS that differ from release 2.0's
+# are the masks that a fab needs.
+handoff: handoff-2-1
+
+handoff-2-1: irrawaddy_fec_2_1 irrawaddy_fec_2_1-abstract
+	$(RELEASE_2_0) fec_slice-views irrawaddy_fec-abstract
+	-$(MAKE) -k release-2-1-checks gds-layers
+	$(MAKE) handoff-2-1-copy RELEASE=2.0
+
+handoff-2-1-copy:
+	$(call handoff_copy,$(BUILD)/handoff_2_1,$(BUILD)/irrawaddy_fec_2_1,$(BUILD)/irrawaddy_fec_2_1/views,$(BUILD)/signoff/irrawaddy_fec_2_1/parasitics,$(BUILD)/checks_2_1)
+	cp $(BUILD)/checks_2_1/gds_layers.txt $(BUILD)/handoff_2_1/masks.txt
+	python3 scripts/lef_pins.py $(BUILD)/irrawaddy_fec_2_0/views/irrawaddy_fec.lef $(BUILD)/handoff_2_1/irrawaddy_fec.lef
+
 # Release 2.0's abstracts keep release 1.1's pins and outline: the slice's
 # against release 1.0's slice, the top's against release 1.1's top.
-handoff: irrawaddy_fec_eco-abstract
-	$(RELEASE_2_0) handoff-2-0
+handoff-2-0: irrawaddy_fec_eco-abstract
+	$(RELEASE_2_0) handoff-2-0-copy
 
-handoff-2-0: fec_slice irrawaddy_fec irrawaddy_fec-abstract
+handoff-2-0-copy: fec_slice irrawaddy_fec irrawaddy_fec-abstract
 	-$(MAKE) -k release-2-0-checks
 	$(call handoff_copy,$(BUILD)/handoff_2_0,$(IRRAWADDY_FEC_BUILD),$(IRRAWADDY_FEC_VIEW_DIR),$(IRRAWADDY_FEC_PARASITICS),$(BUILD)/checks_2_0)
 	python3 scripts/lef_pins.py $(BUILD)/fec_slice/views/fec_slice.lef $(BUILD)/handoff_2_0/fec_slice.lef

@@ -645,3 +645,225 @@ top         ports, pins, pin order, outline         logic is not kept: the top i
 
 At both levels sign-off's ``equiv`` and ``rtl`` checks and the project's
 equivalence proof of the routed top hold the function.
+
+Release 2.1
+-----------
+
+Release 2.1 marks the last packet of each window in bit 39 of ``tx_desc``
+(*Interface*, *East output*), so that the MAC can retire a window's state
+without counting repair packets. It is a metal-only change of release 2.0's
+routed top: no cell is added, removed, moved or resized, fill included, and
+only M1 to M4 and the vias V1 to V3 change. The slice is release 2.0's.
+
+The change
+~~~~~~~~~~
+
+The descriptor builder already knows, for every beat it forms, whether the
+beat belongs to the window's last packet. A source beat does when its block
+closes the window (``block_closes_window``) and the window's R is 0. A
+repair beat does when ``drain_row`` equals ``drain_repair_count - 1``, the
+comparison that ends the drain. The RTL patch (``eco/04``) puts that bit into
+bit 39 of ``next_descriptor``, which was a constant 0. The issue stage's
+register and the six descriptor stations already carry bit 39 to the east
+port's register, so the bit has the latency of its beat and is cleared with
+the rest of the beat while ``tx_valid`` is low. No other field, path or
+timing changes.
+
+The same bit could be decoded at the east edge from the beat's fields (kind,
+row, R, end of message and index), as the MAC could. That takes 27 to 38
+gates, where release 2.0's spares at the east edge and at the last stations
+offer two or three groups within reach, and every such trial in the flow
+missed setup at SS, by 36 to 733 ps, on wires from spares up to 130 um
+apart (record runs/012). The
+descriptor builder's own logic gives the decode in seven gates in the west
+region, which holds 14 groups for exactly such changes.
+
+Mapped patch
+~~~~~~~~~~~~
+
+The patch reads seven released nets, each found by a query of the netlist
+from a named register, so that the script does not depend on generated net
+names:
+
+================  ================================================================
+input             found as
+================  ================================================================
+beat_valid_n      QN of ``u_west_port.beat_valid``
+closes_window_n   QN of ``u_west_port.block_closes_window``
+mismatch_0        XNOR2 behind the QN of ``u_desc_builder.drain_row[0]``
+mismatch_1 to 3   sum of the full adder that takes ``drain_row[1]`` to ``[3]``
+count_zero        AND4 whose inverse feeds the gate of ``u_desc_builder.drain_active``
+================  ================================================================
+
+The mismatch bits are 1 where ``drain_row`` differs from
+``drain_repair_count - 1``, and ``count_zero`` is 1 where the closing beat's R
+is 0. ``flow/irrawaddy_fec_2_1/last_packet.tcl`` holds the gates, and
+``make mapped-patch`` checks them against the rule for every value of the two
+registers, both repair counts and the drain row (16,384 cases):
+
+==================  ======  ================================================
+gate                kind    function
+==================  ======  ================================================
+rows_low_same       NOR2    bits 0 and 1 of the row agree
+rows_high_same      NOR2    bits 2 and 3 agree
+row_differs         NAND2   the row is not R - 1
+beat_valid          INV     a source beat
+closes              NOR2    a source beat whose block closes the window
+closes_zero_n       NAND2   not (closes and R = 0)
+last_packet         OAI22   (source and closes and R = 0) or (drain and row = R - 1)
+==================  ======  ================================================
+
+That is three NOR2, two NAND2, one INV and one OAI22. The OAI22 takes
+``closes_zero_n`` on both B inputs. ``last_packet`` drives the D pin of
+``u_issue_stage.issue_descriptor[39]``, which a tie cell held low.
+
+A spare flop becomes the port register of ``tx_desc[39]``. It is the free
+spare flop nearest the port's output inverter among those on a clock leaf of
+the east port registers, so that the port-register rule holds by
+construction: ``spare_19_3_flop1``, on ``clknet_leaf_1_clknet_trunk_leaf_3``
+with 25 of the east port registers. It takes the next state of ``tx_desc[39]``
+from the released register's D net and drives the port's inverter. The
+released register takes the spare's tie in turn, so it holds 0 like a spare
+flop. Left on the same input, it is a copy that the equivalence proof could
+not pair (the check ended undecided). Both flops keep their clocks, scan
+enables and places in their chains.
+
+Each gate takes the spare of its kind nearest the mean place of its inputs'
+drivers, the last gate the one nearest the issue stage's register, from
+groups that still have the kind, and only if every register keeps a spare of
+that kind within 30 um. The gates are taken from the output backwards:
+
+===================  ======  ==================  =====================
+gate                 kind    spare               distance to its
+                                                 target (um)
+===================  ======  ==================  =====================
+last_packet          OAI22   spare_w1_4_oai220   10.6
+closes_zero_n        NAND2   spare_w1_4_nand20   3.5
+closes               NOR2    spare_w1_4_nor21    4.4
+beat_valid           INV     spare_w1_4_inv1     3.3
+row_differs          NAND2   spare_w1_4_nand21   4.9
+rows_high_same       NOR2    spare_w1_4_nor20    4.6
+rows_low_same        NOR2    spare_w1_5_nor20    14.4
+port register        SDFHx1  spare_19_3_flop1    10.3 (to the inverter)
+===================  ======  ==================  =====================
+
+Group ``w1_4`` (18 to 20 um, 83 um) gives six gates and group ``w1_5``, 18 um
+north of it, gives the second NOR2, since ``w1_4`` has only two. The longest
+new net, ``rows_low_same``, has 19.9 um of wire, and the longest changed net,
+the next state of ``tx_desc[39]`` from its slew buffer to the spare flop,
+29.7 um, so no spare buffer is needed to drive either. Every
+used spare's inputs are all driven, and the other spares of the three groups
+keep their ties.
+
+Masks
+~~~~~
+
+The change may touch M1 to M4 and V1 to V3. The new wires join cells that
+stand a few microns apart, the east pins are on M4, and the 21 nets that
+change are all wired within M1 to M4 in release 2.0, so those masks are
+enough. A net whose released wiring reaches M5 or above is never given a new
+load, because the router would join it with a new V4 via: of the taps first
+tried at the east edge, the QN of the last station's bit 22 and every net of
+bit 23 on its way to the port were such nets. The GDS comparison of release
+2.0's and 2.1's tops (``make gds-layers``) lists the layers that differ: M1 to
+M4 and V1 to V3, with the slice cell the same. M1 changes only through the
+landing pads of new V1 vias.
+
+Method
+~~~~~~
+
+The router moves wires of other nets to make room, on any layer. So the
+change is routed in a scratch copy of the patched DEF in which every other net
+is a special net whose wires are special wires (``scripts/held_wiring.py
+hold``), the router is held to M2 to M4, and the routed nets' wiring is
+spliced into the patched DEF (``scripts/held_wiring.py splice``). The splice
+fails unless every other net, the components, pins and supply nets equal
+release 2.0's DEF, every new wire lies in M1 to M4, and any released wiring of
+a changed net above M4 is kept as it was. The stages, each saved:
+
+======  ===================================================  ===============
+stage   content                                              tool
+======  ===================================================  ===============
+01      synthesis of the patched RTL, release 1.1's script   synthesis
+02      the patch on the spares, connections only            layout, by odb
+03      the changed nets routed, others held                 router
+04      their wiring spliced into release 2.0's DEF          Python
+05, 06  database, netlist, extraction and timing reports     layout
+07      GDS with the slices merged                           KLayout
+======  ===================================================  ===============
+
+A net that gains a load keeps its wiring and the router extends it. A net that
+loses a pin, and each new net, is routed anew. All stages run in about a
+minute.
+
+Timing in metal alone
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's top read +8.1 ps of hold at FF in the flow's final report and
++2.8 ps in sign-off (run 29). The worst paths differ: the flow's is a scan
+path between top registers, sign-off's is the message-buffer input
+``mb_data[275]``, which the flow reads at +8.6 ps. Timed in one tool with
+each extraction and each setup, the two causes are:
+
+* The flow reads its SDC before any wires are extracted, so the register
+  from which ``at_mean_arrival`` counts the port budgets is picked on a clock
+  tree without wires. That register's early arrival at FF is 4.8 ps later
+  than that of the register that sign-off picks, which reads its parasitics
+  first and times one corner a run. Every input path gains those 4.8 ps in
+  the flow.
+* The two extractions differ by about 1 ps on the worst paths: sign-off's
+  lumps straight runs of the clock trunk, which clocks every register 6 to
+  7 ps later, and gives short data nets 10 to 25 % less capacitance.
+
+On register paths the flow's figure can be counted on less 5 ps (the largest
+measured gap is 4.2 ps), and on input paths less 8 ps. The flow reads output
+hold about 31 ps worse than sign-off, so it needs no margin there. The
+patch's own paths are register paths: the decode into the issue stage's
+register has +31.8 ps of hold at FF and +375.8 ps of setup at SS in the flow,
+the station's bit 39 into the spare flop +73.2 ps of hold, and the spare flop
+to the port +49.9 ps of hold, so all of them keep more than that margin.
+The new loads on the full adders' sums cost the drain-end paths 15 ps of
+setup in the flow (+60.6 to +45.9 ps) and in sign-off (+73.9 to +58.7 ps).
+
+Frozen items and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration ``irrawaddy_fec_2_1`` starts from release 2.0's
+routed top and keeps its ports, pins, pin order, outline, base layers, clock
+tree and logic, and the layers V4 to M9. Frozen logic excepts four items, as
+the check names them: ``u_issue_stage.issue_descriptor[39]``, whose next state
+is the decode; ``spare_19_3_flop1`` and the port ``tx_desc[39]``, which it now
+drives; and ``u_east_port.tx_desc[39]``, which holds 0. The used spare gates
+are not items of their own, since frozen logic compares registers and
+outputs, and they lie in the cone of the issue stage's register. Sign-off's
+``rtl`` check pairs registers by name, so the configuration lists
+``u_east_port.tx_desc[39]`` under ``retimed``.
+
+===============  ======  ============================================================
+figure           bound   derivation
+===============  ======  ============================================================
+cells_added      0       a metal-only change
+cells_removed    0
+cells_moved      0
+cells_resized    0
+nets_rerouted    21      7 outputs of the used gates; 7 input nets that gain a load;
+                         the next state of ``tx_desc[39]``, which moves from the
+                         released register to the spare flop; the released register's
+                         QN, which loses the port's inverter; the spare flop's chain
+                         link, which gains it; and 4 tie nets that lose pins (groups
+                         ``w1_4``, ``w1_5`` and ``19_3``, and the tie cell of the
+                         issue stage's bit 39)
+===============  ======  ============================================================
+
+Spares left
+~~~~~~~~~~~
+
+The change uses eight of the top's 510 spares. The west region keeps 28
+spare flops, 55 AOI22 and OAI22 gates and 14 buffers against release 1.1's
+25, 50 and 4, so a change of release 1.1's size still fits there once. Its
+NOR2 gates fall from 28 to 25 and its NAND2 gates from 28 to 26. The east
+region (east of 470 um) keeps 13 of its 14 spare flops and all its gates. The
+placed-design check of the routed top counts the used spares as ordinary
+cells, and the remaining ones still meet every bar: 502 spares (3.41 % of the
+other cells), every kind present, and every register within 19.6 um of a
+spare of each kind.

@@ -71,3 +71,19 @@ irrawaddy_fec_eco,setup_slack_ns,0.071912
 irrawaddy_fec_eco,synth_cells,7739
 irrawaddy_fec_eco,timed_endpoints,20736
 irrawaddy_fec_eco,wire_length_um,187740
+irrawaddy_fec_2_1,bench_drain_gap_cycles,0
+irrawaddy_fec_2_1,bench_passthrough_cycles,10
+irrawaddy_fec_2_1,bench_repair_start_cycles,1
+irrawaddy_fec_2_1,bench_tx_gbps,512
+irrawaddy_fec_2_1,cell_area_um2,2061.17
+irrawaddy_fec_2_1,core_area_um2,74749.6
+irrawaddy_fec_2_1,die_area_um2,77165.2
+irrawaddy_fec_2_1,excepted_endpoints,0
+irrawaddy_fec_2_1,exceptions,1
+irrawaddy_fec_2_1,hold_slack_ns,0.002776
+irrawaddy_fec_2_1,period_ns,1
+irrawaddy_fec_2_1,power_mw,373.302
+irrawaddy_fec_2_1,setup_slack_ns,0.058653
+irrawaddy_fec_2_1,synth_cells,7947
+irrawaddy_fec_2_1,timed_endpoints,20942
+irrawaddy_fec_2_1,wire_length_um,176219
