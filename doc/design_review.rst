@@ -521,3 +521,150 @@ registers and the hold table's totals were found right.
        about 50 ps at FF (register to register, scan links). No cap a group
        was added; the total is capped.
      - ``make release-2-0-hold-buffers``.
+
+Release 2.1 review
+------------------
+
+The section *Release 2.1* of the plan was reviewed by a reviewer who had no
+part in it and got only the change request and that section. The reviewer
+worked a spare kind that runs out near the change, the weakest drivers of the
+new and changed nets, the ways the router or a repair could still touch a
+mask, the port register's clock, reset and mid-drain behaviour, the hold
+margins against the flow-to-sign-off gap, the ``nets_rerouted`` bound and the
+spares left. Four findings concerned whether the seven gates give the
+specification's bit; they are settled by the routed top's equivalence to the
+patched RTL, whose bench checks the bit on every beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - F1
+     - The decode has no input that says a beat is issued, so after a drain
+       with R = 1 the bit could be 1 on idle cycles, and ``tx_desc[39]`` 1
+       while ``tx_valid`` is low.
+     - serious
+     - No fix: the issue stage and the stations carry bit 39 like every other
+       field, and the east port's register clears the whole descriptor while
+       ``tx_valid`` is low, through the same gate as in release 2.0. The plan
+       now says so.
+     - The bench fails on ``tx_desc[39]`` 1 while ``tx_valid`` is low in every
+       run (a copy that held the mark through idle cycles failed all runs);
+       ``make release-2-1-routed-latency`` runs ``last_packet`` and three
+       other runs on the routed netlist; equivalence of the routed top.
+   * - F2
+     - ``beat_valid`` might also be set by configuration beats or a held
+       next-window beat, so the last repair packet could lose its mark.
+     - serious
+     - No fix: the RTL sets ``beat_valid`` for accepted data beats only, and a
+       configuration beat is not accepted during a drain (*Interface*,
+       requests that meet on one resource). The layout reads the same
+       register.
+     - ``last_packet`` run (back-to-back windows, R changed by configuration
+       beats between windows) on the RTL and on the routed netlist;
+       equivalence.
+   * - F3
+     - Which window's R ``count_zero`` reads is not shown; a change of R
+       between windows could mark none or two packets.
+     - serious
+     - No fix: ``count_zero`` is the R = 0 test of the closing beat's own
+       repair count, the value that the drain latches; the equivalence proof
+       and sign-off's ``rtl`` check pair it with the RTL's
+       ``beat_repair_count == 0``.
+     - ``last_packet`` run, R = 0 then R > 0 and R changed between windows,
+       with the bench's one-mark-per-window check; ``make
+       irrawaddy_fec_2_1-equivalence``.
+   * - F4
+     - The plan does not claim the routed netlist equal to the RTL; the tap
+       polarities of the full adders are asserted; ``retimed`` lets ``rtl``
+       pass without pairing the port's driver.
+     - serious
+     - The plan now states the proof. The checker proves the routed top equal
+       to the patched RTL with registers paired by behaviour, so the spare
+       flop is paired with the RTL's ``tx_desc[39]``; sign-off's ``equiv``
+       passes against the patched synthesis.
+     - ``make irrawaddy_fec_2_1-equivalence`` (EQUIVALENT, 5 s); sign-off
+       ``equiv`` and ``rtl``; ``make mapped-patch`` and
+       ``mapped-patch-check-fails``.
+   * - F5
+     - Sharing a clock leaf does not fix the spare flop's arrival; setup at SS
+       of its paths is not given.
+     - moderate
+     - The plan gives its arrival at SS (533.8 ps, 17.1 ps after the mean,
+       within 0.2 ps of the latest port register). The leaf carries no clock
+       gate.
+     - ``make release-2-1-checks`` (port register clocks at SS, TT and FF,
+       the spare flop counted); sign-off ``clocks`` and ``slack``; the flow's
+       ``patch_paths.rpt``.
+   * - F6
+     - Reset: the new cone has no reset term, so ``tx_desc[39]`` could be X or
+       1 after reset.
+     - moderate
+     - No fix: the east port clears the descriptor during reset as before, and
+       the drain registers that the decode reads are reset or loaded before
+       the first drain.
+     - ``make release-2-1-xprop-sim`` (four-state reset run, no unknown on any
+       output); ``reset_sweep``, ``reset_random`` and ``last_packet`` (resets
+       in the drain).
+   * - F7
+     - The spare-selection rule is ambiguous (targets of gates picked before
+       their inputs), the reach is not tied to the check's bar, and the
+       script's behaviour when a kind runs out is not stated.
+     - moderate
+     - The plan now states the targets (the mean of the seven input drivers,
+       the issue stage's register for the last gate), that reach is measured
+       between cell centres as the check does, and that the stage stops with
+       an error when no spare of a kind qualifies.
+     - Top floorplan check on the routed top, spare spread (farthest register
+       19.6 um); the stage's error path is in ``take_spare``.
+   * - F8
+     - No slew or capacitance is given for the weakest drivers (x1 NOR2 into
+       19.9 um, the full adders' sums, the spare flop's QN).
+     - moderate
+     - No fix: sign-off's electrical check holds every net within the
+       library's limits.
+     - Sign-off ``electrical`` on ``irrawaddy_fec_2_1``.
+   * - F9
+     - Antenna repair, metal fill or a load on a net wired above M4 could
+       still change cells or masks.
+     - moderate
+     - No repair step runs in the ECO; ASAP7 has no antenna rules and no metal
+       fill in this flow (fill is cells, held by ``base_layers``). The stage
+       gives no load to a net wired above M4, and the splice fails on one.
+     - ``make gds-layers`` (only M1 to M4 and V1 to V3 differ) and
+       ``gds-layers-check-fails``; sign-off ``frozen`` (``base_layers``,
+       layers V4 to M9) and ``goals`` (0 cells added); the splice's checks.
+   * - F10
+     - The hold margins come from the worst paths only; new wires near the
+       west port could couple onto a clock leaf.
+     - moderate
+     - No fix: hold is judged by sign-off itself on the patched layout, where
+       the worst path is the same input as in release 2.0 at the same +2.8 ps;
+       the plan's margins serve only to judge the flow's figure.
+     - Sign-off ``slack`` at FF in both modes; flat timing (``make
+       release-2-1-checks``).
+   * - F11
+     - The bound of 21 nets rests on one tie net per group.
+     - minor
+     - No fix: each group has one tie net, and the stage lists the 21 nets by
+       name and reason.
+     - Sign-off ``goals`` (``nets_rerouted`` 21, bound 21);
+       ``touched_nets.txt`` of the stage.
+   * - F12
+     - The used spares are not under ``except``, which the request asks for.
+     - minor
+     - No fix: frozen logic names registers and outputs, and with the four
+       items listed it reports no other difference.
+     - Sign-off ``frozen`` and ``--release`` on ``irrawaddy_fec_2_1``.
+   * - F13
+     - The spares left are given by region totals, not by group near the
+       next change; spare flops on the port's leaves are not counted.
+     - minor
+     - The plan now tabulates the groups around the descriptor builder and the
+       east port, and counts 14 free spare flops on the port's leaves.
+     - Top floorplan check; the stage's log of free spare flops.

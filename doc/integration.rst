@@ -11,8 +11,9 @@ on the layouts named in the README.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.0 and copies it to
-``build/handoff_2_0``. ``make handoff-1-0`` does the same for release 1.0 in
+``make handoff`` builds every view of release 2.1 and copies it to
+``build/handoff_2_1``. ``make handoff-2-0`` does the same for release 2.0 in
+``build/handoff_2_0``, ``make handoff-1-0`` for release 1.0 in
 ``build/handoff``, and ``make handoff-eco`` for release 1.1 in
 ``build/handoff_1_1``. The top's parasitics and timing views come from its
 whole sign-off run (``make signoff``), which must have run first. Release 1.1
@@ -27,6 +28,20 @@ of release 1.1, and ``make handoff`` compares both new abstracts with the
 released ones (size and every pin shape). The integrator's floorplan and the
 slices' places serve release 2.0 unchanged. Its minimum budgets are release
 1.1's (section *Connection*).
+
+Release 2.1 is release 2.0 changed in metal alone. Every beat of a window's
+last packet carries 1 in bit 39 of ``tx_desc``, which was 0 in every earlier
+release: repair row R - 1 when R is greater than 0, and otherwise the source
+block that closed the window (*Interface*, *East output*). The MAC may retire
+a window's state on the last beat that carries the mark, or count packets as
+before. Bit 39 has its beat's latency, is 0 whenever ``tx_valid`` is low, and
+no other field, port, timing or budget changes. The slice and its views are
+release 2.0's, and the top's pins, pin order, outline and supplies are
+release 2.0's, which ``make handoff`` checks on the new abstract. The masks
+that change are M1 to M4 and V1 to V3 (``masks.txt`` in the hand-off), and
+the scan chains keep their order: the spare flop that now drives
+``tx_desc[39]`` sat in its chain already, and the released register, which
+holds 0, stays in its own.
 
 ==================================  ===================================================
 view                                what it is

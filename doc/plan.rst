@@ -715,23 +715,33 @@ last_packet         OAI22   (source and closes and R = 0) or (drain and row = R 
 
 That is three NOR2, two NAND2, one INV and one OAI22. The OAI22 takes
 ``closes_zero_n`` on both B inputs. ``last_packet`` drives the D pin of
-``u_issue_stage.issue_descriptor[39]``, which a tie cell held low.
+``u_issue_stage.issue_descriptor[39]``, which a tie cell held low. The check
+of the gates rests on the inputs' meanings in the table; the routed top
+itself is proved equal to the patched RTL, with the slices as boxes, by
+``make irrawaddy_fec_2_1-equivalence``, and sign-off's ``equiv`` and ``rtl``
+checks pass on it. The bit needs no qualifier of its own: the east port's
+register clears the whole descriptor while ``tx_valid`` is low, bit 39
+included, as it did the constant before.
 
 A spare flop becomes the port register of ``tx_desc[39]``. It is the free
 spare flop nearest the port's output inverter among those on a clock leaf of
 the east port registers, so that the port-register rule holds by
 construction: ``spare_19_3_flop1``, on ``clknet_leaf_1_clknet_trunk_leaf_3``
-with 25 of the east port registers. It takes the next state of ``tx_desc[39]``
+with 25 of the east port registers. Its clock arrives at 533.8 ps at SS,
+17.1 ps after the mean of the top's port registers and within 0.2 ps of the
+latest, where the rule allows 50 ps. It takes the next state of ``tx_desc[39]``
 from the released register's D net and drives the port's inverter. The
 released register takes the spare's tie in turn, so it holds 0 like a spare
 flop. Left on the same input, it is a copy that the equivalence proof could
 not pair (the check ended undecided). Both flops keep their clocks, scan
 enables and places in their chains.
 
-Each gate takes the spare of its kind nearest the mean place of its inputs'
-drivers, the last gate the one nearest the issue stage's register, from
-groups that still have the kind, and only if every register keeps a spare of
-that kind within 30 um. The gates are taken from the output backwards:
+Each gate takes the spare of its kind nearest the mean place of the seven
+input nets' drivers, and the last gate the spare nearest the issue stage's
+register. A spare is taken only if every register keeps a spare of that kind
+within 30 um, measured between cell centres as the placed-design check does;
+if no spare of a kind qualifies, the stage stops with an error. The gates are
+taken from the output backwards:
 
 ===================  ======  ==================  =====================
 gate                 kind    spare               distance to its
@@ -747,11 +757,14 @@ rows_low_same        NOR2    spare_w1_5_nor20    14.4
 port register        SDFHx1  spare_19_3_flop1    10.3 (to the inverter)
 ===================  ======  ==================  =====================
 
-Group ``w1_4`` (18 to 20 um, 83 um) gives six gates and group ``w1_5``, 18 um
-north of it, gives the second NOR2, since ``w1_4`` has only two. The longest
+Group ``w1_4`` (at x 18 to 20 um, y 83 um) gives six gates and group
+``w1_5``, 18 um north of it, gives the third NOR2, since ``w1_4`` has only
+two. The longest
 new net, ``rows_low_same``, has 19.9 um of wire, and the longest changed net,
 the next state of ``tx_desc[39]`` from its slew buffer to the spare flop,
-29.7 um, so no spare buffer is needed to drive either. Every
+29.7 um, so no spare buffer is needed to drive either, and sign-off's
+electrical check holds every net within the library's slew and capacitance
+limits. Every
 used spare's inputs are all driven, and the other spares of the three groups
 keep their ties.
 
@@ -866,4 +879,21 @@ region (east of 470 um) keeps 13 of its 14 spare flops and all its gates. The
 placed-design check of the routed top counts the used spares as ordinary
 cells, and the remaining ones still meet every bar: 502 spares (3.41 % of the
 other cells), every kind present, and every register within 19.6 um of a
-spare of each kind.
+spare of each kind. Around the descriptor builder and the east port the
+groups keep:
+
+=======  ====  ======  ======  =====  =====  ===  ===
+group    flop  AOI22   OAI22   NAND2  NOR2   INV  BUF
+=======  ====  ======  ======  =====  =====  ===  ===
+w1_4     2     2       1       0      0      1    1
+w1_5     2     2       2       2      1      2    1
+w1_3     2     2       2       2      2      2    1
+w0_4     2     2       2       2      2      2    1
+19_3     1     2       2       2      2      2    1
+=======  ====  ======  ======  =====  =====  ===  ===
+
+The next change in the descriptor builder would take its NAND2 and NOR2
+gates from ``w0_4``, ``w1_5`` and ``w1_3``, 13 to 19 um away. Fourteen spare
+flops remain on clock leaves of the east port registers, and the released
+register of ``tx_desc[39]``, now holding 0 on a clock leaf of the port, can
+serve as one more.

@@ -198,3 +198,15 @@ $(IRRAWADDY_FEC_2_1_BUILD)/final.png: $(IRRAWADDY_FEC_2_1_BUILD)/final.odb $(REL
   $(IRRAWADDY_FEC_FLOW)/picture.tcl
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_2_1_LAYOUT) IN_DEF=$(IRRAWADDY_FEC_2_1_BUILD)/final.def \
 	  PICTURE=$@,09_picture,$(TOP_PICTURE) $(IRRAWADDY_FEC_FLOW)/picture.tcl,$(IRRAWADDY_FEC_2_1_BUILD))
+
+# picture of the patch: the used spare gates over the west region
+$(IRRAWADDY_FEC_2_1_BUILD)/patch.png: $(IRRAWADDY_FEC_2_1_BUILD)/final.odb $(RELEASE_2_1_VIEWS)/fec_slice.lef \
+  $(IRRAWADDY_FEC_FLOW)/eco_picture.tcl
+	awk 'NR > 1 && $$1 != "port_register" { print $$3 }' $(IRRAWADDY_FEC_2_1_BUILD)/spares_used.txt \
+	  > $(IRRAWADDY_FEC_2_1_BUILD)/used_gates.txt
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_2_1_LAYOUT) IN_DEF=$(IRRAWADDY_FEC_2_1_BUILD)/final.def \
+	  ADDED_LIST=$(IRRAWADDY_FEC_2_1_BUILD)/used_gates.txt PICTURE=$@,09_patch_picture,$(TOP_PICTURE) \
+	  $(IRRAWADDY_FEC_FLOW)/eco_picture.tcl,$(IRRAWADDY_FEC_2_1_BUILD))
+
+.PHONY: irrawaddy_fec_2_1-pictures
+irrawaddy_fec_2_1-pictures: $(IRRAWADDY_FEC_2_1_BUILD)/final.png $(IRRAWADDY_FEC_2_1_BUILD)/patch.png

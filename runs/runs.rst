@@ -42,7 +42,11 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 31     top 2.0, clean      sign-off        +73.9      0       +2.8       0         0      2,061        011_release_2_0
 32     slice 2.0, release  sign-off        +71.1      0       +11.6      0         0      2,043        011_release_2_0
 33     top 2.0, release    sign-off        +73.9      0       +2.8       0         0      2,061        011_release_2_0
+34     top 2.1             sign-off        +58.7      0       +2.8       0         0      2,061        012_release_2_1
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+
+Run 34 is release 2.1's, the metal-only change of release 2.0's routed top
+(*Plan*, *Release 2.1*); the flow trials before it are in its record.
 
 Runs 26 to 33 are release 2.0's, new layouts of both levels with spare cells
 (*Plan*, *Release 2.0*). Run 26 failed ``frozen`` and ``record``, run 28

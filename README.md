@@ -26,6 +26,16 @@ in the slice and 510 at the top. The top's hold buffers fell from 2,374 to
 extracted wires and the input port buffers are delay cells. Releases 1.0 and
 1.1 still build unchanged, with their own scripts and settings.
 
+Release 2.1 marks every beat of a window's last packet in bit 39 of
+`tx_desc`, which was 0, so that the MAC can retire a window without counting
+repair packets. It was made in metal alone on release 2.0's routed top: seven
+spare gates of the west region decode the bit from the descriptor builder's
+own drain-end comparison and drive the issue stage's bit 39 register, which
+the descriptor stations already carried to the port, and a spare flop became
+the port register of `tx_desc[39]`. No cell was added, removed, moved or
+resized, 21 nets were routed again, and only M1 to M4 and the vias V1 to V3
+changed. Releases 1.0, 1.1 and 2.0 still build unchanged.
+
 ![Routed top level, release 2.0](doc/images/irrawaddy_fec_2_0_final.png)
 
 Release 2.0's routed top, 481.1 x 160.4 um: the west region with the ports
@@ -38,8 +48,11 @@ pictures of the [top](doc/images/irrawaddy_fec_2_0_spares.png) and of the
 with every other standard cell left out. Release 1.0's routed top is
 [here](doc/images/irrawaddy_fec_final.png), and release 1.1's added cells are
 the shaded boxes in [this picture](doc/images/irrawaddy_fec_eco_patch.png) of
-the west region around the descriptor builder. The pictures are drawn by the
-flows' picture stages and copied here by hand.
+the west region around the descriptor builder. Release 2.1's routed top
+looks the same at this scale; its used spare gates are the shaded boxes in
+[this picture](doc/images/irrawaddy_fec_2_1_patch.png) of the same area
+(`make irrawaddy_fec_2_1-pictures`). The pictures are drawn by the flows'
+picture stages and copied here by hand.
 
 ## Targets and results
 
@@ -56,31 +69,55 @@ unchanged; release 1.1's come from runs 21 to 25
 `--release` runs are excerpted in [runs/signoff/](runs/signoff/). Release
 2.0's figures come from its clean build, runs 30 to 33, and its own checks
 ([runs/011_release_2_0.rst](runs/011_release_2_0.rst)); its bus plan is
-[doc/bus_plan_2_0.rst](doc/bus_plan_2_0.rst).
+[doc/bus_plan_2_0.rst](doc/bus_plan_2_0.rst). Release 2.1's figures come
+from run 34 and its own checks in the working build
+([runs/012_release_2_1.rst](runs/012_release_2_1.rst)).
 
-| target | requirement | release 1.0 | release 1.1 | release 2.0 | source |
-|---|---|---|---|---|---|
-| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | sign-off `slack`, `make checks` |
-| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | sign-off `slack`, `make checks` |
-| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | sign-off `slack` |
-| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | sign-off `sdc` |
-| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | sign-off `sdc` |
-| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | `make vt-mix` |
-| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | floorplan stage, `make utilization` |
-| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | `make utilization`, top floorplan check |
-| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
-| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | sign-off `goals` |
-| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | `make checks`, sign-off `frozen`, `make handoff` |
-| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | sign-off `routing` |
-| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | sign-off `ir` |
-| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | bench, `make routed-latency` |
-| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
-| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | bench `workload` |
-| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | sign-off `frozen`, `goals` |
-| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | placed-design checks of both levels |
-| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | `make release-2-0-hold-buffers` |
+| target | requirement | release 1.0 | release 1.1 | release 2.0 | release 2.1 | source |
+|---|---|---|---|---|---|---|
+| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | top +58.7 ps, flat +59 ps | sign-off `slack`, `make checks` |
+| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | top +2.8 ps, flat +4 ps | sign-off `slack`, `make checks` |
+| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | same | sign-off `slack` |
+| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | same SDC | sign-off `sdc` |
+| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | same SDC | sign-off `sdc` |
+| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | 3.1 % (top 6.9 %), unchanged | `make vt-mix` |
+| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | unchanged | floorplan stage, `make utilization` |
+| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | unchanged | `make utilization`, top floorplan check |
+| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
+| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | release 2.0's slice | sign-off `goals` |
+| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | pins and order unchanged | `make checks`, sign-off `frozen`, `make handoff` |
+| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | top M7 and M9; M1 to M4 and V1 to V3 changed | sign-off `routing` |
+| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | sign-off `ir` |
+| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | 10 | bench, `make routed-latency` |
+| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
+| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | bench `workload` |
+| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | 0 cells added, removed, moved or resized (0), 21 nets rerouted (21) | sign-off `frozen`, `goals` |
+| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | 8 used, 502 left (3.4 %), farthest register 19.6 um | placed-design checks of both levels |
+| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | 660 | `make release-2-0-hold-buffers` |
+| last-packet bit | `tx_desc[39]` on every beat of a window's last packet (release 2.1) | | | | on the RTL (bench, 12 runs) and the routed netlist (`last_packet`), proved equal to the patched RTL | bench, `make release-2-1-routed-latency`, `make irrawaddy_fec_2_1-equivalence` |
 
 ## Status
+
+Release 2.1 is made in the working build: the whole sign-off run of
+`irrawaddy_fec_2_1` (run 34) gives SIGNOFF PASS, with `frozen` holding release
+2.0's ports, pins, pin order, outline, base layers, clock tree, logic (four
+listed items aside) and layers V4 to M9, and the goals of 0 cells added,
+removed, moved or resized and 21 nets rerouted met. Every own check passes on
+its layout: flat timing in both modes at SS and FF, the port register clocks
+with the spare flop among them, the placed-design checks with the used spares
+counted as ordinary cells, the Vt mix, utilization and channels, the bus plan,
+the latency checks on the routed netlist with the run `last_packet`, the scan
+shift through all 32 chains, the four-state reset run, the routed top's
+equivalence to the patched RTL, the mapped patch's check and the GDS
+comparison, which lists only M1 to M4 and V1 to V3 as changed. The clean
+build and the `--release` run are recorded below once they have run.
+
+Weak or open in release 2.1: the new loads on the drain-end comparison cost
+the released drain-end paths 15 ps of setup (sign-off +73.9 to +58.7 ps); the
+port register is a spare flop beside the released one, which now holds 0, so
+sign-off's `rtl` check needs `u_east_port.tx_desc[39]` under `retimed`; and
+the reviewer's findings on the section are answered in the review, none by a
+change of the layout (doc/design_review.rst, *Release 2.1 review*).
 
 Release 2.0 is commit 4e75106. A clean checkout of it with an empty build
 folder ran `make signoff` (exit 0, 2,835 s), which rebuilt every release and
@@ -144,10 +181,14 @@ the build folder.
 
 ## Hand-off views
 
-`make handoff` builds release 2.0's views into `build/handoff_2_0` and
-compares both levels' abstracts with the released ones (size and every pin
-shape). `make handoff-1-0` builds release 1.0's into `build/handoff`, and
-`make handoff-eco` release 1.1's into `build/handoff_1_1`
+`make handoff` builds release 2.1's views into `build/handoff_2_1`, with
+release 2.0's slice, compares the top's abstract with release 2.0's (size and
+every pin shape), and adds `masks.txt`, the GDS layers that differ from
+release 2.0's top, which are the masks that a fab needs for release 2.1.
+`make handoff-2-0` builds release 2.0's views into `build/handoff_2_0` and
+compares both levels' abstracts with the released ones. `make handoff-1-0`
+builds release 1.0's into `build/handoff`, and `make handoff-eco` release
+1.1's into `build/handoff_1_1`
 ([doc/integration.rst](doc/integration.rst) says how they were made).
 Releases 1.0 and 1.1 hand over the same slice views.
 
@@ -197,7 +238,7 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make model` | reference model self-check, and the vectors compared with the committed ones |
 | `make fec_slice` | slice from RTL to routed database, GDS and views |
 | `make irrawaddy_fec` | top from RTL to routed database and merged GDS |
-| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout; then release 2.0's two layouts, their sign-off and own checks |
+| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout; then release 2.0's two layouts, their sign-off and own checks; then release 2.1's ECO, its sign-off and own checks |
 | `make fec_slice_2_0`, `make irrawaddy_fec_2_0` | release 2.0's slice and top, from the releases' own rules with `RELEASE=2.0` (`flow/release_2_0.mk`) |
 | `make release-2-0-own-checks` | the project's own checks on release 2.0's layouts |
 | `make spares-check-fails` | the placed-design checks of both levels on layouts without the spares of one region, which must fail |
@@ -207,5 +248,9 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make routed-latency` | latency checks of the top bench on the routed netlists |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain, and the four-state reset run |
 | `make irrawaddy_fec-abstract` | the top's LEF and Liberty views and their read-back (needs the top's sign-off run) |
-| `make handoff`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
+| `make irrawaddy_fec_2_1` | release 2.1: the patched RTL synthesized, the patch on release 2.0's routed top in metal alone, merged GDS (`flow/release_2_1.mk`) |
+| `make release-2-1-own-checks` | the project's own checks on release 2.1's layout |
+| `make gds-layers`, `make gds-layers-check-fails` | the layer-by-layer comparison of release 2.0's and 2.1's top GDS, and its failure on doctored copies |
+| `make mapped-patch`, `make mapped-patch-check-fails` | release 2.1's mapped gates against the rule for every input, and a failing copy |
+| `make handoff`, `make handoff-2-0`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of release 2.1 in `build/handoff_2_1`, of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
 | `bash .ci/run` | the CI run, which is the test command |
