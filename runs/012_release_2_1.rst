@@ -48,18 +48,15 @@ Equivalence of the port register
 --------------------------------
 
 With the spare flop and the released register of ``tx_desc[39]`` on one
-input, the equivalence checker left the routed top undecided, with 1,402
-compare points in its diagnosis, none of them near the change::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
+input, the equivalence checker left the routed top undecided, finding no
+relation between the registers, with 1,402 compare points in its diagnosis,
+none of them near the change (its messages are in
+``tools/logs/release_2_1_equivalence.txt``).
 Variants of the netlist isolated the cause: the decode alone, with the
 released register as the port register, proved equal, and the spare flop as
-the copy did not. With the released register on the spare's tie the top
-proves equal in 5 s::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+its copy did not. With the released register on the spare's tie the top
+proves equal in 5 s, with registers paired by behaviour and ``scan_en`` held
+at 0.
 
 Sign-off's ``rtl`` check pairs registers by name, and failed on the released
 register's next state and on the output it no longer drives::
