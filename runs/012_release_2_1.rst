@@ -68,6 +68,29 @@ register's next state and on the output it no longer drives::
 With ``u_east_port.tx_desc[39]`` under ``retimed`` it passes, and ``equiv``
 passes against the patched synthesis.
 
+Bench and mutants
+-----------------
+
+The patched bench expects bit 39 on every beat of every run, checks it
+against the beat's own fields and against the order of packets on the pins,
+and fails on a mark while ``tx_valid`` is low. On the patched RTL its twelve
+runs pass (the new ``last_packet`` in 11,434 cycles). Throwaway copies of the
+RTL were run against the thirteen runs that the bench then had: bit 39 always
+0 failed all of them, row R in place of R - 1 failed 12, the 32nd-block case
+at R = 0 dropped failed 4 including ``last_packet``, and a mark held through
+idle cycles failed all of them on the idle-cycle check. Sign-off allows twelve runs, so release 2.1's design leaves
+out ``reset_random``'s second seed, which release 1.1 had.
+
+Run 34's mutants score 26 of 30 (86.7 %) and 19 of 20 in control logic
+(95 %); the survivors are release 1.0's known ones, none in release 2.1's
+logic. The draw picked no mutant in the new decode, so eight were made by
+hand in copies of the descriptor builder: six failed the bench, and only
+``last_packet`` caught every one of them. The other two are equivalent to the
+design and no input can catch them: selecting on ``drain_active`` in place of
+``beat_valid``, since the two are never high together, and reading
+``beat_repair_count`` during the drain, since it equals the latched R until
+the next window starts.
+
 Masks and frozen items
 ----------------------
 
