@@ -159,3 +159,24 @@ four-state reset run on the patched RTL, the routed top's equivalence to the
 patched RTL, the mapped patch's check for all 16,384 input cases, and the GDS
 comparison. ``make gds-layers-check-fails``, ``spares-used-check-fails`` and
 ``mapped-patch-check-fails`` show the three new checks failing on bad input.
+
+Release runs
+------------
+
+A clean checkout of commit b6bf1b2 with an empty build folder ran ``make
+signoff`` in 4,282 s (exit 0), beside a CI run. It rebuilt and signed off
+releases 1.0 (``fec_slice``, ``irrawaddy_fec``), 1.1 (``irrawaddy_fec_eco``)
+and 2.0 (``fec_slice_2_0``, ``irrawaddy_fec_2_0``), then release 2.1 (run
+35), with every own check passing on each release's layouts, the three new
+checks failing on their bad inputs, and the routed netlists of all six
+layouts, and release 2.1's DEF, equal byte for byte to those of the working
+build. ``signoff run --release`` then passed on ``irrawaddy_fec_2_1`` (run 36,
+761 s), ``frozen`` with its ``base_layers`` and ``layers`` items and the goals
+included, and ``make handoff`` built release 2.1's views with their read-back
+in 32 s::
+
+    SIGNOFF PASS irrawaddy_fec_2_1: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS irrawaddy_fec: size and 1256 signal pins equal to build/irrawaddy_fec_2_0/views/irrawaddy_fec.lef
+
+Its ``masks.txt`` lists the same seven layers as above. The CI run beside it
+passed its 26 steps in 1,266 s.

@@ -43,10 +43,15 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 32     slice 2.0, release  sign-off        +71.1      0       +11.6      0         0      2,043        011_release_2_0
 33     top 2.0, release    sign-off        +73.9      0       +2.8       0         0      2,061        011_release_2_0
 34     top 2.1             sign-off        +58.7      0       +2.8       0         0      2,061        012_release_2_1
+35     top 2.1, clean      sign-off        +58.7      0       +2.8       0         0      2,061        012_release_2_1
+36     top 2.1, release    sign-off        +58.7      0       +2.8       0         0      2,061        012_release_2_1
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
-Run 34 is release 2.1's, the metal-only change of release 2.0's routed top
-(*Plan*, *Release 2.1*); the flow trials before it are in its record.
+Runs 34 to 36 are release 2.1's, the metal-only change of release 2.0's
+routed top (*Plan*, *Release 2.1*); the flow trials before them are in the
+record. Runs 35 and 36 come from a clean checkout of commit b6bf1b2, whose
+``make signoff`` also signed off releases 1.0, 1.1 and 2.0 again with the same
+netlists; run 36 is its ``--release`` run, excerpted in ``signoff/``.
 
 Runs 26 to 33 are release 2.0's, new layouts of both levels with spare cells
 (*Plan*, *Release 2.0*). Run 26 failed ``frozen`` and ``record``, run 28

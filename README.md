@@ -56,8 +56,8 @@ picture stages and copied here by hand.
 
 ## Targets and results
 
-Release 1.0 is commit cf7e50b, release 1.1 is commit 0ea93ae and release
-2.0 is commit 4e75106. A clean
+Release 1.0 is commit cf7e50b, release 1.1 is commit 0ea93ae, release 2.0
+is commit 4e75106 and release 2.1 is commit b6bf1b2. A clean
 checkout of 0ea93ae with an empty build folder built both releases with
 `make signoff`, which gave SIGNOFF PASS for `fec_slice`, `irrawaddy_fec`
 (release 1.0) and `irrawaddy_fec_eco` (release 1.1), and every own check
@@ -70,7 +70,7 @@ unchanged; release 1.1's come from runs 21 to 25
 2.0's figures come from its clean build, runs 30 to 33, and its own checks
 ([runs/011_release_2_0.rst](runs/011_release_2_0.rst)); its bus plan is
 [doc/bus_plan_2_0.rst](doc/bus_plan_2_0.rst). Release 2.1's figures come
-from run 34 and its own checks in the working build
+from its clean build, runs 35 and 36, and its own checks
 ([runs/012_release_2_1.rst](runs/012_release_2_1.rst)).
 
 | target | requirement | release 1.0 | release 1.1 | release 2.0 | release 2.1 | source |
@@ -98,26 +98,36 @@ from run 34 and its own checks in the working build
 
 ## Status
 
-Release 2.1 is made in the working build: the whole sign-off run of
-`irrawaddy_fec_2_1` (run 34) gives SIGNOFF PASS, with `frozen` holding release
-2.0's ports, pins, pin order, outline, base layers, clock tree, logic (four
-listed items aside) and layers V4 to M9, and the goals of 0 cells added,
-removed, moved or resized and 21 nets rerouted met. Every own check passes on
-its layout: flat timing in both modes at SS and FF, the port register clocks
-with the spare flop among them, the placed-design checks with the used spares
-counted as ordinary cells, the Vt mix, utilization and channels, the bus plan,
-the latency checks on the routed netlist with the run `last_packet`, the scan
-shift through all 32 chains, the four-state reset run, the routed top's
-equivalence to the patched RTL, the mapped patch's check and the GDS
-comparison, which lists only M1 to M4 and V1 to V3 as changed. The clean
-build and the `--release` run are recorded below once they have run.
+Release 2.1 is commit b6bf1b2. A clean checkout of it with an empty build
+folder ran `make signoff` (exit 0, 4,282 s beside a CI run), which rebuilt
+releases 1.0, 1.1 and 2.0 with the same netlists and gave SIGNOFF PASS for
+all five of their configurations, and then for `irrawaddy_fec_2_1` (run 35);
+`signoff run --release` passed on it (run 36), and `make handoff` built its
+views. `frozen` holds release 2.0's ports, pins, pin order, outline, base
+layers, clock tree, logic (four listed items aside) and layers V4 to M9, and
+the goals of 0 cells added, removed, moved or resized and 21 nets rerouted
+are met. Every own check passes on its layout: flat timing in both modes at
+SS and FF, the port register clocks with the spare flop among them, the
+placed-design checks with the used spares counted as ordinary cells, the Vt
+mix, utilization and channels, the bus plan, the latency checks on the routed
+netlist with the run `last_packet`, the scan shift through all 32 chains, the
+four-state reset run, the routed top's equivalence to the patched RTL, the
+mapped patch's check and the GDS comparison, which lists only M1 to M4 and V1
+to V3 as changed. The bench catches 26 of 30 mutants and 19 of 20 in control
+logic. CI passed its 26 steps on that commit in 1,266 s; later commits change
+only documents and tools/ log excerpts. signoff/pending is empty.
 
 Weak or open in release 2.1: the new loads on the drain-end comparison cost
 the released drain-end paths 15 ps of setup (sign-off +73.9 to +58.7 ps); the
 port register is a spare flop beside the released one, which now holds 0, so
-sign-off's `rtl` check needs `u_east_port.tx_desc[39]` under `retimed`; and
-the reviewer's findings on the section are answered in the review, none by a
-change of the layout (doc/design_review.rst, *Release 2.1 review*).
+sign-off's `rtl` check needs `u_east_port.tx_desc[39]` under `retimed`; the
+mutant draw picked nothing in the new decode, whose eight hand-made mutants
+were caught six times, the other two being equivalent; the stage takes the
+last match where a query of the netlist finds more than one tap, which the
+equivalence proof would catch but the stage itself does not refuse; the hold
+at FF stays at release 2.0's +2.8 ps; and the reviewer's findings on the
+section are answered in the review, none by a change of the layout
+(doc/design_review.rst, *Release 2.1 review*).
 
 Release 2.0 is commit 4e75106. A clean checkout of it with an empty build
 folder ran `make signoff` (exit 0, 2,835 s), which rebuilt every release and
