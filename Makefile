@@ -1,6 +1,7 @@
 BUILD ?= build
 
 -include flow/release_2_0.mk
+-include flow/release_3_0.mk
 
 -include tools/tools.mk
 -include tools/top.mk

@@ -1,5 +1,10 @@
 FEC_SLICE_BUILD ?= $(BUILD)/fec_slice
 FEC_SLICE_FLOW = flow/fec_slice
+FEC_SLICE_SDC ?= constraints/fec_slice/flow.sdc
+FEC_SLICE_FUNC_SDC ?= constraints/fec_slice/func.sdc
+FEC_SLICE_SYNTH_SDC ?= $(FEC_SLICE_SDC)
+FEC_SLICE_UTILIZATION ?= 53
+FEC_SLICE_OUTLINE_CHECK ?=
 FEC_SLICE_RTL = rtl/fec_slice.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv rtl/gf_mul.sv
 
 # The repair-row count N_ROWS is set in the package, which is read first.
@@ -33,13 +38,13 @@ FEC_SLICE_KIT = \
   MACRO_LIBS='$(FEC_SLICE_MACRO_LIBS)' \
   DONT_USE_CELLS='$(FEC_SLICE_DONT_USE)' \
   FLOW_DIR=$(FEC_SLICE_FLOW) \
-  FLOW_SDC=constraints/fec_slice/flow.sdc
+  FLOW_SDC=$(FEC_SLICE_SDC)
 
 # synthesis
 FEC_SLICE_SYNTH_SETTINGS = \
   RTL_FILES='$(FEC_SLICE_PACKAGE) $(FEC_SLICE_RTL)' \
   SYNTH_LIBS='$(strip $(FEC_SLICE_SLOW_LIBS))' \
-  SYNTH_SDC=constraints/fec_slice/flow.sdc \
+  SYNTH_SDC=$(FEC_SLICE_SYNTH_SDC) \
   SDC_HELPER_DIR=/opt/signoff \
   SYNTH_THREADS=$(SYNTH_THREADS)
 
@@ -48,7 +53,7 @@ FEC_SLICE_SYNTH_SETTINGS = \
 # three column channels of 12 um, east 12 um) and two slice rows, the 12 um
 # spine and two 2 um margins high, at 3:1.
 FEC_SLICE_FLOORPLAN_SETTINGS = \
-  CORE_UTILIZATION=53 \
+  CORE_UTILIZATION=$(FEC_SLICE_UTILIZATION) \
   TOP_FIXED_WIDTH=73 \
   TOP_FIXED_HEIGHT=16 \
   DIE_ASPECT=3 \
@@ -119,7 +124,7 @@ FEC_SLICE_GDS_SETTINGS = \
   GDS_ALLOW_EMPTY='fakeregfile_*' \
   PIN_DATATYPE=251
 FEC_SLICE_VIEWS = $(FEC_SLICE_BUILD)/views
-FEC_SLICE_VIEW_SDC = constraints/fec_slice/flow.sdc
+FEC_SLICE_VIEW_SDC = $(FEC_SLICE_SDC)
 FEC_SLICE_VIEW_LIBS_SS = $(FEC_SLICE_SLOW_LIBS) $(FEC_SLICE_MACRO_LIBS)
 FEC_SLICE_VIEW_LIBS_TT = $(subst _SS_,_TT_,$(FEC_SLICE_SLOW_LIBS)) $(FEC_SLICE_MACRO_LIBS)
 FEC_SLICE_VIEW_LIBS_FF = $(FEC_SLICE_FAST_LIBS) $(FEC_SLICE_MACRO_LIBS)
@@ -142,7 +147,7 @@ define fec_slice_run
 endef
 
 define fec_slice_check_floorplan
-	$(call fec_slice_run,,$(2),python3 scripts/check_floorplan.py $(3) \
+	$(call fec_slice_run,,$(2),python3 scripts/check_floorplan.py $(3) $(FEC_SLICE_OUTLINE_CHECK) \
 	  $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_SPARE_CHECK) \
 	  --def $(1) --floorplan $(FEC_SLICE_BUILD)/02_floorplan.def \
 	  --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(FEC_SLICE_MACRO_LEFS))
@@ -166,7 +171,7 @@ fec_slice-eco: $(FEC_SLICE_BUILD)/11_eco.odb
 fec_slice-place: $(FEC_SLICE_BUILD)/05_place.checked $(FEC_SLICE_BUILD)/05_report.log $(FEC_SLICE_BUILD)/place.png
 
 # 01 synthesis
-$(FEC_SLICE_BUILD)/01_synth.inputs: $(FEC_SLICE_PACKAGE) $(FEC_SLICE_RTL) constraints/fec_slice/flow.sdc $(SYNTH_SCRIPT) fec_slice-force
+$(FEC_SLICE_BUILD)/01_synth.inputs: $(FEC_SLICE_PACKAGE) $(FEC_SLICE_RTL) $(FEC_SLICE_SYNTH_SDC) $(SYNTH_SCRIPT) fec_slice-force
 	$(call fec_slice_inputs,$(SYNTH) $(FEC_SLICE_KIT) $(FEC_SLICE_SYNTH_SETTINGS))
 
 $(FEC_SLICE_BUILD)/01_synth.v: $(FEC_SLICE_BUILD)/01_synth.inputs
@@ -176,7 +181,7 @@ $(FEC_SLICE_BUILD)/01_synth.v: $(FEC_SLICE_BUILD)/01_synth.inputs
 
 # 02 floorplan, scan flops
 $(FEC_SLICE_BUILD)/02_floorplan.inputs: $(FEC_SLICE_BUILD)/01_synth.v $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/floorplan.tcl constraints/fec_slice/flow.sdc fec_slice-force
+  $(FEC_SLICE_FLOW)/floorplan.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS))
 
 $(FEC_SLICE_BUILD)/02_floorplan.odb: $(FEC_SLICE_BUILD)/02_floorplan.inputs
@@ -185,7 +190,7 @@ $(FEC_SLICE_BUILD)/02_floorplan.odb: $(FEC_SLICE_BUILD)/02_floorplan.inputs
 
 # 03 power grid
 $(FEC_SLICE_BUILD)/03_pdn.inputs: $(FEC_SLICE_BUILD)/02_floorplan.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/pdn.tcl constraints/fec_slice/flow.sdc fec_slice-force
+  $(FEC_SLICE_FLOW)/pdn.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_GRID_SETTINGS))
 
 $(FEC_SLICE_BUILD)/03_pdn.odb: $(FEC_SLICE_BUILD)/03_pdn.inputs
@@ -194,7 +199,7 @@ $(FEC_SLICE_BUILD)/03_pdn.odb: $(FEC_SLICE_BUILD)/03_pdn.inputs
 
 # 04 global placement, scan chains
 $(FEC_SLICE_BUILD)/04_global_place.inputs: $(FEC_SLICE_BUILD)/03_pdn.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/global_place.tcl constraints/fec_slice/flow.sdc fec_slice-force
+  $(FEC_SLICE_FLOW)/global_place.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS))
 
 $(FEC_SLICE_BUILD)/04_global_place.odb: $(FEC_SLICE_BUILD)/04_global_place.inputs
@@ -226,7 +231,7 @@ $(FEC_SLICE_BUILD)/04_global_place.checked: $(FEC_SLICE_PLACED).odb \
 
 # 05 port buffers, repair, detailed placement
 $(FEC_SLICE_BUILD)/05_place.inputs: $(FEC_SLICE_PLACED).odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/place.tcl constraints/fec_slice/flow.sdc fec_slice-force
+  $(FEC_SLICE_FLOW)/place.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS))
 
 $(FEC_SLICE_BUILD)/05_place.odb: $(FEC_SLICE_BUILD)/05_place.inputs
@@ -241,8 +246,8 @@ $(FEC_SLICE_BUILD)/05_place.checked: $(FEC_SLICE_BUILD)/05_place.odb scripts/che
 
 # reports at the slow corner in mode func, and a picture
 $(FEC_SLICE_BUILD)/05_report.log: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/report.tcl constraints/fec_slice/func.sdc
-	$(call fec_slice_run,$(FEC_SLICE_KIT) FLOW_SDC=constraints/fec_slice/func.sdc \
+  $(FEC_SLICE_FLOW)/report.tcl $(FEC_SLICE_FUNC_SDC)
+	$(call fec_slice_run,$(FEC_SLICE_KIT) FLOW_SDC=$(FEC_SLICE_FUNC_SDC) \
 	  INPUT_DB=$(FEC_SLICE_BUILD)/05_place.odb,05_report,$(PNR) $(FEC_SLICE_FLOW)/report.tcl)
 
 $(FEC_SLICE_BUILD)/place.png: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/picture.tcl
@@ -251,7 +256,7 @@ $(FEC_SLICE_BUILD)/place.png: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/
 
 # 06 register tree, SRAM clock branch, repair at both corners
 $(FEC_SLICE_BUILD)/06_clock_tree.inputs: $(FEC_SLICE_BUILD)/05_place.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/clock_tree.tcl constraints/fec_slice/flow.sdc fec_slice-force
+  $(FEC_SLICE_FLOW)/clock_tree.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_PLACE_SETTINGS) \
 	  $(FEC_SLICE_CLOCK_SETTINGS))
 
@@ -262,7 +267,7 @@ $(FEC_SLICE_BUILD)/06_clock_tree.odb: $(FEC_SLICE_BUILD)/06_clock_tree.inputs
 
 # 07 global route, repair on its parasitics
 $(FEC_SLICE_BUILD)/07_global_route.inputs: $(FEC_SLICE_BUILD)/06_clock_tree.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/global_route.tcl constraints/fec_slice/flow.sdc fec_slice-force
+  $(FEC_SLICE_FLOW)/global_route.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
 	  $(FEC_SLICE_ROUTE_SETTINGS))
 
@@ -273,7 +278,7 @@ $(FEC_SLICE_BUILD)/07_global_route.odb: $(FEC_SLICE_BUILD)/07_global_route.input
 
 # 08 detailed route with fillers
 $(FEC_SLICE_BUILD)/08_detailed_route.inputs: $(FEC_SLICE_BUILD)/07_global_route.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/detailed_route.tcl constraints/fec_slice/flow.sdc fec_slice-force
+  $(FEC_SLICE_FLOW)/detailed_route.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
 	  $(FEC_SLICE_ROUTE_SETTINGS))
 
@@ -288,7 +293,7 @@ $(FEC_SLICE_BUILD)/08_detailed_route.odb: $(FEC_SLICE_BUILD)/08_detailed_route.i
 FEC_SLICE_ECO_PARASITICS ?=
 
 $(FEC_SLICE_BUILD)/11_eco.inputs: $(FEC_SLICE_BUILD)/08_detailed_route.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/eco.tcl constraints/fec_slice/flow.sdc \
+  $(FEC_SLICE_FLOW)/eco.tcl $(FEC_SLICE_SDC) \
   $(if $(FEC_SLICE_ECO_PARASITICS),$(FEC_SLICE_ECO_PARASITICS)/SS.spef $(FEC_SLICE_ECO_PARASITICS)/FF.spef) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
 	  $(FEC_SLICE_ROUTE_SETTINGS) ECO_PARASITICS=$(FEC_SLICE_ECO_PARASITICS))
@@ -314,8 +319,8 @@ $(FEC_SLICE_BUILD)/final.odb: $(FEC_SLICE_BUILD)/final.inputs
 $(FEC_SLICE_BUILD)/final.def $(FEC_SLICE_BUILD)/final.v: $(FEC_SLICE_BUILD)/final.odb
 
 $(FEC_SLICE_BUILD)/final_report.log: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/report.tcl constraints/fec_slice/func.sdc
-	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_CLOCK_SETTINGS) FLOW_SDC=constraints/fec_slice/func.sdc CLOCK_TREE_BUILT=1 \
+  $(FEC_SLICE_FLOW)/report.tcl $(FEC_SLICE_FUNC_SDC)
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_CLOCK_SETTINGS) FLOW_SDC=$(FEC_SLICE_FUNC_SDC) CLOCK_TREE_BUILT=1 \
 	  INPUT_DB=$(FEC_SLICE_BUILD)/final.odb,final_report,$(PNR) $(FEC_SLICE_FLOW)/report.tcl)
 
 $(FEC_SLICE_BUILD)/final.png: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_FLOW)/picture.tcl

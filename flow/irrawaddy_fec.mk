@@ -1,4 +1,7 @@
 IRRAWADDY_FEC_BUILD ?= $(BUILD)/irrawaddy_fec
+IRRAWADDY_FEC_SDC ?= constraints/irrawaddy_fec/flow.sdc
+IRRAWADDY_FEC_FUNC_SDC ?= constraints/irrawaddy_fec/func.sdc
+IRRAWADDY_FEC_SYNTH_SDC ?= $(IRRAWADDY_FEC_SDC)
 IRRAWADDY_FEC_FLOW = flow/irrawaddy_fec
 
 # The slice is read only for its declaration, and stands as a cell of its views.
@@ -28,7 +31,7 @@ IRRAWADDY_FEC_SYNTH_SETTINGS = \
   RTL_FILES='$(IRRAWADDY_FEC_RTL)' \
   SYNTH_LIBS='$(strip $(FEC_SLICE_SLOW_LIBS))' \
   SLICE_LIB=$(SLICE_VIEWS)/fec_slice_SS.lib \
-  SYNTH_SDC=constraints/irrawaddy_fec/flow.sdc \
+  SYNTH_SDC=$(IRRAWADDY_FEC_SYNTH_SDC) \
   SDC_HELPER_DIR=/opt/signoff \
   SYNTH_THREADS=$(TOP_THREADS)
 
@@ -59,7 +62,7 @@ irrawaddy_fec-place-check: $(IRRAWADDY_FEC_BUILD)/04_place.checked
 
 # 01 synthesis
 $(IRRAWADDY_FEC_BUILD)/01_synth.inputs: $(IRRAWADDY_FEC_RTL) $(SLICE_VIEWS)/fec_slice_SS.lib \
-  constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+  $(IRRAWADDY_FEC_SYNTH_SDC) $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_KIT) $(IRRAWADDY_FEC_SYNTH_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/01_synth.v: $(IRRAWADDY_FEC_BUILD)/01_synth.inputs
@@ -92,11 +95,11 @@ IRRAWADDY_FEC_PLACE_SETTINGS = \
   MAX_FANOUT=24
 
 $(IRRAWADDY_FEC_BUILD)/04_place.inputs: $(IRRAWADDY_FEC_BUILD)/03_pdn.odb $(SLICE_VIEWS)/fec_slice_SS.lib \
-  $(IRRAWADDY_FEC_FLOW)/place.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+  $(IRRAWADDY_FEC_FLOW)/place.tcl $(IRRAWADDY_FEC_SDC) $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_KIT) $(IRRAWADDY_FEC_PLACE_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/04_place.odb: $(IRRAWADDY_FEC_BUILD)/04_place.inputs
-	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) $(IRRAWADDY_FEC_PLACE_SETTINGS) FLOW_SDC=constraints/irrawaddy_fec/flow.sdc \
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) $(IRRAWADDY_FEC_PLACE_SETTINGS) FLOW_SDC=$(IRRAWADDY_FEC_SDC) \
 	  IN_DB=$(IRRAWADDY_FEC_BUILD)/03_pdn.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),04_place,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/place.tcl,$(IRRAWADDY_FEC_BUILD))
 
 # spare cells, placed after placement where a release has them
@@ -143,11 +146,11 @@ $(IRRAWADDY_FEC_BUILD)/04_place.checked: $(IRRAWADDY_FEC_PLACED).odb $(SLICE_LEF
 $(IRRAWADDY_FEC_BUILD)/bumps.toml: $(IRRAWADDY_FEC_BUILD)/03_pdn.odb
 
 $(IRRAWADDY_FEC_BUILD)/05_report.inputs: $(IRRAWADDY_FEC_PLACED).odb $(IRRAWADDY_FEC_BUILD)/bumps.toml $(SLICE_VIEWS)/fec_slice_SS.lib \
-  $(IRRAWADDY_FEC_FLOW)/report.tcl constraints/irrawaddy_fec/func.sdc $(TOP_TOOL_FILES) FORCE
+  $(IRRAWADDY_FEC_FLOW)/report.tcl $(IRRAWADDY_FEC_FUNC_SDC) $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_KIT))
 
 $(IRRAWADDY_FEC_BUILD)/05_report.log: $(IRRAWADDY_FEC_BUILD)/05_report.inputs
-	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) FUNC_SDC=constraints/irrawaddy_fec/func.sdc \
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) FUNC_SDC=$(IRRAWADDY_FEC_FUNC_SDC) \
 	  IN_DB=$(IRRAWADDY_FEC_PLACED).odb REPORT_DIR=$(IRRAWADDY_FEC_BUILD) \
 	  BUMPS=$(IRRAWADDY_FEC_BUILD)/bumps.toml SLICE_POWER_MW=$(SLICE_POWER_MW),05_report,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/report.tcl,$(IRRAWADDY_FEC_BUILD))
 
@@ -161,7 +164,7 @@ IRRAWADDY_FEC_LAYOUT = $(IRRAWADDY_FEC_KIT) \
   FLOW_DIR=$(IRRAWADDY_FEC_FLOW) \
   FAST_LIBS='$(strip $(subst _SS_,_FF_,$(FEC_SLICE_SLOW_LIBS)))' \
   SLICE_FAST_LIB=$(SLICE_VIEWS)/fec_slice_FF.lib \
-  FLOW_SDC=constraints/irrawaddy_fec/flow.sdc \
+  FLOW_SDC=$(IRRAWADDY_FEC_SDC) \
   HOLD_CELLS='$(IRRAWADDY_FEC_HOLD_CELLS)' \
   RCX_RULES=$(ASAP7)/rcx_patterns.rules \
   REPORT_DIR=$(IRRAWADDY_FEC_BUILD)
@@ -197,6 +200,9 @@ IRRAWADDY_FEC_VIEWS = $(SLICE_VIEWS)/fec_slice_SS.lib $(SLICE_VIEWS)/fec_slice_F
 # scripts of the stages from the clock tree on
 IRRAWADDY_FEC_CTS_SCRIPT ?= $(IRRAWADDY_FEC_FLOW)/cts.tcl
 IRRAWADDY_FEC_ROUTE_SCRIPT ?= $(IRRAWADDY_FEC_FLOW)/global_route.tcl
+IRRAWADDY_FEC_ECO_SCRIPT ?= $(IRRAWADDY_FEC_FLOW)/eco.tcl
+IRRAWADDY_FEC_FINAL_SCRIPT ?= $(IRRAWADDY_FEC_FLOW)/final.tcl
+IRRAWADDY_FEC_EXTRACTED_FILES ?=
 
 .PHONY: irrawaddy_fec-cts irrawaddy_fec-route irrawaddy_fec-eco irrawaddy_fec-final irrawaddy_fec-gds
 irrawaddy_fec-cts: $(IRRAWADDY_FEC_BUILD)/06_cts.odb
@@ -207,7 +213,7 @@ irrawaddy_fec-gds: $(IRRAWADDY_FEC_BUILD)/final.gds
 
 # 06 clock trunk and tree, repair
 $(IRRAWADDY_FEC_BUILD)/06_cts.inputs: $(IRRAWADDY_FEC_PLACED).odb $(IRRAWADDY_FEC_VIEWS) \
-  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_CTS_SCRIPT) constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_CTS_SCRIPT) $(IRRAWADDY_FEC_SDC) $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_CTS_SETTINGS) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/06_cts.odb: $(IRRAWADDY_FEC_BUILD)/06_cts.inputs
@@ -216,7 +222,7 @@ $(IRRAWADDY_FEC_BUILD)/06_cts.odb: $(IRRAWADDY_FEC_BUILD)/06_cts.inputs
 
 # 07 global route, repair
 $(IRRAWADDY_FEC_BUILD)/07_global_route.inputs: $(IRRAWADDY_FEC_BUILD)/06_cts.odb $(IRRAWADDY_FEC_VIEWS) \
-  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_ROUTE_SCRIPT) constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_ROUTE_SCRIPT) $(IRRAWADDY_FEC_SDC) $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/07_global_route.odb: $(IRRAWADDY_FEC_BUILD)/07_global_route.inputs
@@ -234,22 +240,24 @@ $(IRRAWADDY_FEC_BUILD)/08_detail_route.odb: $(IRRAWADDY_FEC_BUILD)/08_detail_rou
 
 # 09 timing repair on extracted wires, with the changed nets routed again
 $(IRRAWADDY_FEC_BUILD)/09_eco.inputs: $(IRRAWADDY_FEC_BUILD)/08_detail_route.odb $(IRRAWADDY_FEC_VIEWS) \
-  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/eco.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/eco.tcl $(IRRAWADDY_FEC_SDC) $(TOP_TOOL_FILES) \
+  $(IRRAWADDY_FEC_ECO_SCRIPT) $(IRRAWADDY_FEC_EXTRACTED_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/09_eco.odb: $(IRRAWADDY_FEC_BUILD)/09_eco.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS) CLOCK_TREE_BUILT=1 \
-	  IN_DB=$(IRRAWADDY_FEC_BUILD)/08_detail_route.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),09_eco,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/eco.tcl,$(IRRAWADDY_FEC_BUILD))
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/08_detail_route.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),09_eco,$(TOP_PNR) $(IRRAWADDY_FEC_ECO_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
 # final database, netlist and parasitics, with fill
 $(IRRAWADDY_FEC_BUILD)/final.inputs: $(IRRAWADDY_FEC_BUILD)/09_eco.odb $(IRRAWADDY_FEC_VIEWS) \
-  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/final.tcl constraints/irrawaddy_fec/flow.sdc $(TOP_TOOL_FILES) FORCE
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/final.tcl $(IRRAWADDY_FEC_SDC) $(TOP_TOOL_FILES) \
+  $(IRRAWADDY_FEC_FINAL_SCRIPT) $(IRRAWADDY_FEC_EXTRACTED_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FINAL_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/final.odb: $(IRRAWADDY_FEC_BUILD)/final.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FINAL_SETTINGS) CLOCK_TREE_BUILT=1 \
 	  IN_DB=$(IRRAWADDY_FEC_BUILD)/09_eco.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
-	  OUT_SPEF=$(@:.odb=.spef),10_final,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/final.tcl,$(IRRAWADDY_FEC_BUILD))
+	  OUT_SPEF=$(@:.odb=.spef),10_final,$(TOP_PNR) $(IRRAWADDY_FEC_FINAL_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
 $(IRRAWADDY_FEC_BUILD)/final.png: $(IRRAWADDY_FEC_BUILD)/final.odb $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/picture.tcl
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_KIT) IN_DEF=$(IRRAWADDY_FEC_BUILD)/final.def \
@@ -269,7 +277,7 @@ $(IRRAWADDY_FEC_BUILD)/final.gds: $(IRRAWADDY_FEC_BUILD)/final.odb $(SLICE_GDS) 
 # The timing views are written from the routed database with the slices as
 # their own views and the parasitics of the top's sign-off run.
 IRRAWADDY_FEC_VIEW_DIR = $(IRRAWADDY_FEC_BUILD)/views
-IRRAWADDY_FEC_VIEW_SDC = constraints/irrawaddy_fec/flow.sdc
+IRRAWADDY_FEC_VIEW_SDC = $(IRRAWADDY_FEC_SDC)
 IRRAWADDY_FEC_PARASITICS ?= $(BUILD)/signoff/irrawaddy_fec/parasitics
 IRRAWADDY_FEC_CORNERS = SS TT FF
 IRRAWADDY_FEC_VIEW_LIBS_SS = $(FEC_SLICE_SLOW_LIBS) $(SLICE_VIEWS)/fec_slice_SS.lib

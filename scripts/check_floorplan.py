@@ -170,9 +170,17 @@ def keep_out_boxes(layout, macros, halo):
     return boxes
 
 
-def check_settings(report, settings):
-    report.check(float(settings["CORE_UTILIZATION"]) == START_UTILIZATION,
-                 f"start utilization setting {settings['CORE_UTILIZATION']} %, target {START_UTILIZATION:g} %")
+def check_settings(report, settings, kept_outline):
+    # A slice that keeps a released outline is sized by it, so its setting
+    # may differ from the target as far as its measured utilization may.
+    utilization = float(settings["CORE_UTILIZATION"])
+    if kept_outline:
+        report.check(abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"start utilization setting {settings['CORE_UTILIZATION']} % for a kept outline, "
+                     f"target {START_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g} %")
+    else:
+        report.check(utilization == START_UTILIZATION,
+                     f"start utilization setting {settings['CORE_UTILIZATION']} %, target {START_UTILIZATION:g} %")
     report.check(abs(float(settings["SRAM_CHANNEL"]) - CHANNEL) <= CHANNEL_TOLERANCE,
                  f"macro channel setting {settings['SRAM_CHANNEL']} um, target about {CHANNEL:g} um")
     report.check(int(settings["SCAN_CHAINS"]) == CHAINS, f"scan chain setting {settings['SCAN_CHAINS']}, target {CHAINS}")
@@ -428,6 +436,7 @@ def main():
     parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, for the start utilization")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--outline-of", help="DEF of a released floorplan whose outline the layout keeps")
     parser.add_argument("settings", nargs="*", help="the flow's settings, as NAME=VALUE")
     arguments = parser.parse_args()
 
@@ -439,7 +448,10 @@ def main():
     floorplan = read_def(arguments.floorplan)
 
     report = Report()
-    check_settings(report, settings)
+    check_settings(report, settings, arguments.outline_of)
+    if arguments.outline_of:
+        released = read_def(arguments.outline_of)["die"]
+        report.check(layout["die"] == released, f"outline {layout['die']}, released {released}")
     check_utilization(report, floorplan, macros, settings)
     check_macros(report, layout, macros, settings, not arguments.global_placement)
     check_pins(report, layout)

@@ -1,0 +1,5 @@
+# The 1.1 GHz grade has the constraints of the 1.0 GHz grade with the clock
+# at 909 ps. Redefining the clock keeps its uncertainty, port delays and
+# exceptions, which name it.
+source constraints/irrawaddy_fec/flow.sdc
+create_clock -name clk -period 909 [get_ports clk]

@@ -1,0 +1,2 @@
+source flow/irrawaddy_fec_3_0/extracted.tcl
+source $::env(FLOW_DIR)/eco.tcl
