@@ -204,6 +204,9 @@ IRRAWADDY_FEC_ECO_SCRIPT ?= $(IRRAWADDY_FEC_FLOW)/eco.tcl
 IRRAWADDY_FEC_FINAL_SCRIPT ?= $(IRRAWADDY_FEC_FLOW)/final.tcl
 IRRAWADDY_FEC_EXTRACTED_FILES ?=
 
+# the routed database that the final stage reads
+IRRAWADDY_FEC_ROUTED ?= $(IRRAWADDY_FEC_BUILD)/09_eco
+
 .PHONY: irrawaddy_fec-cts irrawaddy_fec-route irrawaddy_fec-eco irrawaddy_fec-final irrawaddy_fec-gds
 irrawaddy_fec-cts: $(IRRAWADDY_FEC_BUILD)/06_cts.odb
 irrawaddy_fec-route: $(IRRAWADDY_FEC_BUILD)/08_detail_route.odb
@@ -249,14 +252,14 @@ $(IRRAWADDY_FEC_BUILD)/09_eco.odb: $(IRRAWADDY_FEC_BUILD)/09_eco.inputs
 	  IN_DB=$(IRRAWADDY_FEC_BUILD)/08_detail_route.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),09_eco,$(TOP_PNR) $(IRRAWADDY_FEC_ECO_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
 # final database, netlist and parasitics, with fill
-$(IRRAWADDY_FEC_BUILD)/final.inputs: $(IRRAWADDY_FEC_BUILD)/09_eco.odb $(IRRAWADDY_FEC_VIEWS) \
+$(IRRAWADDY_FEC_BUILD)/final.inputs: $(IRRAWADDY_FEC_ROUTED).odb $(IRRAWADDY_FEC_VIEWS) \
   $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/final.tcl $(IRRAWADDY_FEC_SDC) $(TOP_TOOL_FILES) \
   $(IRRAWADDY_FEC_FINAL_SCRIPT) $(IRRAWADDY_FEC_EXTRACTED_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FINAL_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/final.odb: $(IRRAWADDY_FEC_BUILD)/final.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FINAL_SETTINGS) CLOCK_TREE_BUILT=1 \
-	  IN_DB=$(IRRAWADDY_FEC_BUILD)/09_eco.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
+	  IN_DB=$(IRRAWADDY_FEC_ROUTED).odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
 	  OUT_SPEF=$(@:.odb=.spef),10_final,$(TOP_PNR) $(IRRAWADDY_FEC_FINAL_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
 $(IRRAWADDY_FEC_BUILD)/final.png: $(IRRAWADDY_FEC_BUILD)/final.odb $(SLICE_LEF) $(IRRAWADDY_FEC_FLOW)/picture.tcl

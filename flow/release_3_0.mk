@@ -11,10 +11,10 @@ ifeq ($(RELEASE),3.0)
 # so it reads a copy of the grade's SDC with the sourced file in line.
 FEC_SLICE_SDC = constraints/fec_slice_3_0/flow.sdc
 FEC_SLICE_FUNC_SDC = constraints/fec_slice_3_0/func.sdc
-FEC_SLICE_SYNTH_SDC = $(BUILD)/constraints_3_0/fec_slice.sdc
+FEC_SLICE_SYNTH_SDC = $(BUILD)/constraints_3_0/fec_slice/flow.sdc
 IRRAWADDY_FEC_SDC = constraints/irrawaddy_fec_3_0/flow.sdc
 IRRAWADDY_FEC_FUNC_SDC = constraints/irrawaddy_fec_3_0/func.sdc
-IRRAWADDY_FEC_SYNTH_SDC = $(BUILD)/constraints_3_0/irrawaddy_fec.sdc
+IRRAWADDY_FEC_SYNTH_SDC = $(BUILD)/constraints_3_0/irrawaddy_fec/flow.sdc
 
 # slice
 # The floorplan derives the outline from the cell area at the start
@@ -37,12 +37,51 @@ IRRAWADDY_FEC_ECO_SCRIPT = flow/irrawaddy_fec_3_0/eco.tcl
 IRRAWADDY_FEC_FINAL_SCRIPT = flow/irrawaddy_fec_3_0/final.tcl
 IRRAWADDY_FEC_EXTRACTED_FILES = flow/irrawaddy_fec_3_0/extracted.tcl
 
+# A delay stage in front of the top's leaves moves their mean by about 31 ps
+# at SS and 16 ps at FF. Three stages leave the top's registers 17 ps ahead
+# of the slices' at SS and level with them at FF, where a fourth made them
+# 16 ps late at FF and cost the inputs' hold in flat timing.
+IRRAWADDY_FEC_CTS_SETTINGS := $(subst CLOCK_BALANCE=5,CLOCK_BALANCE=20,$(IRRAWADDY_FEC_CTS_SETTINGS))
+
+# Routing the repair's buffers moves the east port's registers' clock by up
+# to 12 ps at FF, and eight paths from the slices missed hold by up to 4.3 ps
+# with a margin of 8 ps.
+IRRAWADDY_FEC_REPAIR_SETTINGS = \
+  SETUP_MARGIN=20 \
+  HOLD_MARGIN=15 \
+  LAYER_ADJUSTMENT=0.3
+
+# The last stage repairs hold once more, on the inputs alone, against flat
+# timing's reference (constraints/irrawaddy_fec_3_0/flat_hold.sdc).
+IRRAWADDY_FEC_ROUTED = $(IRRAWADDY_FEC_BUILD)/09_flat_hold
+IRRAWADDY_FEC_FLAT_HOLD_SETTINGS = \
+  FLOW_SDC=constraints/irrawaddy_fec_3_0/flat_hold.sdc \
+  REPORT_DIR=$(IRRAWADDY_FEC_BUILD)/flat_hold \
+  SETUP_MARGIN=20 \
+  HOLD_MARGIN=2 \
+  LAYER_ADJUSTMENT=0.3
+
+# 09 hold of the inputs against flat timing's reference
+$(IRRAWADDY_FEC_BUILD)/09_flat_hold.inputs: $(IRRAWADDY_FEC_BUILD)/09_eco.odb constraints/irrawaddy_fec_3_0/flat_hold.sdc \
+  $(IRRAWADDY_FEC_SDC) flow/irrawaddy_fec/eco.tcl flow/irrawaddy_fec/load.tcl $(IRRAWADDY_FEC_ECO_SCRIPT) \
+  $(IRRAWADDY_FEC_EXTRACTED_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FLAT_HOLD_SETTINGS))
+
+$(IRRAWADDY_FEC_BUILD)/09_flat_hold.odb: $(IRRAWADDY_FEC_BUILD)/09_flat_hold.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FLAT_HOLD_SETTINGS) CLOCK_TREE_BUILT=1 \
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/09_eco.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),09_flat_hold,$(TOP_PNR) \
+	  $(IRRAWADDY_FEC_ECO_SCRIPT),$(IRRAWADDY_FEC_BUILD))
+
 endif
 
-$(BUILD)/constraints_3_0/%.sdc: constraints/%_3_0/flow.sdc constraints/%/flow.sdc
-	@mkdir -p $(@D)
-	awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } \
-	  { print }' $< > $@
+# constraints with the sourced files in line, for synthesis and hand-off
+define release_3_0_sdc
+$(BUILD)/constraints_3_0/$(1)/$(2).sdc: constraints/$(1)_3_0/$(2).sdc constraints/$(1)/$(2).sdc
+	@mkdir -p $$(@D)
+	awk '$$$$1 == "source" && $$$$2 ~ /^constraints\// { while ((getline line < $$$$2) > 0) print line; close($$$$2); next } \
+	  { print }' $$< > $$@
+endef
+$(foreach level,fec_slice irrawaddy_fec,$(foreach mode,flow func shift,$(eval $(call release_3_0_sdc,$(level),$(mode)))))
 
 .PHONY: fec_slice_3_0 fec_slice_3_0-gpl fec_slice_3_0-place fec_slice_3_0-views fec_slice_3_0-equivalence
 fec_slice_3_0:

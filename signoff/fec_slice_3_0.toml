@@ -12,7 +12,7 @@ sdc = ["constraints/fec_slice_3_0/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fec_slice/shift.sdc"]
+sdc = ["constraints/fec_slice_3_0/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -13,7 +13,7 @@ sdc = ["constraints/irrawaddy_fec_3_0/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/irrawaddy_fec/shift.sdc"]
+sdc = ["constraints/irrawaddy_fec_3_0/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
