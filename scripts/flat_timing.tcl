@@ -98,6 +98,13 @@ if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
+set extra_sdc [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : ""}]
+if {$extra_sdc ne ""} {
+  if {![file readable $extra_sdc]} {
+    fail "EXTRA_SDC file $extra_sdc is missing"
+  }
+  read_sdc $extra_sdc
+}
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -164,6 +171,9 @@ puts $report "slice netlist   $::env(SLICE_NETLIST)"
 puts $report "top spef        $::env(TOP_SPEF)"
 puts $report "slice spef      $::env(SLICE_SPEF)"
 puts $report "sdc             $::env(SDC)"
+if {$extra_sdc ne ""} {
+  puts $report "extra sdc       $extra_sdc"
+}
 puts $report "clocks          $clocks"
 puts $report "slices          [llength $instances] ([join $instances {, }])"
 puts $report "unannotated     [llength $unannotated] (left out: $unloaded without load, $constant constant)"

@@ -25,9 +25,11 @@ def read(path):
             found = re.match(r"\s*LAYER (\S+)", line)
             if found:
                 layer = found[1]
-            found = re.match(r"\s*RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", line)
+            found = re.match(r"\s*RECT +([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", line)
             if found:
                 shapes.append((layer, *(round(float(value), 4) for value in found.groups())))
+        if not shapes:
+            raise SystemExit(f"{path}: pin {pin} has no shape")
         pins[pin] = sorted(shapes)
     if not pins:
         raise SystemExit(f"{path}: no signal pins")

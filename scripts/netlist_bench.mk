@@ -42,6 +42,9 @@ $(NETLIST_BENCH_CELLS)/$(1)/%.v: $(NETLIST_BENCH_KIT_MODELS)/%.v
 endef
 $(foreach flavour,$(NETLIST_BENCH_FLAVOURS),$(eval $(call netlist_bench_flavour,$(flavour))))
 
+# plusargs given to every run, such as the bench's clock period
+NETLIST_BENCH_PLUSARGS =
+
 NETLIST_BENCH_PACKAGE = rtl/fec_pkg.sv
 NETLIST_BENCH_TB = tb/irrawaddy_fec_tb.sv
 NETLIST_BENCH_SOURCES = $(NETLIST_BENCH_CELL_MODELS) models/fakeregfile_64x64.v \
@@ -62,7 +65,7 @@ routed-latency: $(NETLIST_BENCH_CELL_MODELS)
 	@for run in $(NETLIST_BENCH_RUNS); do \
 	  echo "$$run on $(NETLIST_BENCH_TOP) ..."; \
 	  start=$$(date +%s); \
-	  $(call netlist_sim,$(NETLIST_BENCH_BUILD)/files.f,irrawaddy_fec_tb,+test=$$run) > $(NETLIST_BENCH_BUILD)/$$run.log 2>&1; status=$$?; \
+	  $(call netlist_sim,$(NETLIST_BENCH_BUILD)/files.f,irrawaddy_fec_tb,$(strip +test=$$run $(NETLIST_BENCH_PLUSARGS))) > $(NETLIST_BENCH_BUILD)/$$run.log 2>&1; status=$$?; \
 	  echo "$$run $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(NETLIST_BENCH_BUILD)/times.txt; \
 	  if [ $$status -ne 0 ]; then tail -20 $(NETLIST_BENCH_BUILD)/$$run.log; exit $$status; fi; \
 	done
