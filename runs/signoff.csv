@@ -23,6 +23,18 @@ fec_slice_2_0,setup_slack_ns,0.071127
 fec_slice_2_0,synth_cells,12467
 fec_slice_2_0,timed_endpoints,8165
 fec_slice_2_0,wire_length_um,140500
+fec_slice_3_0,cell_area_um2,2046.42
+fec_slice_3_0,core_area_um2,7353.61
+fec_slice_3_0,die_area_um2,7353.61
+fec_slice_3_0,excepted_endpoints,0
+fec_slice_3_0,exceptions,1
+fec_slice_3_0,hold_slack_ns,0.009316
+fec_slice_3_0,period_ns,0.909
+fec_slice_3_0,power_mw,49.9567
+fec_slice_3_0,setup_slack_ns,0.055761
+fec_slice_3_0,synth_cells,12522
+fec_slice_3_0,timed_endpoints,8165
+fec_slice_3_0,wire_length_um,133989
 irrawaddy_fec,bench_drain_gap_cycles,0
 irrawaddy_fec,bench_passthrough_cycles,10
 irrawaddy_fec,bench_repair_start_cycles,1
@@ -55,22 +67,6 @@ irrawaddy_fec_2_0,setup_slack_ns,0.073876
 irrawaddy_fec_2_0,synth_cells,7822
 irrawaddy_fec_2_0,timed_endpoints,20940
 irrawaddy_fec_2_0,wire_length_um,176125
-irrawaddy_fec_eco,bench_drain_gap_cycles,0
-irrawaddy_fec_eco,bench_passthrough_cycles,10
-irrawaddy_fec_eco,bench_repair_start_cycles,1
-irrawaddy_fec_eco,bench_tx_gbps,512
-irrawaddy_fec_eco,cell_area_um2,2116.68
-irrawaddy_fec_eco,core_area_um2,74749.6
-irrawaddy_fec_eco,die_area_um2,77165.2
-irrawaddy_fec_eco,excepted_endpoints,0
-irrawaddy_fec_eco,exceptions,1
-irrawaddy_fec_eco,hold_slack_ns,0.007389
-irrawaddy_fec_eco,period_ns,1
-irrawaddy_fec_eco,power_mw,372.198
-irrawaddy_fec_eco,setup_slack_ns,0.071912
-irrawaddy_fec_eco,synth_cells,7739
-irrawaddy_fec_eco,timed_endpoints,20736
-irrawaddy_fec_eco,wire_length_um,187740
 irrawaddy_fec_2_1,bench_drain_gap_cycles,0
 irrawaddy_fec_2_1,bench_passthrough_cycles,10
 irrawaddy_fec_2_1,bench_repair_start_cycles,1
@@ -87,3 +83,19 @@ irrawaddy_fec_2_1,setup_slack_ns,0.058653
 irrawaddy_fec_2_1,synth_cells,7947
 irrawaddy_fec_2_1,timed_endpoints,20942
 irrawaddy_fec_2_1,wire_length_um,176219
+irrawaddy_fec_eco,bench_drain_gap_cycles,0
+irrawaddy_fec_eco,bench_passthrough_cycles,10
+irrawaddy_fec_eco,bench_repair_start_cycles,1
+irrawaddy_fec_eco,bench_tx_gbps,512
+irrawaddy_fec_eco,cell_area_um2,2116.68
+irrawaddy_fec_eco,core_area_um2,74749.6
+irrawaddy_fec_eco,die_area_um2,77165.2
+irrawaddy_fec_eco,excepted_endpoints,0
+irrawaddy_fec_eco,exceptions,1
+irrawaddy_fec_eco,hold_slack_ns,0.007389
+irrawaddy_fec_eco,period_ns,1
+irrawaddy_fec_eco,power_mw,372.198
+irrawaddy_fec_eco,setup_slack_ns,0.071912
+irrawaddy_fec_eco,synth_cells,7739
+irrawaddy_fec_eco,timed_endpoints,20736
+irrawaddy_fec_eco,wire_length_um,187740
