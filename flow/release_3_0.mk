@@ -63,14 +63,14 @@ IRRAWADDY_FEC_FLAT_HOLD_SETTINGS = \
 
 # 09 hold of the inputs against flat timing's reference
 $(IRRAWADDY_FEC_BUILD)/09_flat_hold.inputs: $(IRRAWADDY_FEC_BUILD)/09_eco.odb constraints/irrawaddy_fec_3_0/flat_hold.sdc \
-  $(IRRAWADDY_FEC_SDC) flow/irrawaddy_fec/eco.tcl flow/irrawaddy_fec/load.tcl $(IRRAWADDY_FEC_ECO_SCRIPT) \
+  $(IRRAWADDY_FEC_SDC) flow/irrawaddy_fec/eco.tcl flow/irrawaddy_fec/load.tcl flow/irrawaddy_fec_3_0/flat_hold.tcl \
   $(IRRAWADDY_FEC_EXTRACTED_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FLAT_HOLD_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/09_flat_hold.odb: $(IRRAWADDY_FEC_BUILD)/09_flat_hold.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FLAT_HOLD_SETTINGS) CLOCK_TREE_BUILT=1 \
 	  IN_DB=$(IRRAWADDY_FEC_BUILD)/09_eco.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),09_flat_hold,$(TOP_PNR) \
-	  $(IRRAWADDY_FEC_ECO_SCRIPT),$(IRRAWADDY_FEC_BUILD))
+	  flow/irrawaddy_fec_3_0/flat_hold.tcl,$(IRRAWADDY_FEC_BUILD))
 
 endif
 
