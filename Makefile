@@ -172,3 +172,4 @@ handoff-2-0-copy: fec_slice irrawaddy_fec irrawaddy_fec-abstract
 handoff-eco: fec_slice irrawaddy_fec_eco irrawaddy_fec_eco-abstract
 	-$(MAKE) -k eco-checks
 	$(call handoff_copy,$(BUILD)/handoff_1_1,$(IRRAWADDY_FEC_ECO_BUILD),$(IRRAWADDY_FEC_ECO_VIEW_DIR),$(IRRAWADDY_FEC_ECO_PARASITICS),$(ECO_CHECKS_BUILD))
+-include scripts/path_classes.mk
