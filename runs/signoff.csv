@@ -83,6 +83,23 @@ irrawaddy_fec_2_1,setup_slack_ns,0.058653
 irrawaddy_fec_2_1,synth_cells,7947
 irrawaddy_fec_2_1,timed_endpoints,20942
 irrawaddy_fec_2_1,wire_length_um,176219
+irrawaddy_fec_3_0,bench_drain_gap_cycles,0
+irrawaddy_fec_3_0,bench_passthrough_cycles,10
+irrawaddy_fec_3_0,bench_repair_start_cycles,1
+irrawaddy_fec_3_0,bench_tx_gbps,512
+irrawaddy_fec_3_0,cell_area_um2,2055.49
+irrawaddy_fec_3_0,core_area_um2,74749.6
+irrawaddy_fec_3_0,die_area_um2,77165.2
+irrawaddy_fec_3_0,excepted_endpoints,0
+irrawaddy_fec_3_0,exceptions,1
+irrawaddy_fec_3_0,grade_tx_gbps,563.256
+irrawaddy_fec_3_0,hold_slack_ns,0.009925
+irrawaddy_fec_3_0,period_ns,0.909
+irrawaddy_fec_3_0,power_mw,409.215
+irrawaddy_fec_3_0,setup_slack_ns,0.046491
+irrawaddy_fec_3_0,synth_cells,7857
+irrawaddy_fec_3_0,timed_endpoints,20972
+irrawaddy_fec_3_0,wire_length_um,171415
 irrawaddy_fec_eco,bench_drain_gap_cycles,0
 irrawaddy_fec_eco,bench_passthrough_cycles,10
 irrawaddy_fec_eco,bench_repair_start_cycles,1
