@@ -897,3 +897,254 @@ gates from ``w0_4``, ``w1_5`` and ``w1_3``, 13 to 19 um away. Fourteen spare
 flops remain on clock leaves of the east port registers, and the released
 register of ``tx_desc[39]``, now holding 0 on a clock leaf of the port, can
 serve as one more.
+Release 3.0
+-----------
+
+Release 3.0 is a 1.1 GHz grade of release 2.1. Its function, ports and
+cycle behaviour are release 2.1's, and it is a drop-in at the same footprint:
+the top's outline, ports, pins and pin order, and the slice's outline and
+pins, are those of release 2.1 and 2.0. Only the period changes, to 909 ps in
+mode ``func``. Scan shift stays at 10 ns, and the uncertainties, derates,
+port delays in picoseconds, Vt cap, utilization, channels, layers and IR
+shares are those of the 1.0 GHz grade. Both levels are laid out anew from a
+synthesis at 909 ps, and no RTL change was needed.
+
+The grade
+~~~~~~~~~
+
+A window at R = ``N_ROWS`` = 10 holds 32 blocks of 64 source beats and ten
+repair packets of 64 beats, 2,688 beats in all, of which 2,048 carry source
+data. 400 Gbit/s of source data is 781.25 million beats of 512 bits a
+second, so the port must send 1.0254 G beats a second at R = 10. At 1.0 GHz
+it carries 390 Gbit/s of source data there; at 1.1 GHz it carries 429
+Gbit/s, 7.3 % above the line rate. The bench counts 512 bits a cycle as
+512 Gbit/s, its figure at 1 GHz, and sign-off's ``grade_tx_gbps`` divides it
+by 0.909 ns (563.3 Gbit/s).
+
+Budget
+~~~~~~
+
+Every path loses 91 ps. Release 2.0's layouts were timed at 909 ps with
+sign-off's parasitics and everything else of sign-off's setup, to see which
+path classes release 3.0 has to gain back (``scripts/path_classes.tcl`` with
+the class tables beside it; record runs/013). Setup is at SS in mode
+``func``; classes of fewer endpoints are left out.
+
+=================================  ===========  ==========  ==========  ===========================================
+class                              2.0 / 2.1    same        3.0         measure
+                                   at 1,000 ps  at 909 ps   at 909 ps
+=================================  ===========  ==========  ==========  ===========================================
+slice: input register, multiplier  +71.1        -19.9       +59.0       synthesis at 909 ps, repair at the tree
+to product register
+slice: macro read-modify-write     +176.1       +85.1       +206.7      none needed
+slice: input ports to registers    +141.2       +50.2       +55.8       none needed
+slice: registers to output ports   +86.9        -4.1        +65.2       synthesis and placement at 909 ps
+slice: scan inputs (``SI``)        +161.8       +70.8       +59.2       none needed
+slice: drain and control           +172.5       +81.5       +127.3      none needed
+top: drain end, descriptor         +58.7        -32.3       +119.2      synthesis at 909 ps
+builder (release 2.1)
+top: loss estimator                +73.9        -17.1       +73.1       synthesis at 909 ps
+top: issue stage                   +180.3       +89.3       +170.3      none needed
+top: spine stations                +541.2       +450.2      +491.8      none needed
+top: west port and ``mb_`` inputs  +96.9        +5.9        +46.5       placement, shorter top tree
+top: outputs to the MAC            +277.6       +186.6      +184.0      none needed
+top: to and from the slices        +247.6       +156.6      +228.9      none needed
+top: reset stations                +149.7       +58.7       +108.3      none needed
+each level                         slice +71.1  -19.9       +55.8       sign-off: slice +55.8, top +46.5
+                                   top +58.7    -32.3       +46.5
+=================================  ===========  ==========  ==========  ===========================================
+
+Two classes miss by more than a few picoseconds. The slice's multiplier
+paths, from the input registers of lane 0 and the coefficients through a
+GF(2^8) multiplier to a product register, are the slice's worst paths in
+every release, and in release 2.0 they lost 22 ps against release 1.0 (see
+below). At the top, the loss estimator's update of ``averages`` from
+``report_path`` is 29 stages deep, mostly SLVT already. In release 2.1 the
+drain-end comparison into the descriptor builder carries the patch's new
+loads and comes next. The stations, the ports and the macros' read-modify-
+write path keep tens to hundreds of picoseconds. The 2.0 slice's timing view
+also gives a minimum clock period of 939.1 ps at its clock pin, which the
+top would miss at 909 ps by 30.1 ps.
+
+What the plan does about each class:
+
+* Synthesis at 909 ps. The synthesis sizes and picks the Vt of every cell for
+  the grade's period, where release 2.0 reused release 1.0's synthesis at
+  1,000 ps, and the estimate of the layout that it reports already put both
+  levels within a few picoseconds of 909 ps. This is the measure for the
+  multipliers and the loss estimator. The Vt cap of 28 % is far away (about
+  6 % of cells are SLVT), so the synthesis may use SLVT where it needs it.
+* Placement and clock tree as release 2.0's, with the cell area of the
+  grade. Useful skew is not used: the port-register rule leaves it no room
+  at the ports, and no class needed it.
+* Retiming in RTL only where a layout misses. None did.
+
+Why the slice's worst path moved in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 kept release 1.0's synthesis and global placement, and its
+worst setup fell from +93.6 to +71.1 ps. Release 1.0's worst path was an
+output, ``s1_lanes[168]`` to ``out_lanes[104]``, and its multiplier paths
+kept +100.0 ps. In release 2.0 the path from ``s1_lanes[26]`` to
+``g_row[9].s2_product[28]`` runs through the same instances, placed within
+1.2 um of where they were (one buffer 7.8 um), and fell from +286.8 to
++71.1 ps. Its wires got 3.9 ps faster and its clocks 4.7 ps better, but its
+cells got 224.6 ps slower: all eleven are RVT in release 2.0, where release
+1.0 had four SLVT and three LVT among them (two full adders 117.3 and 100.7
+ps against 67.9 and 65.6, three buffers 70 to 84 ps against 35 to 42).
+
+The cells were the same up to placement. They changed in the repair after
+the clock tree, which sizes all cells for slack and area together: once the
+cone cleared the setup margin of 20 ps, release 2.0's repair traded its
+slack for area and leakage (3,267 cells resized, 1,114 to another Vt, where
+release 1.0's resized 3,759, 2,031 to another Vt, and rebuilt 74 cones of
+logic). Across the 640 multiplier endpoints the mean slack moved by -0.5 ps;
+only the tail moved. Neither the spare cells, placed 2 to 7 um from the
+cone, nor the 41 product registers that release 1.0's repair had rebuilt
+play a part. Release 3.0 builds on a synthesis at 909 ps, whose cells are
+already sized for the grade, so the repair starts nearer its target.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's constraints read the 1.0 GHz grade's files and define the clock
+again at 909 ps; OpenSTA keeps a redefined clock's uncertainty, and the port
+delays and exceptions name the clock, so they stay. Mode ``shift`` reads the
+1.0 GHz file unchanged. Synthesis reads SDC files only from its own folder
+and the sign-off helper's, so it reads a copy of the grade's file with the
+sourced file put in line, which ``make handoff`` also hands over.
+
+The slice keeps its port budgets of 600 ps (section Partition budgets). At
+909 ps that leaves 909 - 600 - 30 = 279 ps inside the slice on each side,
+and 2 x 600 - 909 + 30 = 321 ps for the channel wire and the skew between
+neighbours, where the 1.0 GHz grade had 370 and 230 ps. The grade's slice
+meets its port paths with that budget at SS; the flat timing of both levels
+is the check that the budgets add up, and its worst setup across a slice
+edge is +84 ps at SS.
+
+Floorplan
+~~~~~~~~~
+
+The slice's floorplan stage derives the outline from the cell area at the
+start utilization. The grade's cells as placed take 1,804.0 um2 against
+release 2.0's 1,809.4 um2, which at 53 % gives a core three sites narrower.
+The grade therefore starts at 52.85 %, the utilization at which its cells
+fill release 2.0's free area, and the floorplan gets release 2.0's outline
+(102.006 x 72.090 um), macro places and pins. The placed-design check holds
+the outline to release 2.0's floorplan and the setting to 53 +- 1 %. The top
+derives its floorplan from the slice's abstract and keeps release 2.0's.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The grade's slice has a longer tree than release 2.0's (its registers' mean
+arrival is 577 ps at SS, against 524 ps), so the top's tree adds a delay
+stage in front of its own leaves more often. A stage moves the top's
+register mean by about 31 ps at SS and 16 ps at FF. Four stages, as the
+balance of 5 ps at SS asked, left the top's registers 10 ps after the
+slices' at SS and 16 ps after them at FF. Flat timing counts the top's port
+budgets from the mean over both levels' registers, so the message-buffer
+inputs then missed hold at FF by 5 ps there while the top passed alone.
+With a balance of 20 ps the tree stops at three stages: the top's registers
+are 17 ps ahead of the slices' at SS and level with them at FF, where hold
+is judged, and the top's setup at SS rose from +18.9 to +46.5 ps in
+sign-off, since its own tree is one stage shorter.
+
+Hold is repaired after detailed routing with a margin of 15 ps. With 8 ps,
+as in release 2.0, routing the repair's buffers moved the clock of some east
+port registers by up to 12 ps at FF, and eight paths from the slices missed
+by up to 4.3 ps. A last stage (``09_flat_hold``) repairs the inputs' hold
+once more with the input budgets counted 13 ps earlier, which is where flat
+timing's reference lies at FF (``constraints/irrawaddy_fec_3_0/flat_hold.sdc``,
+read by layout only). A margin of 16 ps or more for all paths found no room
+for the buffers in the west region.
+
+The flow now reads its constraints as sign-off does. Release 2.1's plan
+found that the flow read the SDC before extraction, so that the reference
+register of the port budgets was picked on a tree without wires, 4.8 ps late
+at FF. The grade's stages on extracted wires read the SDC again after each
+read of the parasitics, and the parasitics once more, since a port load set
+after them is timed wrongly until they are read again
+(``flow/irrawaddy_fec_3_0/extracted.tcl``). The flow's final report and
+sign-off then agree:
+
+=======================  ======  ==================  ==============  ==========
+release, level           corner  flow, final report  sign-off        difference
+=======================  ======  ==================  ==============  ==========
+2.0 and 2.1, top         FF      +8.1 ps             +2.8 ps         5.3 ps
+3.0, top                 FF      +9.8 ps             +9.9 ps         0.1 ps
+3.0, top                 SS      +43.5 ps (setup)    +46.5 ps        3.0 ps
+3.0, slice               FF      +9.7 ps             +9.3 ps         0.4 ps
+=======================  ======  ==================  ==============  ==========
+
+A neighbour's port register 50 ps early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's minimum input delay is 0 ps at every port of the top.
+A flat run at FF with every input from a neighbouring block (``mb_``,
+``lr_``, ``tx_credit``) changing 50 ps earlier than that
+(``tests/cases/neighbour_registers_early.sdc``, ``make
+release-3-0-flat-hold-early``) misses hold by 48 ps on 598 endpoints, the loss reports and the
+message-buffer descriptor first. Every such input
+moves by exactly 50 ps, so the block's own margin on them is the few
+picoseconds that the plain run shows. A neighbour whose port register is
+clocked ahead of its block's mean must therefore delay its outputs itself,
+as the integration notes say; the block does not absorb it. The run is a
+probe beside the checks, since no limit asks for it.
+
+Results
+~~~~~~~
+
+=============================  =======================  =======================
+figure                         release 2.0 / 2.1        release 3.0
+=============================  =======================  =======================
+period                         1,000 ps                 909 ps
+setup at SS, slice             +71.1 ps                 +55.8 ps
+setup at SS, top               +73.9 / +58.7 ps         +46.5 ps
+setup at SS, flat              +61 / +59 ps             +49 ps
+hold at FF, slice              +11.6 ps                 +9.3 ps
+hold at FF, top                +2.8 ps                  +9.9 ps
+hold at FF, flat               +4 ps                    +2 ps
+SLVT share                     3.1 % (slice 2.6 %,      5.8 % (slice 5.7 %,
+                               top 6.9 %)               top 7.1 %)
+cells, slice (synthesis)       12,467                   12,522
+cells, top (synthesis)         7,822 / 7,947            7,857
+standard cells placed,         15,774 and 15,232        16,011 and 15,144
+slice and top
+hold buffers at the top        660                      660
+spares                         270 and 510              270 and 585
+slice leakage at TT            1.30 mW                  1.31 mW
+slice power at TT              45.6 mW                  50.0 mW
+top power at TT                373.3 mW                 409.2 mW
+IR drop, slice                 VDD 0.45 %, VSS 0.43 %   VDD 0.49 %, VSS 0.47 %
+IR drop, top                   VDD 1.32 %, VSS 1.23 %   VDD 1.45 %, VSS 1.35 %
+=============================  =======================  =======================
+
+The power rises with the clock, by 9.6 % in the slice, almost all of it in
+the macros' clock energy (35.9 to 39.3 mW). Leakage barely changes, since
+the SLVT share stays far below the cap of 28 %. The drop per rail stays
+within the shares of 1 % and 2 %.
+
+Shared scripts
+~~~~~~~~~~~~~~
+
+Release 3.0 runs the same stage rules as releases 1.0 and 2.0, with release
+2.0's settings, through ``make RELEASE=3.0`` (``flow/release_3_0.mk``). The
+rules name the constraints, the start utilization, the outline check, the
+scripts of the stages on extracted wires and the routed database that the
+final stage reads through variables whose defaults are the earlier
+releases', so their stage hashes are unchanged. What differs is written
+once in ``flow/release_3_0.mk``, ``flow/irrawaddy_fec_3_0`` and
+``constraints/*_3_0``:
+
+====================================  ===============================================
+item                                  release 3.0
+====================================  ===============================================
+constraints                           the 1.0 GHz files, clock defined again at 909 ps
+slice start utilization               52.85 %, for release 2.0's outline
+top clock balance                     20 ps at SS (three delay stages)
+top hold margin                       15 ps
+stages on extracted wires             SDC read again after the parasitics
+last stage, ``09_flat_hold``          inputs' hold against flat timing's reference,
+                                      LVT and SLVT buffers made RVT where no buffer fits
+====================================  ===============================================
