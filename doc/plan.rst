@@ -926,9 +926,11 @@ Budget
 
 Every path loses 91 ps. Release 2.0's layouts were timed at 909 ps with
 sign-off's parasitics and everything else of sign-off's setup, to see which
-path classes release 3.0 has to gain back (``scripts/path_classes.tcl`` with
-the class tables beside it; record runs/013). Setup is at SS in mode
-``func``; classes of fewer endpoints are left out.
+path classes release 3.0 has to gain back (``make path-classes``, with the
+class tables beside ``scripts/path_classes.tcl``; record runs/013). Setup is
+at SS in mode ``func``. Every class is single-cycle, so each loses exactly
+the 91 ps; the table leaves out classes with no setup endpoint and the top's
+configuration and west port registers (+354.6 and +130.3 ps).
 
 =================================  ===========  ==========  ==========  ===========================================
 class                              2.0 / 2.1    same        3.0         measure
@@ -946,7 +948,8 @@ builder (release 2.1)
 top: loss estimator                +73.9        -17.1       +73.1       synthesis at 909 ps
 top: issue stage                   +180.3       +89.3       +170.3      none needed
 top: spine stations                +541.2       +450.2      +491.8      none needed
-top: west port and ``mb_`` inputs  +96.9        +5.9        +46.5       placement, shorter top tree
+top: ``mb_``, ``lr_`` and          +96.9        +5.9        +46.5       none taken; worst at 909 ps is ``lr_data``
+``tx_credit`` inputs                                                        into the loss estimator
 top: outputs to the MAC            +277.6       +186.6      +184.0      none needed
 top: to and from the slices        +247.6       +156.6      +228.9      none needed
 top: reset stations                +149.7       +58.7       +108.3      none needed
@@ -954,24 +957,25 @@ each level                         slice +71.1  -19.9       +55.8       sign-off
                                    top +58.7    -32.3       +46.5
 =================================  ===========  ==========  ==========  ===========================================
 
-Two classes miss by more than a few picoseconds. The slice's multiplier
-paths, from the input registers of lane 0 and the coefficients through a
-GF(2^8) multiplier to a product register, are the slice's worst paths in
-every release, and in release 2.0 they lost 22 ps against release 1.0 (see
-below). At the top, the loss estimator's update of ``averages`` from
-``report_path`` is 29 stages deep, mostly SLVT already. In release 2.1 the
-drain-end comparison into the descriptor builder carries the patch's new
-loads and comes next. The stations, the ports and the macros' read-modify-
-write path keep tens to hundreds of picoseconds. The 2.0 slice's timing view
-also gives a minimum clock period of 939.1 ps at its clock pin, which the
-top would miss at 909 ps by 30.1 ps.
+Three classes miss, and a fourth nearly does. In release 2.1 the drain-end
+comparison into the descriptor builder, which carries the patch's new loads,
+is worst (-32.3 ps). The slice's multiplier paths, from the input registers
+of lane 0 and the coefficients through a GF(2^8) multiplier to a product
+register, are the slice's worst paths (-19.9 ps); in release 2.0 their worst
+lost 28.9 ps against release 1.0 (see below). The loss estimator's update of
+``averages`` from ``report_path`` is 29 stages deep and mostly SLVT already
+(-17.1 ps), and the slice's outputs miss by 4.1 ps with the port budget of
+600 ps. The inputs of the top keep +5.9 ps. The 2.0 slice's timing view also
+gives a minimum clock period of 939.1 ps at its clock pin, which the top
+would miss by 30.1 ps; the grade's slice view gives 861.3 ps (+47.7 ps in
+run 41).
 
 What the plan does about each class:
 
 * Synthesis at 909 ps. The synthesis sizes and picks the Vt of every cell for
   the grade's period, where release 2.0 reused release 1.0's synthesis at
-  1,000 ps, and the estimate of the layout that it reports already put both
-  levels within a few picoseconds of 909 ps. This is the measure for the
+  1,000 ps, and the estimate of the layout that it reports met 909 ps by 2 ps
+  in the slice and 1 ps at the top. This is the measure for the
   multipliers and the loss estimator. The Vt cap of 28 % is far away (about
   6 % of cells are SLVT), so the synthesis may use SLVT where it needs it.
 * Placement and clock tree as release 2.0's, with the cell area of the
@@ -1038,17 +1042,25 @@ Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
 The grade's slice has a longer tree than release 2.0's (its registers' mean
-arrival is 577 ps at SS, against 524 ps), so the top's tree adds a delay
-stage in front of its own leaves more often. A stage moves the top's
-register mean by about 31 ps at SS and 16 ps at FF. Four stages, as the
-balance of 5 ps at SS asked, left the top's registers 10 ps after the
-slices' at SS and 16 ps after them at FF. Flat timing counts the top's port
-budgets from the mean over both levels' registers, so the message-buffer
-inputs then missed hold at FF by 5 ps there while the top passed alone.
-With a balance of 20 ps the tree stops at three stages: the top's registers
-are 17 ps ahead of the slices' at SS and level with them at FF, where hold
-is judged, and the top's setup at SS rose from +18.9 to +46.5 ps in
-sign-off, since its own tree is one stage shorter.
+arrival is 577 ps at SS, against 524 ps), so the top's tree adds delay
+stages in front of its own leaves until the two means agree within the
+balance at SS, on the tree stage's estimated wires. A stage moves the top's
+mean by about 31 ps at SS and 16 ps at FF there. The estimate puts the top
+too early: on the routed layout the top's registers come 40 ps later at SS
+and 17 ps later at FF than the tree stage reckons, against the slices'
+registers in their own extraction.
+
+Four stages, as a balance of 5 ps asked, left the routed top's registers
+about 16 ps after the slices' at FF by the estimate plus that error, so flat
+timing, which counts the top's port budgets from the mean over both levels'
+registers, read the message-buffer inputs' hold 5 ps short while the top
+passed alone. With a balance of 20 ps the tree stops at three stages. On
+the routed layout (``make release-3-0-checks``, port clocks) the slices'
+registers are then 22 to 25 ps ahead of the top's at SS and 15 to 18 ps at
+FF, and flat timing's reference lies 13 ps before the top's own at FF.
+Setup at SS rose from +18.9 ps (four stages, run 38) to +46.5 ps (run 41);
+two stages gave +19.9 ps in the flow, so three were kept. The paths behind
+the difference in setup were not traced one by one.
 
 Hold is repaired after detailed routing with a margin of 15 ps. With 8 ps,
 as in release 2.0, routing the repair's buffers moved the clock of some east
@@ -1057,7 +1069,15 @@ by up to 4.3 ps. A last stage (``09_flat_hold``) repairs the inputs' hold
 once more with the input budgets counted 13 ps earlier, which is where flat
 timing's reference lies at FF (``constraints/irrawaddy_fec_3_0/flat_hold.sdc``,
 read by layout only). A margin of 16 ps or more for all paths found no room
-for the buffers in the west region.
+for the buffers in the west region, and so did this stage at five
+loss-report inputs. On those paths the stage makes the LVT and SLVT buffers
+RVT, which keeps their footprint and wiring and adds 2.7 ps (six
+``BUFx2``). Flat hold at FF is +2 ps, on those inputs, whose register is
+clocked 45 ps after the top's mean, close to the limit of the port-register
+rule. The top keeps 660 hold buffers, as release 2.0 did by chance: 544 on
+message-buffer inputs, 14 on loss reports, 18 on reset and test inputs, 41
+on scan links, 41 between top registers and 2 into the slices, where
+release 2.0 had 543, 12, 17, 22, 61 and 4, and one on a MAC output.
 
 The flow now reads its constraints as sign-off does. Release 2.1's plan
 found that the flow read the SDC before extraction, so that the reference
@@ -1114,6 +1134,7 @@ slice and top
 hold buffers at the top        660                      660
 spares                         270 and 510              270 and 585
 slice leakage at TT            1.30 mW                  1.31 mW
+top leakage at TT, own cells   0.022 mW                 0.021 mW
 slice power at TT              45.6 mW                  50.0 mW
 top power at TT                373.3 mW                 409.2 mW
 IR drop, slice                 VDD 0.45 %, VSS 0.43 %   VDD 0.49 %, VSS 0.47 %
@@ -1133,7 +1154,9 @@ Release 3.0 runs the same stage rules as releases 1.0 and 2.0, with release
 rules name the constraints, the start utilization, the outline check, the
 scripts of the stages on extracted wires and the routed database that the
 final stage reads through variables whose defaults are the earlier
-releases', so their stage hashes are unchanged. What differs is written
+releases', so their stage hashes are unchanged: ``make`` of releases 1.0,
+1.1, 2.0 and 2.1 after these changes found no stage whose inputs changed.
+What differs is written
 once in ``flow/release_3_0.mk``, ``flow/irrawaddy_fec_3_0`` and
 ``constraints/*_3_0``:
 
