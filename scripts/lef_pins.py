@@ -30,7 +30,9 @@ def read(path):
                 shapes.append((layer, *(round(float(value), 4) for value in found.groups())))
         if not shapes:
             raise SystemExit(f"{path}: pin {pin} has no shape")
-        pins[pin] = sorted(shapes)
+        direction = re.search(r"DIRECTION (\w+)", pin_body)
+        use = re.search(r"USE (\w+)", pin_body)
+        pins[pin] = (direction[1] if direction else None, use[1] if use else None, sorted(shapes))
     if not pins:
         raise SystemExit(f"{path}: no signal pins")
     return name, (size[1], size[2]), pins

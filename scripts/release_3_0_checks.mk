@@ -129,7 +129,8 @@ lef-drop-in-irrawaddy_fec:
 
 # doctored copies of release 2.0's abstracts
 # Each copy changes one item: a pin moved by one M4 track (48 nm), a pin
-# renamed, a pin dropped, or the width grown by one site (54 nm).
+# renamed, a pin dropped, the width grown by one site (54 nm), or an input
+# made an output.
 LEF_DROP_IN_NEGATIVE = $(RELEASE_3_0_CHECKS_BUILD)/lef_negative
 LEF_DROP_IN_TRACK = 0.048
 LEF_DROP_IN_SITE = 0.054
@@ -174,6 +175,9 @@ lef-drop-in-check-fails: scripts/lef_pins.py
 	$(call lef_drop_in_must_fail,$(word 1,$(LEF_DROP_IN_SLICE)),fec_slice_renamed,2,pin renamed_in_ctrl[0] differs)
 	$(call lef_drop_in_must_fail,$(word 1,$(LEF_DROP_IN_SLICE)),fec_slice_dropped,1,pin in_ctrl[0] differs)
 	$(call lef_drop_in_must_fail,$(word 1,$(LEF_DROP_IN_SLICE)),fec_slice_size,1,size)
+	python3 -c '$(LEF_DROP_IN_EDIT); body = body.replace("DIRECTION INPUT", "DIRECTION OUTPUT"); $(LEF_DROP_IN_WRITE)' \
+	  $(word 1,$(LEF_DROP_IN_SLICE)) $(LEF_DROP_IN_NEGATIVE)/fec_slice_direction.lef '$(LEF_DROP_IN_PIN_fec_slice)'
+	$(call lef_drop_in_must_fail,$(word 1,$(LEF_DROP_IN_SLICE)),fec_slice_direction,1,pin in_ctrl[0] differs)
 
 	$(call lef_drop_in_copies,irrawaddy_fec,$(word 1,$(LEF_DROP_IN_TOP)))
 	python3 scripts/lef_pins.py $(word 1,$(LEF_DROP_IN_TOP)) $(word 1,$(LEF_DROP_IN_TOP))
