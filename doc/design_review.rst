@@ -668,3 +668,196 @@ patched RTL, whose bench checks the bit on every beat.
      - The plan now tabulates the groups around the descriptor builder and the
        east port, and counts 14 free spare flops on the port's leaves.
      - Top floorplan check; the stage's log of free spare flops.
+
+Release 3.0 review
+------------------
+
+The section *Release 3.0* of the plan was reviewed by a reviewer who had no
+part in it and got only the request for the grade and that section. The
+reviewer worked through the classes that the budget leaves out, the Vt cap
+on the multipliers, hold at FF after faster cells, the loss reports' 550 ps
+at 909 ps, IR drop at the grade's power, the spares' drive at the new
+period, the drop-in claim against both abstracts, and the settings that
+steer a result (the start utilization, the 13 ps offset, the Vt swap of the
+last stage and the redefined clock). Several findings asked for figures that
+the record held and the section did not; the section now gives them, and
+three findings changed it in substance (F5, F7, F15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - F1
+     - The minimum period of the slice's timing view (939.1 ps in release
+       2.0) is a class of its own that no synthesis or sizing of the top
+       removes, and no release 3.0 figure is given.
+     - serious
+     - The section now gives the grade's view: 861.3 ps at SS, so the top
+       meets it by 47.7 ps. The figure is the slice's own clock pulse and
+       tree, written into its view.
+     - Sign-off ``slack`` of ``irrawaddy_fec_3_0`` (``min_period.rpt`` at
+       SS, TT and FF, run 41); ``make fec_slice_3_0-views``.
+   * - F2
+     - The column at 909 ps is the column at 1,000 ps less 91 ps; half-cycle,
+       multicycle, gating and recovery checks would lose other amounts, and
+       some classes are left out without a rule.
+     - serious
+     - No fix: the column was timed at 909 ps (``make
+       path-classes-slice_2_0_at_909`` and ``path-classes-top_2_1_at_909``),
+       and it equals the other less 91 ps because every class is a
+       full-cycle path. The design has one exception (the scan enable's
+       multicycle, mode ``shift`` only) and no half-cycle path; gating,
+       recovery and removal are in sign-off's ``slack``. The section now
+       says which classes are left out and their figures.
+     - ``make path-classes``; sign-off ``slack`` and ``exceptions`` (runs 39
+       and 41).
+   * - F3
+     - The loss reports keep 909 - 550 - 30 = 329 ps inside the top, and no
+       class shows their setup.
+     - moderate
+     - They are in the inputs' class, and at 909 ps they are the top's worst
+       setup path: ``lr_data[13]`` into ``u_loss_estimator.report_sample[5]``
+       at +46.5 ps, the sign-off figure. The section now names them.
+     - ``make path-classes-top_3_0`` (``top_3_0_SS.tsv``); sign-off
+       ``slack``; ``constrained`` finds no unconstrained endpoint.
+   * - F4
+     - SLVT in the slice more than doubled (about 410 to 913 cells) while
+       leakage rose 0.8 %; the claim that it barely changes does not
+       follow from the distance to the cap, and the multipliers' Vt is not
+       shown.
+     - moderate
+     - Leakage at TT is the macros' (1.289 of 1.305 mW in both releases).
+       The standard cells' leakage doubled, 7.5 to 15.9 uW, 13.6 uW of it
+       in SLVT. The cap leaves 22 points of SLVT for later changes; the
+       multiplier cones' own Vt mix was not tabulated.
+     - Sign-off ``power`` (``instances.tsv``, runs 39 and 41); ``make
+       vt-mix`` in ``release-3-0-checks``.
+   * - F5
+     - The section says the top's registers are level with the slices' at
+       FF, yet the last stage counts inputs 13 ps earlier; the offset is
+       not derived and flat hold fell to +2 ps.
+     - serious
+     - Fixed in the section: "level at FF" was the tree stage's estimate.
+       On the routed layout the slices' registers are 15 to 18 ps ahead of
+       the top's at FF, which puts flat timing's reference 13 ps before the
+       top's own. Without the last stage flat hold read -0.3 ps (trial E),
+       with it +2 ps.
+     - ``make release-3-0-checks`` (port clocks at SS, TT and FF, flat timing
+       at FF); record runs/013, trials E, H and I.
+   * - F6
+     - The clock moves under a data repair, the top's hold of +9.9 ps lies
+       under its margin of 15 ps, the hold buffers stay at exactly 660, and
+       the Vt swap lands on the top's worst setup class.
+     - moderate
+     - The 660 are counted anew and differ by group from release 2.0's (the
+       section lists both). The repair aims at 15 ps on estimated wires
+       before the changed nets are routed, and the ECO's detailed placement
+       moves registers and their clock wires, which is why the margin is
+       kept above the move. The six swapped buffers are data buffers of
+       loss-report inputs; setup on that class is +46.5 ps after the swap.
+     - ``make release-3-0-hold-buffers``; ``09_flat_hold.log`` lists the
+       swapped cells; sign-off ``slack`` (run 41).
+   * - F7
+     - One stage is 31 ps at SS, so leaving it out cannot give 17 ps ahead
+       from 10 ps behind, and an earlier capture clock costs input setup.
+     - moderate
+     - Fixed in the section, with the routed arrivals in place of the tree
+       stage's estimate (the estimate is 40 ps short at SS). The section no
+       longer credits the setup gain to a cause; two stages gave +19.9 ps in
+       the flow and were not kept.
+     - Port clocks of ``make release-3-0-checks``; record runs/013.
+   * - F8
+     - The drops rose in proportion to the power, as if scaled, and an
+       average at TT hides the clock edge's drop.
+     - minor
+     - No fix: they are sign-off's static runs on the grade's layouts with
+       the grade's power; the grid and the bumps are unchanged, so the
+       static drop scales with the current. A dynamic drop is not judged.
+     - Sign-off ``ir`` and ``power`` (runs 39 and 41).
+   * - F9
+     - A spare gate with 30 um of wire costs 70 to 84 ps as RVT at SS, more
+       than the slack of several classes at 909 ps.
+     - moderate
+     - Not fixed: a metal-only change through a spare fits only paths with
+       that slack. Release 2.1's change cost its paths 15 ps, and the
+       grade's descriptor builder keeps +119.2 ps, so that change would fit
+       again; the inputs (+46.5 ps) and the slice's inputs and multipliers
+       (+55.8 and +59.0 ps) would not take one. No spare trial was run at
+       909 ps. The top's spares rose to 585 because its registers fill 39
+       squares of the grid, where release 2.0's filled 34.
+     - Top floorplan check (585 spares, every register within 16.7 um);
+       no run covers a change at 909 ps.
+   * - F10
+     - The drop-in claim is not backed in the section, and a comparison of
+       size and pins misses obstructions, direction, use, antenna data,
+       power pins and pin order.
+     - serious
+     - ``make lef-drop-in`` compares both abstracts with release 2.0's, which
+       equal release 2.1's, and its failing copies move, rename and drop a
+       pin and widen the size. It now also compares direction and use, with
+       a copy whose input is an output. Obstructions and antenna data may
+       differ in a new layout and are not compared; pin order and outline
+       are held by sign-off's ``frozen``.
+     - ``make lef-drop-in lef-drop-in-check-fails``; sign-off ``frozen``
+       (runs 39 and 41).
+   * - F11
+     - That a redefined clock keeps its uncertainty, delays and exceptions
+       is taken on trust, and other tools read an inlined copy.
+     - moderate
+     - No fix: checked in OpenSTA and in the layout tool on a one-register
+       design before use (uncertainty of 30 ps and port delays of 600 ps
+       kept at a period of 909 ps), and sign-off's ``sdc`` and
+       ``constrained`` pass on the grade's files, with no unconstrained
+       endpoint. The inlined copy is made by ``make`` from the two files.
+     - Sign-off ``sdc``, ``constrained`` and ``exceptions`` (runs 39 and 41);
+       the flat checks read the same files.
+   * - F12
+     - 52.85 % is chosen to hit an outline; the check tests the setting,
+       and a 0.3 % change in area moves the outline again.
+     - moderate
+     - No fix: the placed-design check holds the outline itself to release
+       2.0's floorplan, and the own utilization check measures 53.0 % over
+       the logic rows. The section says the setting follows the cell area.
+     - ``04_check_floorplan`` and ``05_check_floorplan`` of the slice;
+       ``make utilization``; sign-off ``frozen``.
+   * - F13
+     - Keeping the slice's port budgets of 600 ps leaves 279 ps inside, and
+       the slice's inputs set its worst figure for that reason.
+     - minor
+     - No fix: the budgets are the specification's derivation at the 1.0
+       GHz grade, kept so that the top and the slice meet at the same split;
+       flat timing keeps +84 ps across slice edges.
+     - Flat timing in ``make release-3-0-checks``; sign-off ``slack`` of
+       ``fec_slice_3_0``.
+   * - F14
+     - The repair that gave back the multipliers' slack in release 2.0 is
+       kept; the cause is found but not removed.
+     - moderate
+     - No fix: the grade starts that repair from a synthesis at its own
+       period and ends at +55.8 ps; the repair's trade of slack for area
+       stays.
+     - Sign-off ``slack`` of ``fec_slice_3_0`` (run 39); ``make
+       path-classes-slice_3_0``.
+   * - F15
+     - Three classes miss, not two; the drain end is worst; the multipliers
+       lost 28.9 ps; "tens of picoseconds" hides +5.9 and -4.1 ps.
+     - minor
+     - Fixed in the section.
+     - ``make path-classes``.
+   * - F16
+     - Per-class figures at placement and global route, the synthesis
+       estimate, the top's leakage, hold in mode ``shift``, clock slew,
+       equivalence, routed latency and the earlier releases' hashes are
+       not reported; the parasitics are read twice.
+     - moderate
+     - The section now gives the synthesis estimate, the top's leakage and
+       the earlier releases' unchanged hashes; the record gives the own
+       checks. Classes were judged on the routed layouts only. The SDC is
+       read between two reads of the parasitics because a load set after
+       them is timed wrongly until they are read again.
+     - Record runs/013; ``make release-3-0-own-checks``.
