@@ -11,8 +11,9 @@ on the layouts named in the README.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.1 and copies it to
-``build/handoff_2_1``. ``make handoff-2-0`` does the same for release 2.0 in
+``make handoff`` builds every view of release 3.0 and copies it to
+``build/handoff_3_0``. ``make handoff-2-1`` does the same for release 2.1 in
+``build/handoff_2_1``, ``make handoff-2-0`` for release 2.0 in
 ``build/handoff_2_0``, ``make handoff-1-0`` for release 1.0 in
 ``build/handoff``, and ``make handoff-eco`` for release 1.1 in
 ``build/handoff_1_1``. The top's parasitics and timing views come from its
@@ -42,6 +43,21 @@ that change are M1 to M4 and V1 to V3 (``masks.txt`` in the hand-off), and
 the scan chains keep their order: the spare flop that now drives
 ``tx_desc[39]`` sat in its chain already, and the released register, which
 holds 0, stays in its own.
+
+Release 3.0 is a 1.1 GHz grade of release 2.1 and a drop-in for it: ``clk``
+runs at 909 ps in mode ``func``, and the function, every port's behaviour
+cycle for cycle, the outline, pins, pin order, supplies, bumps and port
+budgets in picoseconds are release 2.1's. ``make handoff`` compares both
+abstracts with release 2.0's, which release 2.1 shares, pin by pin (shapes,
+direction and use), so the chip's floorplan and the pin table below serve it
+unchanged. Its Liberty views at SS, TT and FF are new, written from both
+levels' new layouts, and carry the grade's arcs; the slice's view gives a
+minimum clock period of 861 ps at SS. The constraints are handed over with
+the 1.0 GHz files that they read put in line, so each file first defines
+``clk`` at 1,000 ps and then again at 909 ps. The block takes 409 mW in the
+workload at TT, against 373 mW at 1.0 GHz, and its static drop is 1.45 % on
+VDD and 1.35 % on VSS at the top, 0.49 % in a slice. Scan shift stays at
+10 ns.
 
 ==================================  ===================================================
 view                                what it is
@@ -88,7 +104,12 @@ TT      360                   14.6                        +6.0 to +8.6
 FF      288                   13.3                        +2.4 to +4.7
 ======  ====================  ==========================  =========================
 
-The figures are release 2.0's (run 31 and its own checks); release 1.0's were
+In release 3.0 the top's registers' mean arrival is 560, 418 and 333 ps at
+SS, TT and FF, the port registers spread over 28 ps against a limit of
+45.5 ps at 909 ps, and the slices' register mean lies 22 to 25, 18 to 21
+and 15 to 18 ps before the top's (run 41 and its own checks); the clock slew
+at the register pins is at most 47 ps at TT. The figures in the table are
+release 2.0's (run 31 and its own checks); release 1.0's were
 481, 360 and 289 ps, with spreads of 9.8 to 11.2 ps and the slices within
 -3.2 to +12.6 ps of the top. The clock slew at the register pins is at most
 49 ps at TT. In mode ``shift``
@@ -134,6 +155,12 @@ block's mean, up to 50 ps, and less any difference between the two blocks'
 means. That leaves at most 3 ps, so no budget is asked of the chip, and the
 specification's limits hold the top's minimum input delays at 0 ps
 (*Plan*, *Release 2.0*).
+
+The block absorbs no earlier change than that. In release 3.0, with every
+input from the message buffer, the loss reports and the MAC changing 50 ps
+before the mean, flat hold at FF misses by 48 ps on 598 endpoints (*Plan*,
+*Release 3.0*). A neighbour whose port register is clocked ahead of its own
+block's mean must therefore delay its outputs by that much itself.
 
 =============================  =========  ======================================================
 port group                     minimum    release 2.0 at FF in mode ``func``, on run 29's parasitics

@@ -36,6 +36,16 @@ the port register of `tx_desc[39]`. No cell was added, removed, moved or
 resized, 21 nets were routed again, and only M1 to M4 and the vias V1 to V3
 changed. Releases 1.0, 1.1 and 2.0 still build unchanged.
 
+Release 3.0 is a 1.1 GHz grade of release 2.1, a drop-in at the same
+footprint and pins: 909 ps in mode `func`, which carries 400 Gbit/s of
+source data at every repair count (at R = 10 a window is 2,048 source beats
+of 2,688, which needs 1.025 GHz). Its function and every port's cycle
+behaviour are release 2.1's, and no RTL changed. Both levels were
+synthesized and laid out anew at 909 ps in release 2.0's outlines, with
+release 2.0's pins and floorplans, and the top's flow now reads its
+constraints after the extracted parasitics, as sign-off does. Releases 1.0,
+1.1, 2.0 and 2.1 still build unchanged, with unchanged stage hashes.
+
 ![Routed top level, release 2.0](doc/images/irrawaddy_fec_2_0_final.png)
 
 Release 2.0's routed top, 481.1 x 160.4 um: the west region with the ports
@@ -51,8 +61,10 @@ the shaded boxes in [this picture](doc/images/irrawaddy_fec_eco_patch.png) of
 the west region around the descriptor builder. Release 2.1's routed top
 looks the same at this scale; its used spare gates are the shaded boxes in
 [this picture](doc/images/irrawaddy_fec_2_1_patch.png) of the same area
-(`make irrawaddy_fec_2_1-pictures`). The pictures are drawn by the flows'
-picture stages and copied here by hand.
+(`make irrawaddy_fec_2_1-pictures`). Release 3.0's routed
+[top](doc/images/irrawaddy_fec_3_0_final.png) and
+[slice](doc/images/fec_slice_3_0_final.png) have the same floorplans. The
+pictures are drawn by the flows' picture stages and copied here by hand.
 
 ## Targets and results
 
@@ -73,28 +85,29 @@ unchanged; release 1.1's come from runs 21 to 25
 from its clean build, runs 35 and 36, and its own checks
 ([runs/012_release_2_1.rst](runs/012_release_2_1.rst)).
 
-| target | requirement | release 1.0 | release 1.1 | release 2.0 | release 2.1 | source |
-|---|---|---|---|---|---|---|
-| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | top +58.7 ps, flat +59 ps | sign-off `slack`, `make checks` |
-| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | top +2.8 ps, flat +4 ps | sign-off `slack`, `make checks` |
-| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | same | sign-off `slack` |
-| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | same SDC | sign-off `sdc` |
-| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | same SDC | sign-off `sdc` |
-| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | 3.1 % (top 6.9 %), unchanged | `make vt-mix` |
-| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | unchanged | floorplan stage, `make utilization` |
-| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | unchanged | `make utilization`, top floorplan check |
-| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
-| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | release 2.0's slice | sign-off `goals` |
-| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | pins and order unchanged | `make checks`, sign-off `frozen`, `make handoff` |
-| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | top M7 and M9; M1 to M4 and V1 to V3 changed | sign-off `routing` |
-| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | sign-off `ir` |
-| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | 10 | bench, `make routed-latency` |
-| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
-| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | bench `workload` |
-| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | 0 cells added, removed, moved or resized (0), 21 nets rerouted (21) | sign-off `frozen`, `goals` |
-| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | 8 used, 502 left (3.4 %), farthest register 19.6 um | placed-design checks of both levels |
-| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | 660 | `make release-2-0-hold-buffers` |
-| last-packet bit | `tx_desc[39]` on every beat of a window's last packet (release 2.1) | | | | on the RTL (bench, 12 runs) and the routed netlist (`last_packet`), proved equal to the patched RTL | bench, `make release-2-1-routed-latency`, `make irrawaddy_fec_2_1-equivalence` |
+| target | requirement | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 3.0 | source |
+|---|---|---|---|---|---|---|---|
+| clock, setup at SS | 1.0 GHz (release 3.0: 1.1 GHz, 909 ps), 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | top +58.7 ps, flat +59 ps | slice +55.8 ps, top +46.5 ps, flat +49 ps at 909 ps (1.1 GHz) | sign-off `slack`, `make checks` |
+| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | top +2.8 ps, flat +4 ps | slice +9.3 ps, top +9.9 ps, flat +2 ps | sign-off `slack`, `make checks` |
+| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | same | same | sign-off `slack` |
+| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | sign-off `sdc` |
+| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | sign-off `sdc` |
+| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | 3.1 % (top 6.9 %), unchanged | 5.8 % (slice 5.7 %, top 7.1 %) | `make vt-mix` |
+| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | unchanged | 53.0 % by the own check (setting 52.85 % for release 2.0's outline) | floorplan stage, `make utilization` |
+| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | unchanged | unchanged | `make utilization`, top floorplan check |
+| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
+| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | release 2.0's slice | release 2.0's, held by `frozen` | sign-off `goals` |
+| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | pins and order unchanged | pins, order, direction and use equal to release 2.0's at both levels | `make checks`, sign-off `frozen`, `make handoff` |
+| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | top M7 and M9; M1 to M4 and V1 to V3 changed | slice M6, top M7 and M9 | sign-off `routing` |
+| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.49 %, top 1.45 % (estimates) | sign-off `ir` |
+| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | 10 | 10 at 909 ps | bench, `make routed-latency` |
+| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
+| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 bits a cycle, 563 Gbit/s at 1.1 GHz | bench `workload` |
+| grade throughput | `grade_tx_gbps` at least 563 Gbit/s (release 3.0) | | | | | 563.3 Gbit/s | sign-off `goals` |
+| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | 0 cells added, removed, moved or resized (0), 21 nets rerouted (21) |  | sign-off `frozen`, `goals` |
+| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | 8 used, 502 left (3.4 %), farthest register 19.6 um | slice 270, top 585 (4.0 %), farthest register 16.7 um | placed-design checks of both levels |
+| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | 660 | 660 | `make release-2-0-hold-buffers`, `make release-3-0-hold-buffers` |
+| last-packet bit | `tx_desc[39]` on every beat of a window's last packet (release 2.1) | | | | on the RTL (bench, 12 runs) and the routed netlist (`last_packet`), proved equal to the patched RTL | on the RTL and the routed netlist at 909 ps, proved equal to the patched RTL | bench, `make release-2-1-routed-latency`, `make irrawaddy_fec_2_1-equivalence` |
 
 ## Status
 
@@ -191,8 +204,11 @@ the build folder.
 
 ## Hand-off views
 
-`make handoff` builds release 2.1's views into `build/handoff_2_1`, with
-release 2.0's slice, compares the top's abstract with release 2.0's (size and
+`make handoff` builds release 3.0's views into `build/handoff_3_0`, with
+the SDC of both levels at 909 ps (the 1.0 GHz files that they read put in
+line), and compares both abstracts with release 2.0's (size and every pin's
+shapes, direction and use). `make handoff-2-1` builds release 2.1's views
+into `build/handoff_2_1`, with release 2.0's slice, compares the top's abstract with release 2.0's (size and
 every pin shape), and adds `masks.txt`, the GDS layers that differ from
 release 2.0's top, which are the masks that a fab needs for release 2.1.
 `make handoff-2-0` builds release 2.0's views into `build/handoff_2_0` and
@@ -224,8 +240,8 @@ Releases 1.0 and 1.1 hand over the same slice views.
 | `models/` | simulation model of the SRAM macro |
 | `tb/`, `tests/` | top-level testbench, own benches, and the model's vectors in `tests/cases/` |
 | `model/` | Python reference model of the repair coding and decoder |
-| `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
-| `flow/` | layout stages of both levels, as Tcl scripts and make rules; release 2.0's settings in `release_2_0.mk`, its spare stage `spares.tcl` and its changed top stages in `irrawaddy_fec_2_0/` |
+| `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own); `*_3_0/` for the 1.1 GHz grade |
+| `flow/` | layout stages of both levels, as Tcl scripts and make rules; release 2.0's settings in `release_2_0.mk`, its spare stage `spares.tcl` and its changed top stages in `irrawaddy_fec_2_0/`; release 2.1's ECO in `release_2_1.mk` and `irrawaddy_fec_2_1/`; release 3.0's settings in `release_3_0.mk` and its top stages on extracted wires in `irrawaddy_fec_3_0/` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, bump places and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
@@ -248,7 +264,7 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make model` | reference model self-check, and the vectors compared with the committed ones |
 | `make fec_slice` | slice from RTL to routed database, GDS and views |
 | `make irrawaddy_fec` | top from RTL to routed database and merged GDS |
-| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout; then release 2.0's two layouts, their sign-off and own checks; then release 2.1's ECO, its sign-off and own checks |
+| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout; then release 2.0's two layouts, their sign-off and own checks; then release 2.1's ECO, its sign-off and own checks; then release 3.0's two layouts, their sign-off and own checks |
 | `make fec_slice_2_0`, `make irrawaddy_fec_2_0` | release 2.0's slice and top, from the releases' own rules with `RELEASE=2.0` (`flow/release_2_0.mk`) |
 | `make release-2-0-own-checks` | the project's own checks on release 2.0's layouts |
 | `make spares-check-fails` | the placed-design checks of both levels on layouts without the spares of one region, which must fail |
@@ -262,5 +278,8 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make release-2-1-own-checks` | the project's own checks on release 2.1's layout |
 | `make gds-layers`, `make gds-layers-check-fails` | the layer-by-layer comparison of release 2.0's and 2.1's top GDS, and its failure on doctored copies |
 | `make mapped-patch`, `make mapped-patch-check-fails` | release 2.1's mapped gates against the rule for every input, and a failing copy |
-| `make handoff`, `make handoff-2-0`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of release 2.1 in `build/handoff_2_1`, of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
+| `make fec_slice_3_0`, `make irrawaddy_fec_3_0` | release 3.0's slice and top at 909 ps, from the releases' own rules with `RELEASE=3.0` (`flow/release_3_0.mk`) |
+| `make release-3-0-own-checks`, `make release-3-0-check-fails` | the project's own checks on release 3.0's layouts, and their failing copies |
+| `make path-classes` | setup at SS and hold at FF by path class, on release 2.0's, 2.1's and 3.0's layouts |
+| `make handoff`, `make handoff-2-1`, `make handoff-2-0`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of release 3.0 in `build/handoff_3_0`, of release 2.1 in `build/handoff_2_1`, of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
 | `bash .ci/run` | the CI run, which is the test command |
