@@ -108,6 +108,22 @@ same footprint and wires, gave the last 2.7 ps::
 
 Run 40 was stopped when trial I replaced trial H's layout; run 41 is I.
 
+Stages
+------
+
+Each level was judged at every stage at SS in mode ``func``, with scan flops,
+clock gates, OCV and uncertainty in; classes were timed on the routed
+layouts only (``make path-classes``).
+
+=====  =====================  ===========  ============  =============  ===========  ==========
+level  placement, ideal       tree,        global        detailed       last stage   sign-off
+       clocks                 repaired     route,        route
+                                           repaired
+=====  =====================  ===========  ============  =============  ===========  ==========
+slice  +11.4                  +31.3        +31.1         +35.4                       +55.8
+top    +52.4                  +34.8        +55.9         +39.7          +43.5        +46.5
+=====  =====================  ===========  ============  =============  ===========  ==========
+
 Sign-off
 --------
 
