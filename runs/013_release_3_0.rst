@@ -140,6 +140,49 @@ final report, where release 2.1 read +2.8 and +8.1 ps: the stages on
 extracted wires now read the SDC after the parasitics. The mutants reach
 27 of 30 and 15 of 20 in the slice, 26 of 30 and 19 of 20 at the top.
 
+Worst path of each class, release 3.0 at 909 ps, SS (``make path-classes``,
+on run 39's and run 41's parasitics):
+
+======================  ======  ===============================================  ======  =====================================
+class                   slack   path                                             stages  largest delays (ps)
+======================  ======  ===============================================  ======  =====================================
+slice multiplier        +59.0   ``s1_lanes[29]`` to ``g_row[5].s2_product[29]``  10      FAx1 176.2, XNOR2 94.1, FAx1 89.9
+slice inputs            +55.8   ``in_ctrl[59]`` to ``s1_coefficients[42]``       2       BUFx2 77.9, hold BUFx2 60.6
+slice outputs           +65.2   ``s1_repair_count[3]`` to ``out_ctrl[16]``       4       clock-to-output 76.6, BUFx2 61.6
+slice macro write       +206.7  ``s2_first`` to a macro's ``wdata_in[36]``       8       clock-to-output 105.7, BUFx2 83.6
+top inputs              +46.5   ``lr_data[13]`` to ``report_sample[5]``          3       delay cell 101.5, hold BUFx4 45.0
+top west port           +58.2   ``credit_count[0]`` to ``mb_ready``              23      hold cell 105.4, clock-to-output 98.7
+top loss estimator      +73.1   ``report_path[0]`` to ``averages[23]``           23      clock-to-output 76.7, OA332 40.1
+top descriptor builder  +119.2  ``block_index[2]`` to ``window_number[15]``      18      clock-to-output 113.0, AO33 61.4
+======================  ======  ===============================================  ======  =====================================
+
+The inputs and the west port's ``mb_ready`` path carry hold cells, which the
+setup budget of 329 ps (``lr_``) or 479 ps (``mb_``) inside the block pays
+for.
+
+Against release 2.0 and 2.1
+---------------------------
+
+=============================  =======================  =======================  ============
+figure                         release 2.0 / 2.1        release 3.0              run or check
+=============================  =======================  =======================  ============
+setup at SS, slice / top       +71.1 / +73.9, +58.7     +55.8 / +46.5            39, 41
+hold at FF, slice / top        +11.6 / +2.8             +9.3 / +9.9              39, 41
+flat setup SS / hold FF        +61 / +4 ps              +49 / +2 ps              own checks
+SLVT share                     3.1 %                    5.8 %                    ``vt-mix``
+synthesized cells, slice/top   12,467 / 7,822, 7,947    12,522 / 7,857           39, 41
+placed cells, slice / top      15,774 / 15,232          16,011 / 15,144          ``vt-mix``
+hold buffers, top              660                      660                      own checks
+spares, slice / top            270 / 510                270 / 585                floorplan checks
+start utilization, slice       53.1 %                   53.0 %                   ``utilization``
+power at TT, slice / top       45.6 / 373.3 mW          50.0 / 409.2 mW          39, 41
+leakage at TT, slice           1.30 mW                  1.31 mW                  39
+IR drop, slice VDD / VSS       0.45 / 0.43 %            0.49 / 0.47 %            39
+IR drop, top VDD / VSS         1.32 / 1.23 %            1.45 / 1.35 %            41
+top hold at FF, flow / sign-   +8.1 / +2.8 ps           +9.8 / +9.9 ps           41, ``10_final``
+off
+=============================  =======================  =======================  ============
+
 Own checks
 ----------
 
