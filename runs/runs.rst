@@ -48,7 +48,7 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 37     slice 3.0           sign-off        +55.8      0       +9.3       0         0      2,046        013_release_3_0
 38     top 3.0, trial B    sign-off        +18.9      0       +2.9       0         0      2,043        013_release_3_0
 39     slice 3.0           sign-off        +55.8      0       +9.3       0         0      2,046        013_release_3_0
-40     top 3.0, trial H    stopped                                                                    013_release_3_0
+40     top 3.0, trial H    stopped                                                                     013_release_3_0
 41     top 3.0             sign-off        +46.5      0       +9.9       0         0      2,056        013_release_3_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
