@@ -68,6 +68,7 @@ $(IRRAWADDY_FEC_BUILD)/09_flat_hold.inputs: $(IRRAWADDY_FEC_BUILD)/09_eco.odb co
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FLAT_HOLD_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/09_flat_hold.odb: $(IRRAWADDY_FEC_BUILD)/09_flat_hold.inputs
+	@mkdir -p $(IRRAWADDY_FEC_BUILD)/flat_hold
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_FLAT_HOLD_SETTINGS) CLOCK_TREE_BUILT=1 \
 	  IN_DB=$(IRRAWADDY_FEC_BUILD)/09_eco.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),09_flat_hold,$(TOP_PNR) \
 	  flow/irrawaddy_fec_3_0/flat_hold.tcl,$(IRRAWADDY_FEC_BUILD))
