@@ -134,7 +134,7 @@ HANDOFF_3_0_SDC = $(foreach level,fec_slice irrawaddy_fec,$(foreach mode,$(HANDO
 
 handoff: handoff-3-0
 
-handoff-3-0: irrawaddy_fec_3_0 $(HANDOFF_3_0_SDC)
+handoff-3-0: irrawaddy_fec_3_0 $(HANDOFF_3_0_SDC) $(word 1,$(LEF_DROP_IN_TOP))
 	$(RELEASE_3_0) fec_slice-views irrawaddy_fec-abstract
 	-$(MAKE) -k release-3-0-checks
 	$(RELEASE_3_0) handoff-3-0-copy

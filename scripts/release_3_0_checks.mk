@@ -113,7 +113,14 @@ define lef_drop_in
 	status=$$?; cat $(RELEASE_3_0_CHECKS_BUILD)/lef_drop_in_$(1).txt; exit $$status
 endef
 
-lef-drop-in: scripts/lef_pins.py
+# Release 2.0's top abstract is written from the parasitics of its sign-off
+# run, which make signoff runs before release 3.0's checks.
+ifneq ($(RELEASE),2.0)
+$(word 1,$(LEF_DROP_IN_TOP)):
+	$(RELEASE_2_0) irrawaddy_fec-abstract
+endif
+
+lef-drop-in: scripts/lef_pins.py $(word 1,$(LEF_DROP_IN_SLICE)) $(word 1,$(LEF_DROP_IN_TOP))
 	@mkdir -p $(RELEASE_3_0_CHECKS_BUILD)
 	@status=0; \
 	$(MAKE) --no-print-directory lef-drop-in-fec_slice || status=1; \
@@ -167,7 +174,7 @@ define lef_drop_in_must_fail
 	  { cat $(LEF_DROP_IN_NEGATIVE)/$(2).txt; echo "$(2): $(3) differences expected"; exit 1; }
 endef
 
-lef-drop-in-check-fails: scripts/lef_pins.py
+lef-drop-in-check-fails: scripts/lef_pins.py $(word 1,$(LEF_DROP_IN_SLICE)) $(word 1,$(LEF_DROP_IN_TOP))
 	$(call lef_drop_in_copies,fec_slice,$(word 1,$(LEF_DROP_IN_SLICE)))
 	python3 scripts/lef_pins.py $(word 1,$(LEF_DROP_IN_SLICE)) $(word 1,$(LEF_DROP_IN_SLICE))
 	$(call lef_drop_in_must_fail,$(word 1,$(LEF_DROP_IN_SLICE)),fec_slice_moved,1,pin in_ctrl[0] differs)
