@@ -6,7 +6,7 @@ footprint, with release 2.1's function (*Plan*, *Release 3.0*). The flow's
 trials ran the top from the clock tree to the routed and extracted top in
 about two minutes each and were judged by the flow's final report and by the
 flat timing check on the flow's own extraction. Runs 37 to 41 are sign-off
-runs in the working build.
+runs in the working build, and runs 42 to 45 those of the clean build.
 
 Budget
 ------
@@ -183,11 +183,29 @@ top hold at FF, flow / sign-   +8.1 / +2.8 ps           +9.8 / +9.9 ps          
 off
 =============================  =======================  =======================  ============
 
+Clean build
+-----------
+
+A clean checkout of commit 05651ae with an empty build folder ran ``make
+signoff`` (exit 0, 4,278 s): it rebuilt releases 1.0, 1.1, 2.0 and 2.1, gave
+SIGNOFF PASS for their six configurations, built release 3.0 and gave
+SIGNOFF PASS for ``fec_slice_3_0`` and ``irrawaddy_fec_3_0`` (runs 42 and
+43), with every own check passing. Its routed netlists and DEFs of both
+levels equal the working build's (runs 39 and 41) byte for byte. ``signoff
+run --release`` passed on both configurations (runs 44 and 45, 264 and
+615 s), and ``make handoff`` built ``build/handoff_3_0``.
+
+Two clean builds before it failed in release 3.0's part, each on something
+that the working build had by hand: the last hold stage wrote its
+parasitics into a folder that no rule made (commit 2f9d67d), and the
+comparison of the abstracts read release 2.0's top abstract, which only its
+hand-off had built (commit 05651ae). Both rules now make what they read.
+
 Own checks
 ----------
 
-``make release-3-0-own-checks release-3-0-check-fails`` on the working
-build:
+``make release-3-0-own-checks release-3-0-check-fails``, in the clean
+build's ``make signoff`` and on the working build alike:
 
 ============================  ======================================================
 check                         result

@@ -50,13 +50,20 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 39     slice 3.0           sign-off        +55.8      0       +9.3       0         0      2,046        013_release_3_0
 40     top 3.0, trial H    stopped                                                                     013_release_3_0
 41     top 3.0             sign-off        +46.5      0       +9.9       0         0      2,056        013_release_3_0
+42     slice 3.0, clean    sign-off        +55.8      0       +9.3       0         0      2,046        013_release_3_0
+43     top 3.0, clean      sign-off        +46.5      0       +9.9       0         0      2,056        013_release_3_0
+44     slice 3.0, release  sign-off        +55.8      0       +9.3       0         0      2,046        013_release_3_0
+45     top 3.0, release    sign-off        +46.5      0       +9.9       0         0      2,056        013_release_3_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 Runs 37 to 41 are release 3.0's, new layouts of both levels at 909 ps
 (*Plan*, *Release 3.0*). Run 37 failed only ``record`` and run 39 recorded
 the same slice; run 38 signed off an earlier top that failed flat hold in
 the project's own check, and run 40 was stopped when its layout was
-replaced; the flow trials are in the record.
+replaced; the flow trials are in the record. Runs 42 to 45 come from a
+clean checkout of commit 05651ae, whose ``make signoff`` also signed off
+releases 1.0, 1.1, 2.0 and 2.1 again; runs 44 and 45 are its ``--release``
+runs, excerpted in ``signoff/``.
 
 Runs 34 to 36 are release 2.1's, the metal-only change of release 2.0's
 routed top (*Plan*, *Release 2.1*); the flow trials before them are in the
