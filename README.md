@@ -69,7 +69,9 @@ pictures are drawn by the flows' picture stages and copied here by hand.
 ## Targets and results
 
 Release 1.0 is commit cf7e50b, release 1.1 is commit 0ea93ae, release 2.0
-is commit 4e75106 and release 2.1 is commit b6bf1b2. A clean
+is commit 4e75106, release 2.1 is commit b6bf1b2 and release 3.0 is commit
+05651ae (its figures come from runs 42 to 45 and its own checks,
+[runs/013_release_3_0.rst](runs/013_release_3_0.rst)). A clean
 checkout of 0ea93ae with an empty build folder built both releases with
 `make signoff`, which gave SIGNOFF PASS for `fec_slice`, `irrawaddy_fec`
 (release 1.0) and `irrawaddy_fec_eco` (release 1.1), and every own check
@@ -110,6 +112,44 @@ from its clean build, runs 35 and 36, and its own checks
 | last-packet bit | `tx_desc[39]` on every beat of a window's last packet (release 2.1) | | | | on the RTL (bench, 12 runs) and the routed netlist (`last_packet`), proved equal to the patched RTL | on the RTL and the routed netlist at 909 ps, proved equal to the patched RTL | bench, `make release-2-1-routed-latency`, `make irrawaddy_fec_2_1-equivalence` |
 
 ## Status
+
+Release 3.0 is commit 05651ae. A clean checkout of it with an empty build
+folder ran `make signoff` (exit 0, 4,278 s), which rebuilt releases 1.0,
+1.1, 2.0 and 2.1 and gave SIGNOFF PASS for their six configurations, and
+then built release 3.0 and gave SIGNOFF PASS for `fec_slice_3_0` and
+`irrawaddy_fec_3_0` (runs 42 and 43), with every own check passing; `signoff
+run --release` passed on both (runs 44 and 45), and `make handoff` built its
+views. Its routed netlists and DEFs equal those of runs 39 and 41 byte for
+byte. At 909 ps sign-off reads setup +55.8 ps in the slice and +46.5 ps at
+the top at SS, and hold +9.3 and +9.9 ps at FF; `grade_tx_gbps` is 563.3.
+`frozen` holds the slice's ports, pins, pin order and outline to release
+2.0's slice and the top's to release 2.1's top, and the abstracts of both
+levels equal release 2.0's pin by pin. The own checks on its layouts: flat
+timing in both modes at SS and FF (setup +49 ps, hold +2 ps), the port
+register clocks, clock slew in both modes at SS, TT and FF (clock pins at
+most 47.3 ps at TT), the placed-design checks with the spares, the Vt mix
+(5.8 % SLVT), utilization and channels, the bus plan, the latency checks on
+the routed netlists at 909 ps with `last_packet`, the scan shift through the
+slice's 3 chains and the top's 32, the four-state reset run, 660 hold buffers, both routed levels'
+equivalence to their RTL, and the failing copies of each new check. The
+flow's top hold at FF (+9.8 ps) now agrees with sign-off's (+9.9 ps). The
+bench catches 27 of 30 and 15 of 20 mutants in the slice, 26 of 30 and 19 of
+20 at the top. CI passed its 32 steps on that commit in 994 s, run alone; later commits change only documents and records.
+signoff/pending is empty.
+
+Weak or open in release 3.0: flat hold at FF is met by 2 ps, on loss-report
+inputs whose register is clocked 45 ps after the top's mean and around
+which the west region has no room for more hold cells, so the last hold
+stage made six LVT buffers RVT; a neighbour whose port register launches
+50 ps early breaks hold on 598 inputs by up to 48 ps, which the integration
+notes leave to the neighbour; the slice's start utilization of 52.85 % is
+set so that its cell area gives release 2.0's outline; a metal-only change
+through a spare gate no longer fits the paths with under about 80 ps of
+slack (the inputs, the slice's multipliers); the tree's own pins reach
+110 ps of slew at SS, where no limit applies; and the budget was measured
+on release 2.0's layouts in the same session as the first layouts at 909 ps
+(plan, *Release 3.0*; review, *Release 3.0 review*; record
+runs/013_release_3_0.rst).
 
 Release 2.1 is commit b6bf1b2. A clean checkout of it with an empty build
 folder ran `make signoff` (exit 0, 4,282 s beside a CI run), which rebuilt
