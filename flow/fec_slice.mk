@@ -1,5 +1,6 @@
 FEC_SLICE_BUILD ?= $(BUILD)/fec_slice
 FEC_SLICE_FLOW = flow/fec_slice
+FEC_SLICE_FLOORPLAN_SCRIPT ?= $(FEC_SLICE_FLOW)/floorplan.tcl
 FEC_SLICE_SDC ?= constraints/fec_slice/flow.sdc
 FEC_SLICE_FUNC_SDC ?= constraints/fec_slice/func.sdc
 FEC_SLICE_SYNTH_SDC ?= $(FEC_SLICE_SDC)
@@ -8,7 +9,7 @@ FEC_SLICE_OUTLINE_CHECK ?=
 FEC_SLICE_RTL = rtl/fec_slice.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv rtl/gf_mul.sv
 
 # The repair-row count N_ROWS is set in the package, which is read first.
-FEC_SLICE_PACKAGE = rtl/fec_pkg.sv
+FEC_SLICE_PACKAGE ?= rtl/fec_pkg.sv
 
 # kit
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -112,8 +113,9 @@ FEC_SLICE_PHYSICAL_CELLS = $(FEC_SLICE_FILL_CELLS) $(foreach flavour,$(FEC_SLICE
 # the M6 tracks over the south pairs' inner macros, which carry wires from
 # their channels to the logic in the middle, were one track short at six
 # gcell edges.
+FEC_SLICE_ROUTE_ADJUSTMENT ?= 0.10
 FEC_SLICE_ROUTE_SETTINGS = \
-  ROUTE_ADJUSTMENT=0.10 \
+  ROUTE_ADJUSTMENT=$(FEC_SLICE_ROUTE_ADJUSTMENT) \
   ROUTE_SLACK_LIMIT=20 \
   FILL_CELLS='$(strip $(FEC_SLICE_FILL_CELLS))'
 
@@ -181,12 +183,12 @@ $(FEC_SLICE_BUILD)/01_synth.v: $(FEC_SLICE_BUILD)/01_synth.inputs
 
 # 02 floorplan, scan flops
 $(FEC_SLICE_BUILD)/02_floorplan.inputs: $(FEC_SLICE_BUILD)/01_synth.v $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/floorplan.tcl $(FEC_SLICE_SDC) fec_slice-force
+  $(FEC_SLICE_FLOORPLAN_SCRIPT) $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS))
 
 $(FEC_SLICE_BUILD)/02_floorplan.odb: $(FEC_SLICE_BUILD)/02_floorplan.inputs
 	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) \
-	  NETLIST=$(FEC_SLICE_BUILD)/01_synth.v OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),02_floorplan,$(PNR) $(FEC_SLICE_FLOW)/floorplan.tcl)
+	  NETLIST=$(FEC_SLICE_BUILD)/01_synth.v OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),02_floorplan,$(PNR) $(FEC_SLICE_FLOORPLAN_SCRIPT))
 
 # 03 power grid
 $(FEC_SLICE_BUILD)/03_pdn.inputs: $(FEC_SLICE_BUILD)/02_floorplan.odb $(FEC_SLICE_FLOW)/load.tcl \

@@ -14,7 +14,7 @@ SLICE_GDS = $(FEC_SLICE_BUILD)/final.gds
 
 # Ten macros (N_ROWS) at the 5.4 mW of their Liberty with both clocks running;
 # the slice logic comes on top, so the top's drop estimate is low.
-SLICE_POWER_MW = 54.0
+SLICE_POWER_MW ?= 54.0
 
 IRRAWADDY_FEC_KIT = \
   TECH_LEF='$(ASAP7)/lef/asap7_tech_1x_201209.lef' \

@@ -6,7 +6,7 @@
 # Release 2.1's function is release 1.1's with the later patches of eco/,
 # applied in name order to a copy of the RTL, the bench and the model.
 ECO_2_1_SOURCES = $(BUILD)/eco_2_1
-ECO_2_1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_2_1_PATCHES = $(sort $(wildcard eco/0[1-6]_*.patch))
 ECO_2_1_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/irrawaddy_fec_2_1.json'))['files']))")
 
 .PHONY: eco-2-1-sources eco-2-1-model

@@ -1,0 +1,36 @@
+# Release 4.0: the eight-row derivative of the partition (N_ROWS = 8, eight
+# 64x64 two-port SRAMs a slice, 64 in the block) at the block's 1.0 GHz
+# clock. At R up to 8 a window is 2,048 source beats of 2,560, so 1.0 GHz
+# of 512-bit beats carries 409.6 Gbit/s of source data. Every bar is the
+# 1.0 GHz grade's; the outline is the derivative's own.
+kind = "block"
+kit = "asap7"
+cells = 40000                  # twice the planned 20,000 a slice at eight rows
+
+[limits]
+ir_drop_pct = 1.0              # slice share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# outline: at eight rows the slice synthesized to 10,083 cells against
+# 12,353 at ten (record of the row count), so its logic takes about
+# 1,480 um2 as placed and 2,790 um2 at 53 % utilization at start; four
+# macro pairs with their keep-outs take about 3,150 um2, 5,940 um2 in all,
+# and about 6 % is allowed for the macro grid
+[[goal]]
+figure = "die_area_um2"
+max = 6300.0
