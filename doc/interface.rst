@@ -8,7 +8,8 @@ repair packets built from that window. All ports are synchronous to ``clk``. A
 cycle is one period of ``clk``, and "cycle c" is the cycle that ends with the
 rising edge at which the values of cycle c are sampled.
 
-The figures in this document are those of the built design, ``N_ROWS`` = 10.
+The figures in this document are those of the ten-row part, ``N_ROWS`` = 10.
+The eight-row part of release 4.0 differs only as its own section says.
 
 Top-level ports
 ---------------
@@ -287,9 +288,10 @@ admit another beat, is therefore 13 cycles plus the MAC's delay from the east
 pins to ``tx_credit``.
 
 The MAC must advertise at least 64 (``N_ROWS`` + 1) + L credits, where L is the
-credit loop in cycles, MAC included. With fewer the block can hold a window's
-last beat while the MAC holds the beats of an unfinished packet, and both wait
-for ever. The same figure sustains one beat per cycle.
+credit loop in cycles, MAC included. That figure sustains one beat per cycle.
+With fewer than 64 (``N_ROWS`` + 1) the block can hold a window's last beat
+while the MAC holds the beats of an unfinished packet, and both wait for ever.
+Between the two figures admission only waits for credits in transit.
 
 Reset
 -----
@@ -376,3 +378,46 @@ credit stall inside a window's last packet      every beat of the packet carries
                                                 before and after the stall, and no cycle with
                                                 ``tx_valid`` low does
 ==============================================  ==================================================
+
+Eight-row part
+--------------
+
+Release 4.0 is the same block built with ``N_ROWS`` = 8: eight repair rows a
+slice and 64 SRAM macros in all. Its ports, their timing, the descriptor
+fields and every rule above are those of release 2.1. Only what follows from
+the row count differs, and the table gives each item with the figure of the
+ten-row part beside it.
+
+====================================  =============================  =============================
+item                                  eight-row part                 ten-row part
+====================================  =============================  =============================
+repair count R of a window            0 to 8                         0 to 10
+raw count                             rows 0 to 7 with               rows 0 to 9 with
+                                      W > ``THRESHOLD_i``            W > ``THRESHOLD_i``
+``THRESHOLD_8`` (0x18),               no register: a write is        registers of rows 8 and 9
+``THRESHOLD_9`` (0x19)                ignored
+``REPAIR_MAX`` of 9 to 15             same R as ``REPAIR_MAX`` = 8   9 or 10 limit R
+``REPAIR_MIN`` of 9 to 15             R = 8 unless ``REPAIR_MAX``    R = ``REPAIR_MIN`` up to 10
+                                      is lower
+R at the worst loss                   8                              10
+``tx_desc[26:22]`` of a repair beat   0 to 7                         0 to 9
+need of a window's last beat          at most 513                    at most 641
+longest window                        2,560 beats                    2,688 beats
+least MAC advertisement               576 + L                        704 + L
+====================================  =============================  =============================
+
+The rows are those of the code in `Repair coding`_, rows 0 to 7, so a window
+with R repair packets is the same on both parts for R up to 8.
+
+The configuration registers have no read port. A write to 0x18 or 0x19 is a
+configuration beat like any other: it is accepted, ``mb_ready`` is low in the
+three cycles after it, and no register changes, so no later window's R depends
+on it. The worst loss therefore raises the raw count to 8 at most: with W
+above every ``THRESHOLD_i`` of rows 0 to 7, R = min(max(8, ``REPAIR_MIN``),
+``REPAIR_MAX``, 8).
+
+The MAC must advertise at least 64 (8 + 1) + L = 576 + L credits, where L is
+the credit loop of `Credits`_, MAC included. With fewer than 576 a window at
+R = 8 can wait for ever, as described there, and with fewer than 576 + L the
+port can lose cycles. At R = 8 a window holds 2,048 source beats of 2,560, so
+one beat a cycle at 1.0 GHz carries 409.6 Gbit/s of source data.
