@@ -38,9 +38,10 @@ IRRAWADDY_FEC_FINAL_SCRIPT = flow/irrawaddy_fec_3_0/final.tcl
 IRRAWADDY_FEC_EXTRACTED_FILES = flow/irrawaddy_fec_3_0/extracted.tcl
 
 # A delay stage in front of the top's leaves moves their mean by about 31 ps
-# at SS and 16 ps at FF. Three stages leave the top's registers 17 ps ahead
-# of the slices' at SS and level with them at FF, where a fourth made them
-# 16 ps late at FF and cost the inputs' hold in flat timing.
+# at SS and 16 ps at FF on the tree stage's estimate. With three stages the
+# routed layout's port clocks put the slices' registers 22 to 25 ps ahead of
+# the top's at SS and 15 to 18 ps at FF. Four put the top's registers about
+# 16 ps after the slices' at FF and cost the inputs' hold in flat timing.
 IRRAWADDY_FEC_CTS_SETTINGS := $(subst CLOCK_BALANCE=5,CLOCK_BALANCE=20,$(IRRAWADDY_FEC_CTS_SETTINGS))
 
 # Routing the repair's buffers moves the east port's registers' clock by up
