@@ -1,6 +1,5 @@
 FEC_SLICE_BUILD ?= $(BUILD)/fec_slice
 FEC_SLICE_FLOW = flow/fec_slice
-FEC_SLICE_FLOORPLAN_SCRIPT ?= $(FEC_SLICE_FLOW)/floorplan.tcl
 FEC_SLICE_SDC ?= constraints/fec_slice/flow.sdc
 FEC_SLICE_FUNC_SDC ?= constraints/fec_slice/func.sdc
 FEC_SLICE_SYNTH_SDC ?= $(FEC_SLICE_SDC)
@@ -183,12 +182,12 @@ $(FEC_SLICE_BUILD)/01_synth.v: $(FEC_SLICE_BUILD)/01_synth.inputs
 
 # 02 floorplan, scan flops
 $(FEC_SLICE_BUILD)/02_floorplan.inputs: $(FEC_SLICE_BUILD)/01_synth.v $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOORPLAN_SCRIPT) $(FEC_SLICE_SDC) fec_slice-force
+  $(FEC_SLICE_FLOW)/floorplan.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS))
 
 $(FEC_SLICE_BUILD)/02_floorplan.odb: $(FEC_SLICE_BUILD)/02_floorplan.inputs
 	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) \
-	  NETLIST=$(FEC_SLICE_BUILD)/01_synth.v OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),02_floorplan,$(PNR) $(FEC_SLICE_FLOORPLAN_SCRIPT))
+	  NETLIST=$(FEC_SLICE_BUILD)/01_synth.v OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),02_floorplan,$(PNR) $(FEC_SLICE_FLOW)/floorplan.tcl)
 
 # 03 power grid
 $(FEC_SLICE_BUILD)/03_pdn.inputs: $(FEC_SLICE_BUILD)/02_floorplan.odb $(FEC_SLICE_FLOW)/load.tcl \

@@ -70,3 +70,12 @@ fec_slice_4_0-cts fec_slice_4_0-grt fec_slice_4_0-views fec_slice_4_0-equivalenc
 .PHONY: irrawaddy_fec_4_0 irrawaddy_fec_4_0-synth irrawaddy_fec_4_0-place-check irrawaddy_fec_4_0-place
 irrawaddy_fec_4_0 irrawaddy_fec_4_0-synth irrawaddy_fec_4_0-place-check irrawaddy_fec_4_0-place: eco-4-0-sources
 	$(RELEASE_4_0) $(subst irrawaddy_fec_4_0,irrawaddy_fec,$@)
+
+# Sign-off's frozen check reads release 2.1's routed top with release 4.0's
+# slice abstract, which lacks the ten-row slice's pins, so it reads the top
+# without its slices.
+.PHONY: irrawaddy_fec_2_1-without-slices
+irrawaddy_fec_2_1-without-slices: $(BUILD)/irrawaddy_fec_2_1/final_without_slices.def
+
+$(BUILD)/irrawaddy_fec_2_1/final_without_slices.def: $(BUILD)/irrawaddy_fec_2_1/final.odb scripts/def_without_instances.py
+	python3 scripts/def_without_instances.py --def $(BUILD)/irrawaddy_fec_2_1/final.def --master fec_slice --output $@
