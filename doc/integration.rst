@@ -301,3 +301,47 @@ holds a group's inputs ``spare_COLUMN_ROW_tie``. The spare flops lengthen the
 scan chains to at most 395 flops. The slice's three chains end in 16, 8 and 12
 spare flops, and the top's spare flops sit within its chains, so the tester's
 patterns for release 2.0 must be generated from its own netlists.
+
+Eight-row part, release 4.0
+---------------------------
+
+Release 4.0 is a block of 440.640 x 146.880 um with eight repair rows a slice
+(``N_ROWS`` = 8, 64 SRAM macros), at 1.0 GHz. Its ports, their edges, layers
+and timing, and the order of the pins along each edge are release 2.1's, so
+the chip's buses keep their order, but the pins stand at new places, since
+the die is 40.500 um narrower and 13.500 um lower. What the part does
+differently at its ports is in the document *Interface*, section *Eight-row
+part*. ``make handoff-4-0`` builds its views in ``build/handoff_4_0``, with
+the files of the table above and the 1.0 GHz constraints. The partition is
+91.422 x 65.340 um, with 81-bit ``in_ctrl`` and ``out_ctrl`` buses.
+
+==============================  =====  ========================  ========================
+pins                            edge   release 2.1 (um)          release 4.0 (um)
+==============================  =====  ========================  ========================
+``mb_data[255:0]``              west   y 86.364 to 158.172       y 79.596 to 144.684
+``mb_desc``, ``mb_valid``,      west   y 74.412 to 86.124        y 67.692 to 79.404
+``mb_ready``, ``clk``,
+``rst_n``
+``mb_data[511:256]``            west   y 2.364 to 74.172         y 2.412 to 67.500
+``lr_valid``, ``lr_data``       north  x 2.268 to 20.796         x 2.316 to 22.716
+``tx_data[255:0]``              east   y 86.364 to 158.172       y 79.596 to 144.684
+``tx_desc``, ``tx_valid``,      east   y 74.412 to 86.124        y 67.692 to 79.404
+``tx_credit``
+``tx_data[511:256]``            east   y 2.364 to 74.172         y 2.412 to 67.500
+``scan_en``, ``scan_in``,       south  x 2.556 to 366.156        x 2.604 to 336.252
+``scan_out``
+==============================  =====  ========================  ========================
+
+The clock enters on the west edge at the spine, as before. On the routed
+layout the slices' register mean lies 9.0 to 10.7 ps after the top's at SS
+and 1.3 to 3.3 ps after it at FF (run 50 and its own checks), and the clock
+slew at the register pins is at most 52.6 ps at TT.
+
+The grid is release 2.0's, and the bumps follow the new die:
+``signoff/irrawaddy_fec_4_0_bumps.toml`` lists their places
+(``make bumps-4-0`` writes it from the power-grid stage). The workload takes
+362 mW at TT, and the static drop is 1.18 % on VDD and 1.40 % on VSS at the
+top and 0.48 % on VDD and 0.46 % on VSS in a slice, estimates as before.
+
+The MAC must advertise at least 64 (8 + 1) + L = 576 + L credits, 590 for a
+MAC that returns a credit one cycle after it takes a beat (L = 14).

@@ -1171,3 +1171,262 @@ stages on extracted wires             SDC read again after the parasitics
 last stage, ``09_flat_hold``          inputs' hold against flat timing's reference,
                                       LVT and SLVT buffers made RVT where no buffer fits
 ====================================  ===============================================
+
+Release 4.0
+-----------
+
+Release 4.0 is the eight-row part: release 2.1's function with ``N_ROWS`` =
+8, eight ``fakeregfile_64x64`` macros a slice and 64 in the block, at
+1.0 GHz, in an outline of its own. It serves a port whose paths need at most
+eight repair packets a window. Its top has release 2.1's ports, and keeps the
+order of release 2.1's pins on each edge, so that the integration keeps its
+buses in the same order. The pins' positions follow the new outline. Every
+target is the 1.0 GHz grade's. Releases 1.0 to 3.0 build as before, with
+their stage hashes.
+
+The part
+~~~~~~~~
+
+At R up to 8 a window holds at most 2,048 source beats and 512 repair beats,
+so one beat a cycle at 1.0 GHz carries 2,048 / 2,560 x 512 = 409.6 Gbit/s of
+source data at every repair count that the part supports. The row count is
+set by one patch to the package (``eco/07_eight_rows_rtl.patch``), on top of
+release 2.1's patches. The model gets a patch of its own
+(``eco/08_eight_rows_model.patch``), since it fixed the part's row count at
+ten: it keeps the code's ten rows for the committed vectors, whose window of
+ten rows the bench compares up to ``N_ROWS``, and limits a window of the part
+to eight. No other RTL changes. With eight rows the control bundle that
+passes through the slices is 81 bits wide instead of 97, and the coefficient
+broadcast 64 bits instead of 80. The slice synthesizes to 10,075 cells
+(12,467 at ten rows) and the top to 7,605 (7,947). What the part does
+differently at its ports is in the interface's section *Eight-row part*,
+and ``tests/eight_rows_tb.sv`` shows each item (``make eight-rows-sim``).
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The floorplan equations of section *Floorplan*, solved at eight rows by the
+slice's floorplan stage, give this outline:
+
+==============================  ==============================================
+item                            eight rows
+==============================  ==============================================
+cells as placed                 1,482.2 um2 (synthesized 1,387.2, scan flops
+                                72.5, a tie cell a load 22.4)
+logic at 53 %                   2,796.6 um2
+macro pairs and keep-outs       two pairs north, one south-west, one
+                                south-east, 1,587.8 um2 for each band
+slice                           91.422 x 65.340 um (5,973.5 um2), 242 rows
+start utilization               53.0 % of 2,798.0 um2 outside the bands
+die                             440.640 x 146.880 um (64,721 um2), 3.0000:1
+==============================  ==============================================
+
+The ten-row slice has three pairs in its north band, and its south pairs lie
+under the ends of that band, so the bands overlap over most of the width and
+the logic between them needs its own strip of about 14 um. At eight rows the
+same rule (the larger half of the pairs north and centred, the rest at the
+two ends of the south edge) puts two pairs in each band, and the bands
+interlock: the north pairs stand over the gap between the south pairs, and
+the bands overlap over only 9 um at each side, where 7.1 um separate their
+keep-outs. The macros then take the height of two bands alone (65.3 um
+against 72.1 um), and the logic forms an H: the two north corners above the
+south pairs, the middle of the south edge between them, and the strip that
+joins them.
+
+The arrangement follows the data flow:
+
+* The lanes enter on the west edge and leave on the east edge at equal
+  heights, over the height above the south pairs (29.6 to 64.8 um). The
+  registers of the lanes that only pass a slice stand along the way at those
+  heights (x 0.6 to 89.1 um, y 28.6 to 64.8 um), and their wires cross the
+  north band on M6.
+* Each pair's pin sides face its shared channel, and every channel opens
+  onto logic without a macro across it: the north channels (27.7 to 37.2 um
+  and 54.1 to 63.6 um) onto the middle of the south edge, which spans 27.3
+  to 64.1 um, and the south channels (8.4 to 17.9 um and 73.5 to 83.0 um)
+  onto the north corners, which end at 18.3 um and start at 73.0 um.
+* The multiplier cones run from lane 0's input registers and the
+  coefficients, which the placer keeps west of the middle (means at x 21.7
+  and 34.7 um), to each row's product registers beside its macro: rows 0 and
+  4 in the north-west corner, rows 1, 5 and 6 in the middle of the south
+  edge, rows 3 and 7 at the north-east corner and the east end of the strip,
+  and row 2 across the strip in the middle.
+* The SRAM clock branch reaches the clock pins at the far end of each
+  channel, near the north edge for the north pairs and near the south edge
+  for the south pairs, as at ten rows. ``clk``, ``rst_n`` and the scan ports
+  lie on the south edge between the south pairs, which face the spine.
+
+Two other arrangements were sized and not built. One band of four pairs
+needs 107.1 um of width, and the top's 3:1 then asks a slice of 107.1 x
+75.6 um (8,100 um2, against the limit of 6,300 um2). Three pairs north and
+one south is the ten-row arrangement with one pair less, and needs its
+strip again (about 72 um of height).
+
+The arrangement was judged at placement on the picture
+(``doc/images/fec_slice_4_0_place.png``) and at global route on the
+congestion report. With 10 % of every layer kept for the detailed router, as
+at ten rows, global routing overflowed by one track at three gcells over the
+east end of the north band (x 71.3 um, y 40 to 47 um), where M6 alone carries
+wires west to east into the north-east corner. With 5 % kept back it routed
+without overflow, and detailed routing ended with no violation.
+
+The top is derived from the slice as placed: two rows of four slices facing
+the spine, column channels of 11.970 um, a spine of 11.880 um, margins of
+2.160 um, an east region of 12.018 um, and a west region of 27.024 um, which
+takes the width left by the 3:1. The west region is 146.880 um high against
+160.380 um at ten rows, and wider, so it holds the top's logic and ports at
+the same density:
+
+======================  =====================  =====================
+west region             release 2.0 / 2.1      release 4.0
+======================  =====================  =====================
+size                    25.104 x 160.380 um    27.024 x 146.880 um
+cells after placement   1,077.3 um2, 26.8 %    1,052.3 um2, 26.5 %
+cells when routed       1,245.1 um2, 30.9 %    1,211.6 um2, 30.5 %
+======================  =====================  =====================
+
+The slice's edge pins lie on one residue of the M4 and M6 pitches, so one set
+of pin positions lands on the top's tracks in the upright north row and the
+mirrored south row alike, and the near and the far instances of a chain
+join by straight wires across the column channels (the top's floorplan check:
+2,732 pins of each row on the top's tracks).
+
+Budgets and repair
+~~~~~~~~~~~~~~~~~~
+
+The partition budgets are those of section *Partition budgets*, at 600 ps
+for the slice's inputs and outputs and 25 ps of minimum input delay, since
+the slice's stages and the top's stations are unchanged. The repair after the
+tree and after global routing works with a setup margin of 20 ps and a hold
+margin of 10 ps in the slice, and 20 ps and 8 ps at the top, release 2.0's
+settings. The slice's worst setup path at SS at each stage:
+
+=====================  ==========  ==================================================
+stage                  slack       worst path
+=====================  ==========  ==================================================
+placement, ideal tree  +68.2 ps    ``s1_coefficients[36]`` to ``out_ctrl[53]``
+clock tree, repaired   +40.1 ps    (the stage's report names no path)
+global route, repaired +49.6 ps    to ``out_ctrl[72]``
+detailed route         +63.0 ps    to ``out_ctrl[72]``
+sign-off               +83.4 ps    ``s1_lanes[31]`` to ``g_row[1].s2_product[26]``
+=====================  ==========  ==================================================
+
+The flow's view of an output counts the 600 ps budget from an ideal
+reference, so its worst are outputs; sign-off's is a multiplier path, at
++83.4 ps, with the outputs at +90.1 ps. The repair did not trade the
+multiplier paths for area as it did in release 2.0 (+71.1 ps there).
+
+Clock balance
+~~~~~~~~~~~~~
+
+The top's tree balances the mean arrival at the slices' registers, from
+their timing views (199 ps at SS and 107 ps at FF), against the top's own,
+with delay stages in front of the top's leaves until the two lie within
+5 ps at SS, release 2.0's setting. The first stage, a BUFx4, left the slices
+25.7 ps after the top by the stage's estimate, and the second, a BUFx12, 1.2
+ps before it, so the step is about 27 ps at SS. On the routed layout, read
+from sign-off's parasitics (``make release-4-0-checks``, port clocks), the
+slices' registers come after the top's:
+
+======  ==================  ==============  ==================
+corner  tree stage          routed          estimate's error
+======  ==================  ==============  ==================
+SS      slices -1.3 ps      +9.0 to +10.7   about 11 ps
+FF      slices -2.7 ps      +1.3 to +3.3    about 5 ps
+======  ==================  ==============  ==================
+
+The error is a quarter of release 3.0's (40 ps at SS), whose slice tree was
+longer (577 ps at SS), and the means lie within one step at both corners.
+Flat timing therefore needs no stage of its own: its reference lies within
+about 11 ps of the top's, and flat hold at FF is +7 ps (the message-buffer
+inputs) and flat setup at SS +79 ps (the slices' multiplier paths).
+
+Results
+~~~~~~~
+
+=============================  =======================  =======================
+figure                         release 2.1              release 4.0
+=============================  =======================  =======================
+repair rows, macros            10 a slice, 80           8 a slice, 64
+cells, slice (synthesis)       12,467                   10,075
+cells, top (synthesis)         7,947                    7,605
+standard cells placed,         15,774 and 15,232        12,916 and 15,039
+slice and top
+slice outline                  102.006 x 72.090 um,     91.422 x 65.340 um,
+                               7,354 um2                5,974 um2 (goal 6,300)
+die                            481.140 x 160.380 um,    440.640 x 146.880 um,
+                               77,165 um2               64,721 um2 (goal 68,000)
+setup at SS, slice             +71.1 ps                 +83.4 ps
+setup at SS, top               +58.7 ps                 +85.0 ps
+setup at SS, flat              +59 ps                   +79 ps
+hold at FF, slice              +11.6 ps                 +12.1 ps
+hold at FF, top                +2.8 ps                  +5.4 ps
+hold at FF, flat               +4 ps                    +7 ps
+SLVT share                     3.1 % (slice 2.6 %,      1.4 % (slice 0.8 %,
+                               top 6.9 %)               top 5.8 %)
+hold buffers at the top        660                      606
+spares                         270 and 510              210 and 675
+slice leakage at TT            1.30 mW                  1.04 mW
+top leakage at TT, own cells   0.022 mW                 0.020 mW
+slice power at TT              45.6 mW                  44.2 mW
+top power at TT                373.3 mW                 362.4 mW
+IR drop, slice                 VDD 0.45 %, VSS 0.43 %   VDD 0.48 %, VSS 0.46 %
+IR drop, top                   VDD 1.32 %, VSS 1.23 %   VDD 1.18 %, VSS 1.40 %
+=============================  =======================  =======================
+
+Release 4.0's figures come from the sign-off runs 49 and 50 and the own checks
+on their layouts (record runs/014). Power falls little, since the workload
+sends its windows at R = 8 on both parts and the clocks of idle macros are
+gated: 35.7 mW of the slice's 44.2 mW is in its eight macros. The top's VSS
+drop rises to 1.40 %, at ``u_slice_s1``, and stays within the 2.0 % share;
+the difference from VDD (1.18 %) was not analysed. Setup at the top rose to
++85.0 ps, on the loss estimator's update as in release 2.0 (+73.9 ps there);
+the paths behind the rise were not traced one by one. The Vt mix fell
+because the slice's repair needed few SLVT cells at eight rows.
+
+Shared scripts
+~~~~~~~~~~~~~~
+
+Release 4.0 runs the stage rules of releases 1.0 to 3.0 with release 2.0's
+settings, through ``make RELEASE=4.0`` (``flow/release_4_0.mk``). What
+differs is written there once:
+
+====================================  ===============================================
+item                                  release 4.0
+====================================  ===============================================
+sources                               release 2.1's patches and ``eco/07``, ``eco/08``,
+                                      applied to a copy in ``build/eco_4_0``
+slice package                         the patched ``fec_pkg``, so the slice synthesizes
+                                      at eight rows
+slice global-route reserve            5 % of every layer (10 % before)
+top power estimate                    eight macros a slice (43.2 mW)
+stages on extracted wires             release 3.0's, SDC read again after the parasitics
+constraints, clock balance,           release 2.0's (1.0 GHz files, 5 ps, hold margin
+hold repair                           8 ps); no last hold stage
+bumps                                 ``signoff/irrawaddy_fec_4_0_bumps.toml``
+====================================  ===============================================
+
+Release 2.1 now names its six patches instead of every file of ``eco/``, so
+that its sources, and with them every stage hash of releases 2.1 and 3.0,
+stay as they were when ``eco/07`` and ``eco/08`` were added; ``make`` of
+releases 1.0 to 3.0 found no stage whose inputs changed. Sign-off's
+``frozen`` check reads release 2.1's routed top with the eight-row slice's
+abstract, which lacks the ten-row slice's pins, so it reads a copy of that
+top without its slices (``make irrawaddy_fec_2_1-without-slices``); ports
+and pin order are the items held.
+
+Release 3.0's hand-off constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's SDC files source the 1.0 GHz files and define ``clk`` again at
+909 ps, and tools differ in what a redefinition keeps. The hand-off now
+carries files with one definition of each clock, the grade's period in place
+of the sourced definition (``scripts/handoff_sdc.py``, in
+``build/handoff_sdc_3_0``); the layouts, the flow's constraints and the stage
+hashes of release 3.0 are unchanged. ``make handoff-3-0-sdc-check`` times
+release 3.0's routed top in sessions of their own with the sign-off SDC and
+with the hand-off file, in both modes at SS and FF, and the reports agree to
+the last digit (func at SS: setup +46.6 ps, hold +29.8 ps, 9,063 endpoints;
+sign-off's run 43 read +46.5 ps). ``make handoff-3-0-sdc-check-fails`` finds
+``clk`` defined twice in the four in-line flow and func files that the
+hand-off carried before; the shift files define it once.

@@ -35,6 +35,18 @@ fec_slice_3_0,setup_slack_ns,0.055761
 fec_slice_3_0,synth_cells,12522
 fec_slice_3_0,timed_endpoints,8165
 fec_slice_3_0,wire_length_um,133989
+fec_slice_4_0,cell_area_um2,1691.09
+fec_slice_4_0,core_area_um2,5973.51
+fec_slice_4_0,die_area_um2,5973.51
+fec_slice_4_0,excepted_endpoints,0
+fec_slice_4_0,exceptions,1
+fec_slice_4_0,hold_slack_ns,0.01211
+fec_slice_4_0,period_ns,1
+fec_slice_4_0,power_mw,44.2336
+fec_slice_4_0,setup_slack_ns,0.083358
+fec_slice_4_0,synth_cells,10075
+fec_slice_4_0,timed_endpoints,7059
+fec_slice_4_0,wire_length_um,117700
 irrawaddy_fec,bench_drain_gap_cycles,0
 irrawaddy_fec,bench_passthrough_cycles,10
 irrawaddy_fec,bench_repair_start_cycles,1
@@ -100,6 +112,23 @@ irrawaddy_fec_3_0,setup_slack_ns,0.046491
 irrawaddy_fec_3_0,synth_cells,7857
 irrawaddy_fec_3_0,timed_endpoints,20972
 irrawaddy_fec_3_0,wire_length_um,171415
+irrawaddy_fec_4_0,bench_drain_gap_cycles,0
+irrawaddy_fec_4_0,bench_passthrough_cycles,10
+irrawaddy_fec_4_0,bench_repair_start_cycles,1
+irrawaddy_fec_4_0,bench_tx_gbps,512
+irrawaddy_fec_4_0,cell_area_um2,2025.03
+irrawaddy_fec_4_0,core_area_um2,62509.7
+irrawaddy_fec_4_0,die_area_um2,64721.2
+irrawaddy_fec_4_0,excepted_endpoints,0
+irrawaddy_fec_4_0,exceptions,1
+irrawaddy_fec_4_0,hold_slack_ns,0.005418
+irrawaddy_fec_4_0,period_ns,1
+irrawaddy_fec_4_0,power_mw,362.413
+irrawaddy_fec_4_0,setup_slack_ns,0.085031
+irrawaddy_fec_4_0,source_gbps_at_eight_rows,409.6
+irrawaddy_fec_4_0,synth_cells,7605
+irrawaddy_fec_4_0,timed_endpoints,20512
+irrawaddy_fec_4_0,wire_length_um,164558
 irrawaddy_fec_eco,bench_drain_gap_cycles,0
 irrawaddy_fec_eco,bench_passthrough_cycles,10
 irrawaddy_fec_eco,bench_repair_start_cycles,1
