@@ -25,7 +25,8 @@ The floorplan stage, unchanged, solved the outline at eight rows:
 
 The placement picture (``doc/images/fec_slice_4_0_place.png``) shows the
 two bands interlocked and the logic in an H. Run 46 stopped at global route,
-which overflowed by one track at three gcells, all at x 71.25 to 71.82 um
+which overflowed by one track at three gcells (setup +32.4 ps and hold
++8.4 ps after its repair), all at x 71.25 to 71.82 um
 over the east macro of the second north pair, where only M6 carries
 horizontal wires:
 

@@ -54,7 +54,18 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 43     top 3.0, clean      sign-off        +46.5      0       +9.9       0         0      2,056        013_release_3_0
 44     slice 3.0, release  sign-off        +55.8      0       +9.3       0         0      2,046        013_release_3_0
 45     top 3.0, release    sign-off        +46.5      0       +9.9       0         0      2,056        013_release_3_0
+46     slice 4.0           global route    +32.4      0       +8.4       3                             014_release_4_0
+47     slice 4.0           sign-off        +83.4      0       +12.1      0         0      1,691        014_release_4_0
+48     top 4.0             sign-off        +85.0      0       +5.4       0         0      2,025        014_release_4_0
+49     slice 4.0           sign-off        +83.4      0       +12.1      0         0      1,691        014_release_4_0
+50     top 4.0             sign-off        +85.0      0       +5.4       0         0      2,025        014_release_4_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+
+Runs 46 to 50 are release 4.0's, the eight-row part, in the working build.
+Run 46 stopped at global route on three gcells one track short and was not
+kept; run 47 failed only ``record`` and run 48 failed ``frozen``, ``levels``
+and ``record`` (see the record); runs 49 and 50 are the same layouts, signed
+off and recorded.
 
 Runs 37 to 41 are release 3.0's, new layouts of both levels at 909 ps
 (*Plan*, *Release 3.0*). Run 37 failed only ``record`` and run 39 recorded

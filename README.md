@@ -46,6 +46,16 @@ release 2.0's pins and floorplans, and the top's flow now reads its
 constraints after the extracted parasitics, as sign-off does. Releases 1.0,
 1.1, 2.0 and 2.1 still build unchanged, with unchanged stage hashes.
 
+Release 4.0 is the eight-row part: release 2.1's function with `N_ROWS` =
+8, eight SRAM macros a slice and 64 in the block, at 1.0 GHz, for a port
+whose paths need at most eight repair packets a window (at R = 8 a window is
+2,048 source beats of 2,560, 409.6 Gbit/s of source data). One patch sets
+the row count and one the model's. The top keeps release 2.1's ports and
+the order of its pins on each edge, in an outline of its own: a slice of
+91.4 x 65.3 um, whose two macro bands interlock, and a die of 440.6 x
+146.9 um. Releases 1.0 to 3.0 still build unchanged, with unchanged stage
+hashes, and release 3.0's hand-off constraints now define each clock once.
+
 ![Routed top level, release 2.0](doc/images/irrawaddy_fec_2_0_final.png)
 
 Release 2.0's routed top, 481.1 x 160.4 um: the west region with the ports
@@ -63,8 +73,12 @@ looks the same at this scale; its used spare gates are the shaded boxes in
 [this picture](doc/images/irrawaddy_fec_2_1_patch.png) of the same area
 (`make irrawaddy_fec_2_1-pictures`). Release 3.0's routed
 [top](doc/images/irrawaddy_fec_3_0_final.png) and
-[slice](doc/images/fec_slice_3_0_final.png) have the same floorplans. The
-pictures are drawn by the flows' picture stages and copied here by hand.
+[slice](doc/images/fec_slice_3_0_final.png) have the same floorplans.
+Release 4.0's routed [top](doc/images/irrawaddy_fec_4_0_final.png) and
+[slice](doc/images/fec_slice_4_0_final.png) (placed
+[here](doc/images/fec_slice_4_0_place.png)) have two pairs in each of the
+slice's bands. The pictures are drawn by the flows' picture stages and
+copied here by hand.
 
 ## Targets and results
 
@@ -87,31 +101,56 @@ unchanged; release 1.1's come from runs 21 to 25
 from its clean build, runs 35 and 36, and its own checks
 ([runs/012_release_2_1.rst](runs/012_release_2_1.rst)).
 
-| target | requirement | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 3.0 | source |
-|---|---|---|---|---|---|---|---|
-| clock, setup at SS | 1.0 GHz (release 3.0: 1.1 GHz, 909 ps), 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | top +58.7 ps, flat +59 ps | slice +55.8 ps, top +46.5 ps, flat +49 ps at 909 ps (1.1 GHz) | sign-off `slack`, `make checks` |
-| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | top +2.8 ps, flat +4 ps | slice +9.3 ps, top +9.9 ps, flat +2 ps | sign-off `slack`, `make checks` |
-| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | same | same | sign-off `slack` |
-| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | sign-off `sdc` |
-| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | sign-off `sdc` |
-| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | 3.1 % (top 6.9 %), unchanged | 5.8 % (slice 5.7 %, top 7.1 %) | `make vt-mix` |
-| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | unchanged | 53.0 % by the own check (setting 52.85 % for release 2.0's outline) | floorplan stage, `make utilization` |
-| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | unchanged | unchanged | `make utilization`, top floorplan check |
-| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
-| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | release 2.0's slice | release 2.0's, held by `frozen` | sign-off `goals` |
-| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | pins and order unchanged | pins, order, direction and use equal to release 2.0's at both levels | `make checks`, sign-off `frozen`, `make handoff` |
-| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | top M7 and M9; M1 to M4 and V1 to V3 changed | slice M6, top M7 and M9 | sign-off `routing` |
-| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.49 %, top 1.45 % (estimates) | sign-off `ir` |
-| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | 10 | 10 at 909 ps | bench, `make routed-latency` |
-| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
-| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 bits a cycle, 563 Gbit/s at 1.1 GHz | bench `workload` |
-| grade throughput | `grade_tx_gbps` at least 563 Gbit/s (release 3.0) | | | | | 563.3 Gbit/s | sign-off `goals` |
-| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | 0 cells added, removed, moved or resized (0), 21 nets rerouted (21) |  | sign-off `frozen`, `goals` |
-| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | 8 used, 502 left (3.4 %), farthest register 19.6 um | slice 270, top 585 (4.0 %), farthest register 16.7 um | placed-design checks of both levels |
-| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | 660 | 660 | `make release-2-0-hold-buffers`, `make release-3-0-hold-buffers` |
-| last-packet bit | `tx_desc[39]` on every beat of a window's last packet (release 2.1) | | | | on the RTL (bench, 12 runs) and the routed netlist (`last_packet`), proved equal to the patched RTL | on the RTL and the routed netlist at 909 ps, proved equal to the patched RTL | bench, `make release-2-1-routed-latency`, `make irrawaddy_fec_2_1-equivalence` |
+| target | requirement | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 3.0 | release 4.0 | source |
+|---|---|---|---|---|---|---|---|---|
+| clock, setup at SS | 1.0 GHz (release 3.0: 1.1 GHz, 909 ps), 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | top +58.7 ps, flat +59 ps | slice +55.8 ps, top +46.5 ps, flat +49 ps at 909 ps (1.1 GHz) | slice +83.4 ps, top +85.0 ps, flat +79 ps | sign-off `slack`, `make checks` |
+| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | top +2.8 ps, flat +4 ps | slice +9.3 ps, top +9.9 ps, flat +2 ps | slice +12.1 ps, top +5.4 ps, flat +7 ps | sign-off `slack`, `make checks` |
+| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | same | same | same | sign-off `slack` |
+| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | same SDC (1.0 GHz) | sign-off `sdc` |
+| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | same SDC (1.0 GHz) | sign-off `sdc` |
+| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | 3.1 % (top 6.9 %), unchanged | 5.8 % (slice 5.7 %, top 7.1 %) | 1.4 % (slice 0.8 %, top 5.8 %) | `make vt-mix` |
+| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | unchanged | 53.0 % by the own check (setting 52.85 % for release 2.0's outline) | 53.0 % by the floorplan script, 53.1 % by the own check | floorplan stage, `make utilization` |
+| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | unchanged | unchanged | columns 11.97 um, spine 11.88 um | `make utilization`, top floorplan check |
+| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | 440.6 x 146.9 um, 3.000:1, 64,721 um2 (goal 68,000) | sign-off `goals`, `frozen`, top floorplan check |
+| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | release 2.0's slice | release 2.0's, held by `frozen` | 91.4 x 65.3 um, 5,974 um2 (goal 6,300) | sign-off `goals` |
+| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | pins and order unchanged | pins, order, direction and use equal to release 2.0's at both levels | release 2.1's ports and pin order, held by `frozen`; new places | `make checks`, sign-off `frozen`, `make handoff` |
+| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | top M7 and M9; M1 to M4 and V1 to V3 changed | slice M6, top M7 and M9 | slice M6, top M7 and M9 | sign-off `routing` |
+| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.49 %, top 1.45 % (estimates) | slice 0.48 %, top 1.40 % (estimates) | sign-off `ir` |
+| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | 10 | 10 at 909 ps | 10 | bench, `make routed-latency` |
+| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
+| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 bits a cycle, 563 Gbit/s at 1.1 GHz | 512 Gbit/s, 409.6 Gbit/s of source data at R = 8 | bench `workload` |
+| grade throughput | `grade_tx_gbps` at least 563 Gbit/s (release 3.0) | | | | | 563.3 Gbit/s | | sign-off `goals` |
+| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | 0 cells added, removed, moved or resized (0), 21 nets rerouted (21) |  | | sign-off `frozen`, `goals` |
+| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | 8 used, 502 left (3.4 %), farthest register 19.6 um | slice 270, top 585 (4.0 %), farthest register 16.7 um | slice 210 (1.7 %), top 675 (6.2 %), farthest register 20.0 and 18.3 um | placed-design checks of both levels |
+| eight-row source rate | `source_gbps_at_eight_rows` at least 400 Gbit/s (release 4.0) | | | | | | 409.6 Gbit/s | sign-off `goals` |
+| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | 660 | 660 | 606 | `make release-2-0-hold-buffers`, `make release-3-0-hold-buffers` |
+| last-packet bit | `tx_desc[39]` on every beat of a window's last packet (release 2.1) | | | | on the RTL (bench, 12 runs) and the routed netlist (`last_packet`), proved equal to the patched RTL | on the RTL and the routed netlist at 909 ps, proved equal to the patched RTL | on the RTL and the routed netlist, proved equal to the patched RTL | bench, `make release-2-1-routed-latency`, `make irrawaddy_fec_2_1-equivalence` |
 
 ## Status
+
+Release 4.0, the eight-row part, gave SIGNOFF PASS for `fec_slice_4_0` and
+`irrawaddy_fec_4_0` in the working build (runs 49 and 50, on the layouts of
+commit 916974a), with every own check passing on its layouts: flat timing in
+both modes at SS and FF (setup +79 ps, hold +7 ps), the port register
+clocks (the slices' means 9.0 to 10.7 ps after the top's at SS, 1.3 to 3.3
+ps at FF), clock slew in both modes at SS, TT and FF (clock pins at most
+52.6 ps at TT), both placed-design checks with the spares and the new
+outlines, the Vt mix (1.4 % SLVT), utilization and channels, 606 hold
+buffers, the scan shift through the slice's 3 chains and the top's 32, the
+four-state reset run, the latency checks on the routed netlists with
+`last_packet`, both routed levels' equivalence to the eight-row RTL, and the
+eight-row bench, which fails three of its five runs on the ten-row RTL. The
+bench catches 27 of 30 and 15 of 20 mutants in the slice and 27 of 30 and 19
+of 20 at the top. The clean build and the `--release` runs of release 4.0
+are not yet done.
+
+Weak or open in release 4.0: the slice keeps 5 % of each layer back for the
+detailed router, where ten rows kept 10 %, because the east end of the north
+band was one track short at three gcells; only one arrangement of the
+macros was laid out, the two others being sized on paper; the tree stage's
+estimate of the slices against the top is still about 11 ps short at SS;
+and the slice's three surviving mutants are power faults that no port shows
+(plan, *Release 4.0*; record runs/014_release_4_0.rst).
 
 Release 3.0 is commit 05651ae. A clean checkout of it with an empty build
 folder ran `make signoff` (exit 0, 4,278 s), which rebuilt releases 1.0,
@@ -244,10 +283,13 @@ the build folder.
 
 ## Hand-off views
 
-`make handoff` builds release 3.0's views into `build/handoff_3_0`, with
-the SDC of both levels at 909 ps (the 1.0 GHz files that they read put in
-line), and compares both abstracts with release 2.0's (size and every pin's
-shapes, direction and use). `make handoff-2-1` builds release 2.1's views
+`make handoff` builds release 3.0's and release 4.0's views. Release 3.0's
+go into `build/handoff_3_0`, with the SDC of both levels at 909 ps (the
+1.0 GHz files that they read put in line, with one definition of each
+clock), and both abstracts are compared with release 2.0's (size and every
+pin's shapes, direction and use). `make handoff-4-0` builds release 4.0's
+into `build/handoff_4_0`, with the 1.0 GHz SDC and its bus plan
+([doc/bus_plan_4_0.rst](doc/bus_plan_4_0.rst)). `make handoff-2-1` builds release 2.1's views
 into `build/handoff_2_1`, with release 2.0's slice, compares the top's abstract with release 2.0's (size and
 every pin shape), and adds `masks.txt`, the GDS layers that differ from
 release 2.0's top, which are the masks that a fab needs for release 2.1.
@@ -276,12 +318,12 @@ Releases 1.0 and 1.1 hand over the same slice views.
 | path | contents |
 |---|---|
 | `rtl/` | RTL of release 1.0, one module per file; `fec_pkg.sv` sets `N_ROWS` |
-| `eco/` | release 1.1's patches to the RTL, the reference model and the bench |
+| `eco/` | patches to the RTL, the reference model and the bench: release 1.1's (01 to 03), release 2.1's (04 to 06) and release 4.0's row count (07, 08) |
 | `models/` | simulation model of the SRAM macro |
 | `tb/`, `tests/` | top-level testbench, own benches, and the model's vectors in `tests/cases/` |
 | `model/` | Python reference model of the repair coding and decoder |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own); `*_3_0/` for the 1.1 GHz grade |
-| `flow/` | layout stages of both levels, as Tcl scripts and make rules; release 2.0's settings in `release_2_0.mk`, its spare stage `spares.tcl` and its changed top stages in `irrawaddy_fec_2_0/`; release 2.1's ECO in `release_2_1.mk` and `irrawaddy_fec_2_1/`; release 3.0's settings in `release_3_0.mk` and its top stages on extracted wires in `irrawaddy_fec_3_0/` |
+| `flow/` | layout stages of both levels, as Tcl scripts and make rules; release 2.0's settings in `release_2_0.mk`, its spare stage `spares.tcl` and its changed top stages in `irrawaddy_fec_2_0/`; release 2.1's ECO in `release_2_1.mk` and `irrawaddy_fec_2_1/`; release 3.0's settings in `release_3_0.mk` and its top stages on extracted wires in `irrawaddy_fec_3_0/`; release 4.0's settings in `release_4_0.mk` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, bump places and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
@@ -304,7 +346,7 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make model` | reference model self-check, and the vectors compared with the committed ones |
 | `make fec_slice` | slice from RTL to routed database, GDS and views |
 | `make irrawaddy_fec` | top from RTL to routed database and merged GDS |
-| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout; then release 2.0's two layouts, their sign-off and own checks; then release 2.1's ECO, its sign-off and own checks; then release 3.0's two layouts, their sign-off and own checks |
+| `make signoff` | both levels to GDS, the whole sign-off of the slice and then the top, and the project's own checks; then release 1.1's ECO, its sign-off and the own checks on its layout; then release 2.0's two layouts, their sign-off and own checks; then release 2.1's ECO, its sign-off and own checks; then release 3.0's two layouts, their sign-off and own checks; then release 4.0's two layouts, their sign-off and own checks |
 | `make fec_slice_2_0`, `make irrawaddy_fec_2_0` | release 2.0's slice and top, from the releases' own rules with `RELEASE=2.0` (`flow/release_2_0.mk`) |
 | `make release-2-0-own-checks` | the project's own checks on release 2.0's layouts |
 | `make spares-check-fails` | the placed-design checks of both levels on layouts without the spares of one region, which must fail |
@@ -320,6 +362,10 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make mapped-patch`, `make mapped-patch-check-fails` | release 2.1's mapped gates against the rule for every input, and a failing copy |
 | `make fec_slice_3_0`, `make irrawaddy_fec_3_0` | release 3.0's slice and top at 909 ps, from the releases' own rules with `RELEASE=3.0` (`flow/release_3_0.mk`) |
 | `make release-3-0-own-checks`, `make release-3-0-check-fails` | the project's own checks on release 3.0's layouts, and their failing copies |
+| `make fec_slice_4_0`, `make irrawaddy_fec_4_0` | release 4.0's slice and top at eight rows, from the releases' own rules with `RELEASE=4.0` (`flow/release_4_0.mk`) |
+| `make release-4-0-own-checks`, `make release-4-0-check-fails` | the project's own checks on release 4.0's layouts, with the eight-row bench, and its failing run on ten rows |
+| `make eight-rows-sim` | the bench of the eight-row items (`tests/eight_rows_tb.sv`) |
+| `make handoff-3-0-sdc-check`, `make handoff-3-0-sdc-check-fails` | release 3.0's hand-off SDC with one definition of each clock, timed against sign-off's, and the check's failure on the in-line copies |
 | `make path-classes` | setup at SS and hold at FF by path class, on release 2.0's, 2.1's and 3.0's layouts |
-| `make handoff`, `make handoff-2-1`, `make handoff-2-0`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of release 3.0 in `build/handoff_3_0`, of release 2.1 in `build/handoff_2_1`, of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
+| `make handoff`, `make handoff-4-0`, `make handoff-2-1`, `make handoff-2-0`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of releases 3.0 and 4.0 in `build/handoff_3_0` and `build/handoff_4_0`, of release 2.1 in `build/handoff_2_1`, of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
 | `bash .ci/run` | the CI run, which is the test command |
