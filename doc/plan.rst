@@ -1263,12 +1263,22 @@ one south is the ten-row arrangement with one pair less, and needs its
 strip again (about 72 um of height).
 
 The arrangement was judged at placement on the picture
-(``doc/images/fec_slice_4_0_place.png``) and at global route on the
-congestion report. With 10 % of every layer kept for the detailed router, as
-at ten rows, global routing overflowed by one track at three gcells over the
-east end of the north band (x 71.3 um, y 40 to 47 um), where M6 alone carries
-wires west to east into the north-east corner. With 5 % kept back it routed
-without overflow, and detailed routing ended with no violation.
+(``doc/images/fec_slice_4_0_place.png``) and at global route on the router's
+congestion report and a map of the routes' use of the tracks
+(``doc/images/fec_slice_4_0_congestion.png``, ``make
+fec_slice_4_0-congestion``). With 10 % of every layer kept for the detailed
+router, as at ten rows, global routing overflowed by one track at three
+gcells over the east end of the north band (x 71.3 um, y 40 to 47 um), where
+M6 alone carries wires west to east into the north-east corner. With 5 %
+kept back it routed without overflow, and detailed routing ended with no
+violation. The map shows where the tracks go: M6 over the north band is
+close to full, most of all over the band's two outer macros, which the
+pass-through lanes and the multiplier inputs cross, while the strip, the
+corners and the middle of the south edge use about half their tracks, and
+the outer macros of the south pairs, under no lane, carry almost nothing.
+The map counts each guide's crossings of gcell edges against the track grid,
+less the layers that the macros block, so it estimates the router's own
+count (29 gcells read over, where the router found none).
 
 The top is derived from the slice as placed: two rows of four slices facing
 the spine, column channels of 11.970 um, a spine of 11.880 um, margins of

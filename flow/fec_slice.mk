@@ -328,6 +328,15 @@ $(FEC_SLICE_BUILD)/final.png: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_FLOW)/pic
 	$(call fec_slice_run,$(FEC_SLICE_KIT) INPUT_DEF=$(FEC_SLICE_BUILD)/final.def IMAGE=$@,final_picture, \
 	  $(PICTURE) $(FEC_SLICE_FLOW)/picture.tcl)
 
+# use of the global routes' tracks, estimated from the guides
+$(FEC_SLICE_BUILD)/congestion.png: $(FEC_SLICE_BUILD)/07_global_route.odb scripts/congestion_map.py scripts/layout_reader.py
+	$(call fec_slice_run,,07_congestion,python3 scripts/congestion_map.py --def $(FEC_SLICE_BUILD)/07_global_route.def \
+	  --guides $(FEC_SLICE_BUILD)/07_global_route.guide --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(FEC_SLICE_MACRO_LEFS) \
+	  --horizontal M2 M4 M6 --vertical M3 M5 --macro-layers M1 M2 M3 M4 --adjustment $(FEC_SLICE_ROUTE_ADJUSTMENT) --image $@)
+
+.PHONY: fec_slice-congestion
+fec_slice-congestion: $(FEC_SLICE_BUILD)/congestion.png
+
 # 09 GDS
 $(FEC_SLICE_BUILD)/09_gds.inputs: $(FEC_SLICE_BUILD)/final.odb $(FEC_SLICE_FLOW)/stream.py fec_slice-force
 	$(call fec_slice_inputs,$(PYTHON_EXE) $(FEC_SLICE_KIT) $(FEC_SLICE_GDS_SETTINGS))

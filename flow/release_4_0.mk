@@ -62,9 +62,9 @@ IRRAWADDY_FEC_EXTRACTED_FILES = flow/irrawaddy_fec_3_0/extracted.tcl
 endif
 
 .PHONY: fec_slice_4_0 fec_slice_4_0-synth fec_slice_4_0-floorplan fec_slice_4_0-gpl fec_slice_4_0-place
-.PHONY: fec_slice_4_0-cts fec_slice_4_0-grt fec_slice_4_0-views fec_slice_4_0-equivalence
+.PHONY: fec_slice_4_0-cts fec_slice_4_0-grt fec_slice_4_0-views fec_slice_4_0-equivalence fec_slice_4_0-congestion
 fec_slice_4_0 fec_slice_4_0-synth fec_slice_4_0-floorplan fec_slice_4_0-gpl fec_slice_4_0-place \
-fec_slice_4_0-cts fec_slice_4_0-grt fec_slice_4_0-views fec_slice_4_0-equivalence: eco-4-0-sources
+fec_slice_4_0-cts fec_slice_4_0-grt fec_slice_4_0-views fec_slice_4_0-equivalence fec_slice_4_0-congestion: eco-4-0-sources
 	$(RELEASE_4_0) $(subst fec_slice_4_0,fec_slice,$@)
 
 .PHONY: irrawaddy_fec_4_0 irrawaddy_fec_4_0-synth irrawaddy_fec_4_0-place-check irrawaddy_fec_4_0-place
