@@ -35,8 +35,9 @@ RELEASE_4_0_CHECK_SETTINGS = CHECKS_BUILD=$(RELEASE_4_0_CHECKS_BUILD) CHECKS_SDC
 release-4-0-checks:
 	$(MAKE) -k checks $(RELEASE_4_0_CHECK_SETTINGS)
 
-# The slice's floorplan and scan targets, spares included, on its routed
-# layout. The placed layout's check runs in the flow.
+# The slice's floorplan and scan targets, spares and the new outline
+# included, on its placed layout as the flow checks it; the top's run on its
+# routed layout among the checks above.
 release-4-0-slice-floorplan: eco-4-0-sources
 	$(RELEASE_4_0) $(RELEASE_4_0_SLICE)/05_place.checked
 
