@@ -861,3 +861,166 @@ three findings changed it in substance (F5, F7, F15).
        read between two reads of the parasitics because a load set after
        them is timed wrongly until they are read again.
      - Record runs/013; ``make release-3-0-own-checks``.
+
+Release 4.0 review
+------------------
+
+The section *Release 4.0* of the plan was reviewed by a reviewer who had no
+part in it and got only the request for the eight-row part and that section.
+The reviewer worked through the slice's height against the macros, the pins
+of near and far instances in the new die, the top's logic in a lower west
+region, the coefficient broadcast and control width at eight rows,
+``REPAIR_MAX`` and threshold writes above row 7, the credit minimum, IR drop
+in a smaller grid, the spares' distance, and flat hold at FF with the clock
+balance as given. No finding changed a layout. Most asked for figures that
+the record held and the section did not, and the section now gives them;
+F3 and F10 changed what it claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - F1
+     - At eight rows an index sized from the row count is 3 bits, so a write
+       to ``THRESHOLD_8`` (0x18) or ``THRESHOLD_9`` (0x19) could land on row
+       0 or 1 if the decode took the low bits of the address, and
+       ``REPAIR_MAX`` of 9 to 15 could pass unclamped.
+     - serious
+     - None needed: the decoder compares the whole 8-bit address with 0x10 +
+       i for each row that exists, and the selector clamps R to
+       ``N_ROWS``. The section now reports the bench that shows both.
+     - ``make eight-rows-sim``: ``threshold_rows_8_9`` (writes to 0x18 and
+       0x19 change no R, at the worst loss with rows 0 to 7 at 0xFF R stays
+       0), ``repair_max`` (``REPAIR_MAX`` 8 to 15 give R = 8); both fail on
+       the ten-row RTL
+   * - F2
+     - The credit minimum and L are not given; a gate that used the written
+       ``REPAIR_MAX`` of 15 would ask 1,024 credits and stall at 576 + L.
+     - minor
+     - The interface's section *Eight-row part* gives 576 + L, and the
+       integration notes 590 for a MAC one cycle deep. The admission
+       counts the window's R, which is clamped.
+     - ``credit_minimum`` (576 + L = 592 with a MAC delay of 3: one beat a
+       cycle, no drain gap), ``credit_below_minimum`` (575 credits: the
+       last beat waits for ever), ``repair_max`` (``REPAIR_MAX`` = 15 gives
+       R = 8)
+   * - F3
+     - The routed means lie 9.0 to 10.7 ps apart at SS, outside the tree
+       stage's 5 ps, which a 27 ps step cannot reach; no step at FF is
+       given, and the text gave 1.2 ps where the table gave 1.3 ps.
+     - minor
+     - The section now says that the 5 ps hold for the stage's estimate,
+       that the routed means miss it by 4 to 6 ps at SS, and that the
+       stage prints no step at FF; 1.2 ps is the stage's first estimate
+       and 1.3 ps its figure after placing the tree.
+     - port clocks in ``make release-4-0-checks`` (SS, TT, FF); flat timing
+       at FF (+7 ps)
+   * - F4
+     - The flow's power estimate of 43.2 mW a slice lies under the measured
+       44.2 mW, and the macro power's source is not stated.
+     - minor
+     - The 43.2 mW feed only the flow's own drop estimate at placement;
+       sign-off's IR takes each slice's power from its views. The section
+       now says that the macro power comes from the typical-only Liberty,
+       so power and IR are estimates.
+     - sign-off ``power`` and ``ir`` (runs 49, 50)
+   * - F5
+     - The die shrinks 16 % with 3 % less power, which predicts about
+       1.53 % on VDD, yet VDD reads 1.18 %; no bump count is given.
+     - minor
+     - The section now gives the bumps (120 on VDD and 110 on VSS, against
+       130 and 120). The difference between the rails was not analysed;
+       both stay within the 2.0 % share, and with the scaled figure the sum
+       with the slice's 0.48 % is 2.0 % of the 3 % limit.
+     - sign-off ``ir`` (run 50); open: the VDD and VSS currents were not
+       compared
+   * - F6
+     - The north corners lie up to 39 um from the middle of the slice, so
+       the 30 um spare rule needs spares in each; the top's spares rose 32 %
+       in less area.
+     - minor
+     - The spare stage puts a group in each grid square that holds a
+       register, and the placed-design checks hold every register within
+       30 um of each kind. The rise in count follows the squares that hold
+       registers and was not analysed further.
+     - placed-design checks of both levels: farthest register 20.0 um from
+       a spare in the slice, 18.3 um at the top
+   * - F7
+     - The coefficient broadcast seems to be inside the 81-bit bundle, but
+       the section lists both widths side by side.
+     - minor
+     - The section now says that the bundle holds 17 bits of beat control
+       and the 64-bit broadcast.
+     - slice floorplan check (674 lane and control pins), bus plan
+   * - F8
+     - The 53 % counts the four channels as keep-out; if cells may stand
+       there, the start utilization is 38 %.
+     - minor
+     - The channels carry a soft placement blockage and take only the
+       macros' pin cells; the section now says so. The definition is
+       release 1.0's, and the check uses the same denominator.
+     - ``make utilization`` (53.1 % over the logic rows outside the keep-outs
+       and the channels)
+   * - F9
+     - The height is the bands plus a gap, not the bands alone, and 7.1 um
+       is not a whole number of rows.
+     - minor
+     - The section now gives the bands (29.088 and 29.124 um) and the gap
+       (7.128 um, 26 rows and a part); the floorplan stage solves the
+       outline from the areas, not from a row count of the gap.
+     - floorplan stage log (record runs/014)
+   * - F10
+     - The reserve was halved on every layer to clear one M6 spot, and the
+       detailed route's result names no run.
+     - minor
+     - The section now says that the 5 % is a setting of release 4.0's
+       slice alone and names run 47 (52 violations after the first pass,
+       none at the end). The map shows M6 over the north band close to
+       full; a change in metal that crosses the band there has little room,
+       which is listed as a weakness.
+     - run 47; ``make fec_slice_4_0-congestion``
+   * - F11
+     - Flat figures name no mode, and a flat +7 ps is consistent with the
+       top's +5.4 ps only if the worst path is known.
+     - minor
+     - The section now gives both modes and the path: the top's worst hold
+       is ``mb_data[273]`` into the west port, +5.4 ps in sign-off and +7 ps
+       flat, where the reference is the mean over both levels, 1 to 2 ps
+       later at FF.
+     - ``make release-4-0-checks``: flat timing in both modes at SS and FF
+   * - F12
+     - Latency, ``last_packet``, the source rate, the benches, mutants,
+       scan, the reset run and equivalence have no figure.
+     - minor
+     - The section now has a table of them.
+     - ``make release-4-0-own-checks``, sign-off ``bench``, ``mutants``,
+       ``goals`` (runs 49, 50)
+   * - F13
+     - Top setup rose 26.3 ps over release 2.1 with the same logic and was
+       not traced.
+     - minor
+     - Release 2.1's worst was the drain-end comparison that its metal-only
+       patch loaded, which release 4.0 synthesizes anew; against release
+       2.0's new layout the worst path, the loss estimator's update, gained
+       11.1 ps. The paths behind the gain were not traced.
+     - sign-off ``slack`` (run 50); open: not traced
+   * - F14
+     - The slice's worst path at the clock-tree stage is not recorded.
+     - minor
+     - Added: ``s1_coefficients[0]`` to ``out_ctrl[17]``, from the stage's
+       database reported with the ``func`` SDC.
+     - the slice's report script on ``06_clock_tree.odb``
+   * - F15
+     - The hand-off check reads +46.6 ps against run 43's +46.5 ps, and
+       only one view is given.
+     - minor
+     - The section now gives all four views. The hand-off file and the
+       sign-off file give identical reports in the layout tool; the tool
+       and sign-off differ by up to 0.3 ps with either file, since they pick
+       different reference registers.
+     - ``make handoff-3-0-sdc-check``

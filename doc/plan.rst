@@ -1196,8 +1196,10 @@ release 2.1's patches. The model gets a patch of its own
 ten: it keeps the code's ten rows for the committed vectors, whose window of
 ten rows the bench compares up to ``N_ROWS``, and limits a window of the part
 to eight. No other RTL changes. With eight rows the control bundle that
-passes through the slices is 81 bits wide instead of 97, and the coefficient
-broadcast 64 bits instead of 80. The slice synthesizes to 10,075 cells
+passes through the slices (``in_ctrl`` and ``out_ctrl``) is 81 bits wide
+instead of 97: 17 bits of beat control and the coefficient broadcast of eight
+8-bit coefficients, 64 bits instead of 80. Each slice edge therefore carries
+256 lane bits and 81 control bits. The slice synthesizes to 10,075 cells
 (12,467 at ten rows) and the top to 7,605 (7,947). What the part does
 differently at its ports is in the interface's section *Eight-row part*,
 and ``tests/eight_rows_tb.sv`` shows each item (``make eight-rows-sim``).
@@ -1227,9 +1229,11 @@ the logic between them needs its own strip of about 14 um. At eight rows the
 same rule (the larger half of the pairs north and centred, the rest at the
 two ends of the south edge) puts two pairs in each band, and the bands
 interlock: the north pairs stand over the gap between the south pairs, and
-the bands overlap over only 9 um at each side, where 7.1 um separate their
-keep-outs. The macros then take the height of two bands alone (65.3 um
-against 72.1 um), and the logic forms an H: the two north corners above the
+the bands overlap over only 9 um at each side, where 7.128 um separate their
+keep-outs (26 rows and a part). The slice's height is the two bands, 29.088
+um in the south (the macros lifted 8 nm onto the M4 tracks) and 29.124 um in
+the north, and that gap: 65.340 um against 72.090 um at ten rows. The logic
+forms an H: the two north corners above the
 south pairs, the middle of the south edge between them, and the strip that
 joins them.
 
@@ -1256,9 +1260,15 @@ The arrangement follows the data flow:
   for the south pairs, as at ten rows. ``clk``, ``rst_n`` and the scan ports
   lie on the south edge between the south pairs, which face the spine.
 
+The start utilization is counted over the rows outside the pairs and
+their keep-outs, channels included, as since release 1.0: the channels
+carry a soft placement blockage and take only the cells that the macros'
+pins need (the write-mask tie cells, the SRAM clock gates and hold
+buffers), so they are not logic area.
+
 Two other arrangements were sized and not built. One band of four pairs
 needs 107.1 um of width, and the top's 3:1 then asks a slice of 107.1 x
-75.6 um (8,100 um2, against the limit of 6,300 um2). Three pairs north and
+75.8 um (8,120 um2, against the limit of 6,300 um2). Three pairs north and
 one south is the ten-row arrangement with one pair less, and needs its
 strip again (about 72 um of height).
 
@@ -1270,8 +1280,9 @@ fec_slice_4_0-congestion``). With 10 % of every layer kept for the detailed
 router, as at ten rows, global routing overflowed by one track at three
 gcells over the east end of the north band (x 71.3 um, y 40 to 47 um), where
 M6 alone carries wires west to east into the north-east corner. With 5 %
-kept back it routed without overflow, and detailed routing ended with no
-violation. The map shows where the tracks go: M6 over the north band is
+kept back, a setting of release 4.0's slice alone, it routed without
+overflow, and detailed routing went from 52 violations after its first pass
+to none (run 47). The map shows where the tracks go: M6 over the north band is
 close to full, most of all over the band's two outer macros, which the
 pass-through lanes and the multiplier inputs cross, while the strip, the
 corners and the middle of the south edge use about half their tracks, and
@@ -1315,7 +1326,8 @@ settings. The slice's worst setup path at SS at each stage:
 stage                  slack       worst path
 =====================  ==========  ==================================================
 placement, ideal tree  +68.2 ps    ``s1_coefficients[36]`` to ``out_ctrl[53]``
-clock tree, repaired   +40.1 ps    (the stage's report names no path)
+clock tree, repaired   +40.1 ps    ``s1_coefficients[0]`` to ``out_ctrl[17]`` (+38.9 ps
+                                   with the ``func`` SDC)
 global route, repaired +49.6 ps    to ``out_ctrl[72]``
 detailed route         +63.0 ps    to ``out_ctrl[72]``
 sign-off               +83.4 ps    ``s1_lanes[31]`` to ``g_row[1].s2_product[26]``
@@ -1332,9 +1344,11 @@ Clock balance
 The top's tree balances the mean arrival at the slices' registers, from
 their timing views (199 ps at SS and 107 ps at FF), against the top's own,
 with delay stages in front of the top's leaves until the two lie within
-5 ps at SS, release 2.0's setting. The first stage, a BUFx4, left the slices
-25.7 ps after the top by the stage's estimate, and the second, a BUFx12, 1.2
-ps before it, so the step is about 27 ps at SS. On the routed layout, read
+5 ps at SS by the stage's estimate, release 2.0's setting. The first stage,
+a BUFx4, left the slices 25.7 ps after the top by that estimate, and the
+second, a BUFx12, 1.2 ps before it (1.3 ps once the stage had placed and
+repaired the tree), so the step is about 27 ps at SS. The stage prints no
+step at FF. On the routed layout, read
 from sign-off's parasitics (``make release-4-0-checks``, port clocks), the
 slices' registers come after the top's:
 
@@ -1346,10 +1360,15 @@ FF      slices -2.7 ps      +1.3 to +3.3    about 5 ps
 ======  ==================  ==============  ==================
 
 The error is a quarter of release 3.0's (40 ps at SS), whose slice tree was
-longer (577 ps at SS), and the means lie within one step at both corners.
-Flat timing therefore needs no stage of its own: its reference lies within
-about 11 ps of the top's, and flat hold at FF is +7 ps (the message-buffer
-inputs) and flat setup at SS +79 ps (the slices' multiplier paths).
+longer (577 ps at SS). On the routed layout the means are 4 to 6 ps further
+apart at SS than the 5 ps that the stage balances to, which a step of 27 ps
+cannot mend, and within 3.3 ps at FF, where hold is judged. Flat timing
+therefore needs no stage of its own. In mode ``func`` flat hold at FF is
++7 ps, on the message-buffer inputs (``mb_data[273]`` into
+``u_west_port.beat_data[273]``, the top's own worst, +5.4 ps in sign-off,
+where the reference is the top's own mean, 1 to 2 ps earlier), and flat
+setup at SS +79 ps, on the slices' multiplier paths. In mode ``shift`` flat
+hold at FF is +7 ps on the same inputs and setup at SS +4,195 ps.
 
 Results
 ~~~~~~~
@@ -1384,14 +1403,43 @@ IR drop, slice                 VDD 0.45 %, VSS 0.43 %   VDD 0.48 %, VSS 0.46 %
 IR drop, top                   VDD 1.32 %, VSS 1.23 %   VDD 1.18 %, VSS 1.40 %
 =============================  =======================  =======================
 
+=======================================  =================================================
+check                                    release 4.0
+=======================================  =================================================
+locked bench, 12 runs on the patched     pass, in sign-off's ``bench`` (run 50)
+sources
+slice bench at eight rows, 5 runs        pass (run 49)
+eight-row bench, 5 runs                  pass; on release 2.1's ten rows ``repair_max``,
+                                         ``threshold_rows_8_9`` and ``worst_loss`` fail
+routed netlists, workload, windows,      pass-through 10 cycles, first repair beat 1 cycle
+``repair_tag`` and ``last_packet``       after the last source beat, no drain gap, 512
+                                         bits a cycle
+``source_gbps_at_eight_rows``            409.6 Gbit/s (goal at least 400)
+mutants                                  slice 27 of 30, 15 of 20 in control; top 27 of 30,
+                                         19 of 20 in control
+scan shift                               slice 3 chains, top 32 chains, no bit wrong
+four-state reset run                     no control output unknown after reset
+equivalence                              routed top (slices as boxes) and routed slice
+                                         equal to the eight-row RTL
+spares                                   every register within 30 um of each kind, the
+                                         farthest 20.0 um in the slice, 18.3 um at the top
+=======================================  =================================================
+
 Release 4.0's figures come from the sign-off runs 49 and 50 and the own checks
 on their layouts (record runs/014). Power falls little, since the workload
 sends its windows at R = 8 on both parts and the clocks of idle macros are
 gated: 35.7 mW of the slice's 44.2 mW is in its eight macros. The top's VSS
 drop rises to 1.40 %, at ``u_slice_s1``, and stays within the 2.0 % share;
-the difference from VDD (1.18 %) was not analysed. Setup at the top rose to
-+85.0 ps, on the loss estimator's update as in release 2.0 (+73.9 ps there);
-the paths behind the rise were not traced one by one. The Vt mix fell
+the difference from VDD (1.18 %) was not analysed. The new die has 120
+bumps on VDD and 110 on VSS, against 130 and 120. Sign-off's IR runs take
+each slice's power from its own views; the 43.2 mW a slice in the flow's
+settings serves only the flow's own drop estimate at placement. The macros'
+power comes from their typical-only Liberty, so power and IR are estimates,
+as in every release. Setup at the top rose to +85.0 ps, on the loss
+estimator's update, which was also release 2.0's worst (+73.9 ps). Release
+2.1's +58.7 ps was the drain-end comparison that its metal-only patch loaded,
+which release 4.0 synthesizes anew. The paths behind the rise were not
+traced one by one. The Vt mix fell
 because the slice's repair needed few SLVT cells at eight rows.
 
 Shared scripts
@@ -1435,8 +1483,20 @@ of the sourced definition (``scripts/handoff_sdc.py``, in
 ``build/handoff_sdc_3_0``); the layouts, the flow's constraints and the stage
 hashes of release 3.0 are unchanged. ``make handoff-3-0-sdc-check`` times
 release 3.0's routed top in sessions of their own with the sign-off SDC and
-with the hand-off file, in both modes at SS and FF, and the reports agree to
-the last digit (func at SS: setup +46.6 ps, hold +29.8 ps, 9,063 endpoints;
-sign-off's run 43 read +46.5 ps). ``make handoff-3-0-sdc-check-fails`` finds
+with the hand-off file, in both modes at SS and FF, and the two reports of
+each view are the same to the last digit:
+
+======  ======  ==========  =========  ==========================
+mode    corner  setup (ps)  hold (ps)  sign-off, run 43 (ps)
+======  ======  ==========  =========  ==========================
+func    SS      +46.599     +29.765    +46.491, +29.665
+func    FF      +186.946    +9.941     +186.934, +9.925
+shift   SS      +4,244.158  +29.765    +4,243.995
+shift   FF      +5,085.286  +9.941     +5,084.987
+======  ======  ==========  =========  ==========================
+
+The layout tool and sign-off differ by up to 0.3 ps with either file, with
+the same endpoint counts; the two pick different reference registers for the
+mean clock arrival. ``make handoff-3-0-sdc-check-fails`` finds
 ``clk`` defined twice in the four in-line flow and func files that the
 hand-off carried before; the shift files define it once.
