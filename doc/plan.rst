@@ -1322,16 +1322,16 @@ tree and after global routing works with a setup margin of 20 ps and a hold
 margin of 10 ps in the slice, and 20 ps and 8 ps at the top, release 2.0's
 settings. The slice's worst setup path at SS at each stage:
 
-=====================  ==========  ==================================================
-stage                  slack       worst path
-=====================  ==========  ==================================================
-placement, ideal tree  +68.2 ps    ``s1_coefficients[36]`` to ``out_ctrl[53]``
-clock tree, repaired   +40.1 ps    ``s1_coefficients[0]`` to ``out_ctrl[17]`` (+38.9 ps
-                                   with the ``func`` SDC)
-global route, repaired +49.6 ps    to ``out_ctrl[72]``
-detailed route         +63.0 ps    to ``out_ctrl[72]``
-sign-off               +83.4 ps    ``s1_lanes[31]`` to ``g_row[1].s2_product[26]``
-=====================  ==========  ==================================================
+========================  ==========  ==================================================
+stage                     slack       worst path
+========================  ==========  ==================================================
+placement, ideal tree     +68.2 ps    ``s1_coefficients[36]`` to ``out_ctrl[53]``
+clock tree, repaired      +40.1 ps    ``s1_coefficients[0]`` to ``out_ctrl[17]`` (+38.9 ps
+                                      with the ``func`` SDC)
+global route, repaired    +49.6 ps    to ``out_ctrl[72]``
+detailed route            +63.0 ps    to ``out_ctrl[72]``
+sign-off                  +83.4 ps    ``s1_lanes[31]`` to ``g_row[1].s2_product[26]``
+========================  ==========  ==================================================
 
 The flow's view of an output counts the 600 ps budget from an ideal
 reference, so its worst are outputs; sign-off's is a multiplier path, at
