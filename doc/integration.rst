@@ -53,8 +53,10 @@ direction and use), so the chip's floorplan and the pin table below serve it
 unchanged. Its Liberty views at SS, TT and FF are new, written from both
 levels' new layouts, and carry the grade's arcs; the slice's view gives a
 minimum clock period of 861 ps at SS. The constraints are handed over with
-the 1.0 GHz files that they read put in line, so each file first defines
-``clk`` at 1,000 ps and then again at 909 ps. The block takes 409 mW in the
+the 1.0 GHz files that they read put in line and one definition of ``clk``,
+at 909 ps, in place of the 1.0 GHz one; they time the routed top as
+sign-off's files do (*Plan*, *Release 4.0*, section *Release 3.0's hand-off
+constraints*). The block takes 409 mW in the
 workload at TT, against 373 mW at 1.0 GHz, and its static drop is 1.45 % on
 VDD and 1.35 % on VSS at the top, 0.49 % in a slice. Scan shift stays at
 10 ns.

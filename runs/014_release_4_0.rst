@@ -148,6 +148,34 @@ eight-row bench                        5 runs pass; on release 2.1's ten rows
                                        ``worst_loss`` fail
 =====================================  ==============================================
 
+Clean build
+-----------
+
+A clean checkout of commit 81861fa with an empty build folder ran ``make
+signoff`` (exit 0, 5,920 s). It rebuilt releases 1.0 to 3.0 and gave SIGNOFF
+PASS for their eight configurations, with their own checks passing, then
+built release 4.0 and gave SIGNOFF PASS for ``fec_slice_4_0`` (run 51) and
+``irrawaddy_fec_4_0`` (run 52), with ``make release-4-0-own-checks
+release-4-0-check-fails`` and release 3.0's hand-off constraint checks
+passing. ``signoff run --release`` then passed on both (runs 53 and 54, 240
+and 539 s), and ``make handoff`` built the views of releases 3.0 and 4.0.
+The routed netlists and DEFs of both release 4.0 levels, and those of
+release 3.0, equal those of the working build byte for byte. The
+``--release`` runs are in ``runs/signoff/release_4_0_*.txt``, with an
+excerpt of the flat timing.
+
+The draws of mutants left three survivors in the slice and three at the top
+(runs 53, 54). In the slice they hold a row's product enable at 1, a clock
+gate's test enable inverted in mode ``func``, or a term of a read enable at
+1, so a register is clocked or a macro read in a cycle that needs neither;
+at the top two are of the same kind, in a slice instance, and one holds the
+reset of ``credit_station_0`` off. Every register of the credit path is
+reset in the same cycles, so after a reset of the specified four cycles the
+station holds the value that its reset predecessor passed it, and the
+mutant is equivalent under the reset rule of the specification; the others
+cost power and are invisible at the ports. None has a test that could fail
+on it, and no test was added.
+
 Not run or weak
 ---------------
 

@@ -59,13 +59,19 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 48     top 4.0             sign-off        +85.0      0       +5.4       0         0      2,025        014_release_4_0
 49     slice 4.0           sign-off        +83.4      0       +12.1      0         0      1,691        014_release_4_0
 50     top 4.0             sign-off        +85.0      0       +5.4       0         0      2,025        014_release_4_0
+51     slice 4.0, clean    sign-off        +83.4      0       +12.1      0         0      1,691        014_release_4_0
+52     top 4.0, clean      sign-off        +85.0      0       +5.4       0         0      2,025        014_release_4_0
+53     slice 4.0, release  sign-off        +83.4      0       +12.1      0         0      1,691        014_release_4_0
+54     top 4.0, release    sign-off        +85.0      0       +5.4       0         0      2,025        014_release_4_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 Runs 46 to 50 are release 4.0's, the eight-row part, in the working build.
 Run 46 stopped at global route on three gcells one track short and was not
 kept; run 47 failed only ``record`` and run 48 failed ``frozen``, ``levels``
 and ``record`` (see the record); runs 49 and 50 are the same layouts, signed
-off and recorded.
+off and recorded. Runs 51 to 54 come from a clean checkout of commit
+81861fa, whose ``make signoff`` rebuilt every release; runs 53 and 54 are
+its ``--release`` runs.
 
 Runs 37 to 41 are release 3.0's, new layouts of both levels at 909 ps
 (*Plan*, *Release 3.0*). Run 37 failed only ``record`` and run 39 recorded

@@ -83,9 +83,12 @@ copied here by hand.
 ## Targets and results
 
 Release 1.0 is commit cf7e50b, release 1.1 is commit 0ea93ae, release 2.0
-is commit 4e75106, release 2.1 is commit b6bf1b2 and release 3.0 is commit
+is commit 4e75106, release 2.1 is commit b6bf1b2, release 3.0 is commit
 05651ae (its figures come from runs 42 to 45 and its own checks,
-[runs/013_release_3_0.rst](runs/013_release_3_0.rst)). A clean
+[runs/013_release_3_0.rst](runs/013_release_3_0.rst)) and release 4.0 is
+commit 81861fa (runs 51 to 54 and its own checks,
+[runs/014_release_4_0.rst](runs/014_release_4_0.rst); bus plan
+[doc/bus_plan_4_0.rst](doc/bus_plan_4_0.rst)). A clean
 checkout of 0ea93ae with an empty build folder built both releases with
 `make signoff`, which gave SIGNOFF PASS for `fec_slice`, `irrawaddy_fec`
 (release 1.0) and `irrawaddy_fec_eco` (release 1.1), and every own check
@@ -128,29 +131,45 @@ from its clean build, runs 35 and 36, and its own checks
 
 ## Status
 
-Release 4.0, the eight-row part, gave SIGNOFF PASS for `fec_slice_4_0` and
-`irrawaddy_fec_4_0` in the working build (runs 49 and 50, on the layouts of
-commit 916974a), with every own check passing on its layouts: flat timing in
-both modes at SS and FF (setup +79 ps, hold +7 ps), the port register
-clocks (the slices' means 9.0 to 10.7 ps after the top's at SS, 1.3 to 3.3
-ps at FF), clock slew in both modes at SS, TT and FF (clock pins at most
-52.6 ps at TT), both placed-design checks with the spares and the new
-outlines, the Vt mix (1.4 % SLVT), utilization and channels, 606 hold
-buffers, the scan shift through the slice's 3 chains and the top's 32, the
-four-state reset run, the latency checks on the routed netlists with
-`last_packet`, both routed levels' equivalence to the eight-row RTL, and the
-eight-row bench, which fails three of its five runs on the ten-row RTL. The
-bench catches 27 of 30 and 15 of 20 mutants in the slice and 27 of 30 and 19
-of 20 at the top. The clean build and the `--release` runs of release 4.0
-are not yet done.
+Release 4.0, the eight-row part, is commit 81861fa. A clean checkout of it
+with an empty build folder ran `make signoff` (exit 0, 5,920 s), which
+rebuilt releases 1.0 to 3.0 and gave SIGNOFF PASS for their eight
+configurations, and then built release 4.0 and gave SIGNOFF PASS for
+`fec_slice_4_0` and `irrawaddy_fec_4_0` (runs 51 and 52), with every own
+check passing on each release's layouts; `signoff run --release` passed on
+both (runs 53 and 54, goals and `frozen` included), and `make handoff`
+built the views of releases 3.0 and 4.0. Its routed netlists and DEFs equal
+those of the working build's runs 49 and 50 byte for byte. Sign-off reads
+setup +83.4 ps in the slice and +85.0 ps at the top at SS, and hold +12.1 and
++5.4 ps at FF; the slice is 5,974 um2 (goal 6,300) and the die 64,721 um2
+(goal 68,000); `source_gbps_at_eight_rows` is 409.6. `frozen` holds the
+top's ports and pin order to release 2.1's routed top. The own checks on
+its layouts: flat timing in both modes at SS and FF (setup +79 ps, hold
++7 ps), the port register clocks (the slices' means 9.0 to 10.7 ps after
+the top's at SS, 1.3 to 3.3 ps at FF), clock slew in both modes at SS, TT
+and FF (clock pins at most 52.6 ps at TT), both placed-design checks with
+the spares and the new outlines, the Vt mix (1.4 % SLVT), utilization and
+channels, 606 hold buffers, the scan shift through the slice's 3 chains and
+the top's 32, the four-state reset run, the latency checks on the routed
+netlists with `last_packet`, both routed levels' equivalence to the
+eight-row RTL, and the eight-row bench, which fails three of its five runs
+on the ten-row RTL. Release 3.0's hand-off constraints now define each
+clock once and time its routed top as sign-off's files do. The bench
+catches 27 of 30 and 15 of 20 mutants in the slice and 27 of 30 and 19 of
+20 at the top. signoff/pending is empty.
 
 Weak or open in release 4.0: the slice keeps 5 % of each layer back for the
 detailed router, where ten rows kept 10 %, because the east end of the north
-band was one track short at three gcells; only one arrangement of the
-macros was laid out, the two others being sized on paper; the tree stage's
-estimate of the slices against the top is still about 11 ps short at SS;
-and the slice's three surviving mutants are power faults that no port shows
-(plan, *Release 4.0*; record runs/014_release_4_0.rst).
+band was one track short at three gcells, and M6 over the north band stays
+close to full, which leaves a change in metal there little room; only one
+arrangement of the macros was laid out, the two others being sized on
+paper; the tree stage's estimate of the slices against the top is still
+about 11 ps short at SS, so the routed means lie 4 to 6 ps outside its 5 ps;
+the difference between the top's VDD and VSS drop (1.18 and 1.40 %) and
+the gain of the top's setup were not analysed; and the surviving mutants
+cost power or are equivalent under the reset rule, so no test can see them
+(plan, *Release 4.0*; review, *Release 4.0 review*; record
+runs/014_release_4_0.rst).
 
 Release 3.0 is commit 05651ae. A clean checkout of it with an empty build
 folder ran `make signoff` (exit 0, 4,278 s), which rebuilt releases 1.0,
