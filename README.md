@@ -156,7 +156,10 @@ eight-row RTL, and the eight-row bench, which fails three of its five runs
 on the ten-row RTL. Release 3.0's hand-off constraints now define each
 clock once and time its routed top as sign-off's files do. The bench
 catches 27 of 30 and 15 of 20 mutants in the slice and 27 of 30 and 19 of
-20 at the top. signoff/pending is empty.
+20 at the top. CI passed its 44 steps on that commit in about 1,150 s
+(wall time, run alone, in a fresh clone with an empty HOME), with release
+4.0's steps beside the others; later commits change only documents and
+records. signoff/pending is empty.
 
 Weak or open in release 4.0: the slice keeps 5 % of each layer back for the
 detailed router, where ten rows kept 10 %, because the east end of the north
