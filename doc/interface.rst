@@ -421,3 +421,41 @@ the credit loop of `Credits`_, MAC included. With fewer than 576 a window at
 R = 8 can wait for ever, as described there, and with fewer than 576 + L the
 port can lose cycles. At R = 8 a window holds 2,048 source beats of 2,560, so
 one beat a cycle at 1.0 GHz carries 409.6 Gbit/s of source data.
+
+Clock gating
+------------
+
+Every clock gate is a ``clock_gate`` (an ICG cell). Its test enable is
+``scan_en`` in every mode, so in mode ``shift`` every gated register and SRAM
+port is clocked in every cycle. With ``scan_en`` low, a gated register or SRAM
+port is clocked at the end of a cycle only in the cycles that the table gives,
+and in no other. Release 4.1 adds the last four rows and the coefficient rule
+below. A gate that runs in more cycles than these wastes power and changes
+nothing at the ports, so only these rules, and not the port behaviour, show
+it.
+
+=============================  ===================================  ===========================================================
+gate                           clocks                               cycles in which it runs (``scan_en`` low)
+=============================  ===================================  ===========================================================
+row r read port                SRAM ``rclk`` of row r               S1 holds a valid beat, r < S1's R, and the beat is a drain
+                                                                    beat of row r or a source beat outside the window's first
+                                                                    block
+row r write port               SRAM ``wclk`` of row r               S2 holds a valid source beat and r < S2's R
+row r product                  the 64 product registers of row r    S1 holds a valid source beat and r < S1's R
+lane 0                         S1's lane 0 register of a slice      the slice's input holds a valid source beat
+configuration                  every configuration register         the top's west reset is asserted, or a configuration
+                                                                    write is registered
+loss averages                  the 16 loss averages                 the top's west reset is asserted, or a loss report is
+                                                                    registered
+chain coefficients             the coefficient fields of both       the issue stage takes a valid source beat with beat
+                               chains' control at the issue stage   address 0
+=============================  ===================================  ===========================================================
+
+The multipliers of row r in a slice take a coefficient of zero in every cycle
+in which row r's product gate does not run, so their outputs do not change in
+rows at or above R. Lane 0, which S1 holds from one source beat to the next,
+keeps every row's multiplier inputs still on drain and idle beats.
+
+The coefficient fields of the chains' control hold a block's coefficients from
+its first source beat until the first source beat of the next block, through
+drain beats and idle cycles too. The slices read them only on source beats.
