@@ -3,6 +3,7 @@ BUILD ?= build
 -include flow/release_2_0.mk
 -include flow/release_3_0.mk
 -include flow/release_4_0.mk
+-include flow/release_4_1.mk
 
 -include tools/tools.mk
 -include tools/top.mk
@@ -22,6 +23,7 @@ BUILD ?= build
 -include scripts/release_2_1_checks.mk
 -include scripts/release_3_0_checks.mk
 -include scripts/release_4_0_checks.mk
+-include scripts/release_4_1_checks.mk
 -include scripts/eight_rows.mk
 -include scripts/handoff_sdc.mk
 

@@ -5,7 +5,7 @@ FEC_SLICE_FUNC_SDC ?= constraints/fec_slice/func.sdc
 FEC_SLICE_SYNTH_SDC ?= $(FEC_SLICE_SDC)
 FEC_SLICE_UTILIZATION ?= 53
 FEC_SLICE_OUTLINE_CHECK ?=
-FEC_SLICE_RTL = rtl/fec_slice.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv rtl/gf_mul.sv
+FEC_SLICE_RTL ?= rtl/fec_slice.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv rtl/gf_mul.sv
 
 # The repair-row count N_ROWS is set in the package, which is read first.
 FEC_SLICE_PACKAGE ?= rtl/fec_pkg.sv
@@ -208,6 +208,21 @@ $(FEC_SLICE_BUILD)/04_global_place.odb: $(FEC_SLICE_BUILD)/04_global_place.input
 	  INPUT_DB=$(FEC_SLICE_BUILD)/03_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
 	  OUTPUT_NETLIST=$(@:.odb=.v),04_global_place,$(PNR) $(FEC_SLICE_FLOW)/global_place.tcl)
 
+# placement again for routability, where a release has it
+# The spares' stage reads this database in place of the global placement.
+FEC_SLICE_ROUTABILITY_SETTINGS ?=
+FEC_SLICE_GLOBAL_PLACED = $(FEC_SLICE_BUILD)/$(if $(FEC_SLICE_ROUTABILITY_SETTINGS),04_routability,04_global_place)
+
+$(FEC_SLICE_BUILD)/04_routability.inputs: $(FEC_SLICE_BUILD)/04_global_place.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/routability.tcl $(FEC_SLICE_SDC) fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_ROUTE_SETTINGS) \
+	  $(FEC_SLICE_ROUTABILITY_SETTINGS))
+
+$(FEC_SLICE_BUILD)/04_routability.odb: $(FEC_SLICE_BUILD)/04_routability.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_ROUTE_SETTINGS) $(FEC_SLICE_ROUTABILITY_SETTINGS) \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/04_global_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v),04_routability,$(PNR) $(FEC_SLICE_FLOW)/routability.tcl)
+
 # Checks that CI runs on the globally placed slice: constraints that match
 # nothing, unconstrained endpoints, macros off their legal places, supplies
 # that reach no pin, and the floorplan and scan targets.
@@ -216,11 +231,11 @@ $(FEC_SLICE_BUILD)/04_global_place.odb: $(FEC_SLICE_BUILD)/04_global_place.input
 FEC_SLICE_SPARE_SETTINGS ?=
 FEC_SLICE_PLACED = $(FEC_SLICE_BUILD)/$(if $(FEC_SLICE_SPARE_SETTINGS),04_spares,04_global_place)
 
-$(FEC_SLICE_BUILD)/04_spares.inputs: $(FEC_SLICE_BUILD)/04_global_place.odb flow/spares.tcl fec_slice-force
+$(FEC_SLICE_BUILD)/04_spares.inputs: $(FEC_SLICE_GLOBAL_PLACED).odb flow/spares.tcl fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_SPARE_SETTINGS))
 
 $(FEC_SLICE_BUILD)/04_spares.odb: $(FEC_SLICE_BUILD)/04_spares.inputs
-	$(call fec_slice_run,$(FEC_SLICE_SPARE_SETTINGS) SPARE_IN_DB=$(FEC_SLICE_BUILD)/04_global_place.odb SPARE_OUT_DB=$@ \
+	$(call fec_slice_run,$(FEC_SLICE_SPARE_SETTINGS) SPARE_IN_DB=$(FEC_SLICE_GLOBAL_PLACED).odb SPARE_OUT_DB=$@ \
 	  SPARE_OUT_DEF=$(@:.odb=.def) SPARE_OUT_NETLIST=$(@:.odb=.v),04_spares,$(PNR) flow/spares.tcl)
 
 $(FEC_SLICE_BUILD)/04_global_place.checked: $(FEC_SLICE_PLACED).odb \
@@ -266,15 +281,30 @@ $(FEC_SLICE_BUILD)/06_clock_tree.odb: $(FEC_SLICE_BUILD)/06_clock_tree.inputs
 	  $(FEC_SLICE_CLOCK_SETTINGS) INPUT_DB=$(FEC_SLICE_BUILD)/05_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
 	  OUTPUT_NETLIST=$(@:.odb=.v),06_clock_tree,$(PNR) $(FEC_SLICE_FLOW)/clock_tree.tcl)
 
+# power recovery after the clock tree, where a release has it
+# The later stages read this database in place of the clock tree's.
+FEC_SLICE_POWER_SETTINGS ?=
+FEC_SLICE_TREE = $(FEC_SLICE_BUILD)/$(if $(FEC_SLICE_POWER_SETTINGS),06_power,06_clock_tree)
+
+$(FEC_SLICE_BUILD)/06_power.inputs: $(FEC_SLICE_BUILD)/06_clock_tree.odb $(FEC_SLICE_FLOW)/load.tcl \
+  $(FEC_SLICE_FLOW)/power_recovery.tcl $(FEC_SLICE_SDC) fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
+	  $(FEC_SLICE_POWER_SETTINGS))
+
+$(FEC_SLICE_BUILD)/06_power.odb: $(FEC_SLICE_BUILD)/06_power.inputs
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) $(FEC_SLICE_POWER_SETTINGS) \
+	  INPUT_DB=$(FEC_SLICE_BUILD)/06_clock_tree.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  OUTPUT_NETLIST=$(@:.odb=.v),06_power,$(PNR) $(FEC_SLICE_FLOW)/power_recovery.tcl)
+
 # 07 global route, repair on its parasitics
-$(FEC_SLICE_BUILD)/07_global_route.inputs: $(FEC_SLICE_BUILD)/06_clock_tree.odb $(FEC_SLICE_FLOW)/load.tcl \
+$(FEC_SLICE_BUILD)/07_global_route.inputs: $(FEC_SLICE_TREE).odb $(FEC_SLICE_FLOW)/load.tcl \
   $(FEC_SLICE_FLOW)/global_route.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
 	  $(FEC_SLICE_ROUTE_SETTINGS))
 
 $(FEC_SLICE_BUILD)/07_global_route.odb: $(FEC_SLICE_BUILD)/07_global_route.inputs
 	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) $(FEC_SLICE_ROUTE_SETTINGS) \
-	  INPUT_DB=$(FEC_SLICE_BUILD)/06_clock_tree.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),07_global_route, \
+	  INPUT_DB=$(FEC_SLICE_TREE).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),07_global_route, \
 	  $(PNR) $(FEC_SLICE_FLOW)/global_route.tcl)
 
 # 08 detailed route with fillers

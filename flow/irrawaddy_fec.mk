@@ -223,14 +223,27 @@ $(IRRAWADDY_FEC_BUILD)/06_cts.odb: $(IRRAWADDY_FEC_BUILD)/06_cts.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_CTS_SETTINGS) $(IRRAWADDY_FEC_REPAIR_SETTINGS) \
 	  IN_DB=$(IRRAWADDY_FEC_PLACED).odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),06_cts,$(TOP_PNR) $(IRRAWADDY_FEC_CTS_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
+# power recovery after the clock tree, where a release has it
+# Global routing reads this database in place of the clock tree's.
+IRRAWADDY_FEC_POWER_SETTINGS ?=
+IRRAWADDY_FEC_TREE = $(IRRAWADDY_FEC_BUILD)/$(if $(IRRAWADDY_FEC_POWER_SETTINGS),06_power,06_cts)
+
+$(IRRAWADDY_FEC_BUILD)/06_power.inputs: $(IRRAWADDY_FEC_BUILD)/06_cts.odb $(IRRAWADDY_FEC_VIEWS) \
+  $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_FLOW)/power_recovery.tcl $(IRRAWADDY_FEC_SDC) $(TOP_TOOL_FILES) FORCE
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS) $(IRRAWADDY_FEC_POWER_SETTINGS))
+
+$(IRRAWADDY_FEC_BUILD)/06_power.odb: $(IRRAWADDY_FEC_BUILD)/06_power.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS) $(IRRAWADDY_FEC_POWER_SETTINGS) \
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/06_cts.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),06_power,$(TOP_PNR) $(IRRAWADDY_FEC_FLOW)/power_recovery.tcl,$(IRRAWADDY_FEC_BUILD))
+
 # 07 global route, repair
-$(IRRAWADDY_FEC_BUILD)/07_global_route.inputs: $(IRRAWADDY_FEC_BUILD)/06_cts.odb $(IRRAWADDY_FEC_VIEWS) \
+$(IRRAWADDY_FEC_BUILD)/07_global_route.inputs: $(IRRAWADDY_FEC_TREE).odb $(IRRAWADDY_FEC_VIEWS) \
   $(IRRAWADDY_FEC_FLOW)/load.tcl $(IRRAWADDY_FEC_ROUTE_SCRIPT) $(IRRAWADDY_FEC_SDC) $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/07_global_route.odb: $(IRRAWADDY_FEC_BUILD)/07_global_route.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) $(IRRAWADDY_FEC_REPAIR_SETTINGS) CLOCK_TREE_BUILT=1 \
-	  IN_DB=$(IRRAWADDY_FEC_BUILD)/06_cts.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),07_global_route,$(TOP_PNR) $(IRRAWADDY_FEC_ROUTE_SCRIPT),$(IRRAWADDY_FEC_BUILD))
+	  IN_DB=$(IRRAWADDY_FEC_TREE).odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),07_global_route,$(TOP_PNR) $(IRRAWADDY_FEC_ROUTE_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
 # 08 detailed route
 $(IRRAWADDY_FEC_BUILD)/08_detail_route.inputs: $(IRRAWADDY_FEC_BUILD)/07_global_route.odb $(IRRAWADDY_FEC_VIEWS) \

@@ -1,0 +1,341 @@
+source $::env(FLOW_DIR)/load.tcl
+
+# The platform estimates clock wires at 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer M5
+
+# slices by column, and the spine between the rows
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fec_slice"} {
+    regexp {_([ns])([0-3])$} [$inst getName] -> row column
+    dict set slices $row$column $inst
+  }
+}
+
+proc edge {name side} {
+  microns [[[dict get $::slices $name] getBBox] $side]
+}
+
+set row_height 0.270
+set spine_y [expr {floor(([edge s0 yMax] + [edge n0 yMin]) / 2 / $row_height) * $row_height}]
+
+# The clock pin drives a repeater chain east along the spine to its middle, where
+# two equal branches run to the middles of the two column pairs and split again
+# into one leaf at the middle of each column. Every leaf is the same wire length
+# and buffer count from the pin, so the slices' clock pins need no balancing
+# against each other.
+set trunk_cell $::env(TRUNK_CELL)
+set leaf_x {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend leaf_x [expr {([edge n$column xMin] + [edge n$column xMax]) / 2}]
+}
+set branch_x [list \
+  [expr {([lindex $leaf_x 0] + [lindex $leaf_x 1]) / 2}] \
+  [expr {([lindex $leaf_x 2] + [lindex $leaf_x 3]) / 2}]]
+set center_x [expr {([lindex $branch_x 0] + [lindex $branch_x 1]) / 2}]
+
+# Nets and cells of the trunk take different names, which Verilog requires.
+proc trunk_buffer {name x driver_net} {
+  place_inst -name clock_trunk_$name -cell $::trunk_cell -location [list $x $::spine_y]
+  set inst [$::block findInst clock_trunk_$name]
+  [$inst findITerm A] connect $driver_net
+  set net [odb::dbNet_create $::block clknet_trunk_$name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [$clock_net getITerms]
+
+set pin_x [microns [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin]]
+set stride [expr {$center_x / ceil($center_x / $::env(TRUNK_SPACING))}]
+set net [trunk_buffer root [expr {$pin_x + 2.0}] $clock_net]
+set repeaters [expr {int(round($center_x / $stride)) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set net [trunk_buffer repeater_$index [expr {$index * $stride}] $net]
+}
+set center_net [trunk_buffer center $center_x $net]
+# Each branch also drives one buffer a column in the spine, between the clock
+# pins of the column's two slices, a stage ahead of the registers' trees.
+set leaf_nets {}
+set slice_nets {}
+foreach side {0 1} {
+  set branch_net [trunk_buffer branch_$side [lindex $branch_x $side] $center_net]
+  foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+    lappend leaf_nets [trunk_buffer leaf_$column [lindex $leaf_x $column] $branch_net]
+    set pins_x {}
+    foreach row {n s} {
+      lassign [[[dict get $slices $row$column] findITerm clk] getAvgXY] found x y
+      lappend pins_x [microns $x]
+    }
+    lappend slice_nets [trunk_buffer slices_$column [expr {([lindex $pins_x 0] + [lindex $pins_x 1]) / 2}] $branch_net]
+  }
+}
+puts [format "trunk: %d repeaters %.1f um apart to the middle at %.1f um, branches at %.1f and %.1f um, leaves at %s um" \
+  $repeaters $stride $center_x {*}$branch_x [lmap x $leaf_x {format %.1f $x}]]
+
+# Every sink moves to the leaf of its column: a slice by its name, a register by
+# its place, so the west region hangs on the first leaf and the east region on the last.
+set counts {0 0 0 0}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match clock_trunk_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    regexp {_[ns]([0-3])$} [$inst getName] -> column
+    $iterm disconnect
+    $iterm connect [lindex $slice_nets $column]
+    dict set leaf_of [$inst getName] [[lindex $slice_nets $column] getName]
+    continue
+  } else {
+    set x [microns [lindex [$inst getLocation] 0]]
+    set column 0
+    for {set index 1} {$index < 4} {incr index} {
+      if {abs($x - [lindex $leaf_x $index]) < abs($x - [lindex $leaf_x $column])} {
+        set column $index
+      }
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $leaf_nets $column]
+  dict set leaf_of [$inst getName] [[lindex $leaf_nets $column] getName]
+  lset counts $column [expr {[lindex $counts $column] + 1}]
+}
+puts "sinks by leaf: $counts"
+
+# clock gates of the top
+# A gate hangs on its column's slice buffer, a stage ahead of the registers'
+# trees, and its own net gets a tree in the same step as the leaves, so that
+# the gate and its tree take about the time of a leaf's tree. The tree
+# builder would leave a gate's net without a tree unless it is named. The
+# gate's registers count with its column's leaf.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_net [dict get $leaf_of [$inst getName]]
+  regexp {_([0-3])$} $leaf_net -> column
+  $clock_pin disconnect
+  $clock_pin connect [lindex $slice_nets $column]
+  dict set leaf_of [$inst getName] [[lindex $slice_nets $column] getName]
+  lset counts $column [expr {[lindex $counts $column] - 1}]
+  set gate_net [[$inst findITerm GCLK] getNet]
+  lappend gate_nets [$gate_net getName]
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      dict set leaf_of [[$iterm getInst] getName] $leaf_net
+    }
+  }
+  puts [format "%s on %s drives %d clock pins" [$inst getName] [[lindex $slice_nets $column] getName] \
+    [expr {[llength [$gate_net getITerms]] - 1}]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# clock arrival by leaf: registers, then the slices' clock pins, ahead of them by
+# the slices' own insertion delay
+proc report_leaf_latencies {} {
+  puts "leaf corner  registers  earliest   latest     mean    skew  from mean (ps); slice pins"
+  foreach net $::leaf_nets {
+    foreach corner {slow fast} {
+      set registers {}
+      set slices {}
+      foreach pin [all_registers -clock_pins] {
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[dict get $::leaf_of [$inst getName]] ne [$net getName]} {
+          continue
+        }
+        set arrival [clock_arrival $pin $corner]
+        if {[[$inst getMaster] isBlock]} {
+          lappend slices [format "%s %.1f" [$inst getName] $arrival]
+        } elseif {$arrival ne ""} {
+          lappend registers $arrival
+        }
+      }
+      puts "[$net getName] $corner [summary $registers]; [join $slices {, }]"
+    }
+  }
+}
+
+# A tree under each leaf and each gate, balancing the registers against the
+# slices' own insertion delay, which their timing views give
+clock_tree_synthesis -clk_nets [concat [lmap net $leaf_nets {$net getName}] $gate_nets] \
+  -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
+report_leaf_latencies
+
+# balance between the levels
+# A slice's registers see the clock at its pin plus the mean latency of its
+# own tree, which its views step writes for each corner. Delay stages go in
+# front of the four leaves when the slices are late, or in front of the four
+# slice buffers when they are early, each the cell that brings the two means
+# nearest at the slow corner, until they are within the balance.
+proc read_latency {file} {
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  return $value
+}
+set slice_latency [dict create slow [read_latency $::env(SLICE_LATENCY_SLOW)] fast [read_latency $::env(SLICE_LATENCY_FAST)]]
+
+proc level_means {corner} {
+  set registers {}
+  set slices {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [expr {$arrival + [dict get $::slice_latency $corner]}]
+    } else {
+      lappend registers $arrival
+    }
+  }
+  list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] \
+    [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]
+}
+
+proc report_balance {stage} {
+  foreach corner {slow fast} {
+    lassign [level_means $corner] top slices
+    puts [format "%s %s: top registers %.1f ps, slice registers %.1f ps, slices %+.1f ps" \
+      $stage $corner $top $slices [expr {$slices - $top}]]
+  }
+}
+
+# A stage is one buffer in front of each of the four leaves or slice
+# buffers. Its cell is chosen by trying each in turn, and the stage is taken
+# out again, by hand, when none brings the means nearer.
+proc stage_targets {gap} {
+  lmap column {0 1 2 3} {
+    $::block findInst [expr {$gap > 0 ? "clock_trunk_leaf_$column" : "clock_trunk_slices_$column"}]
+  }
+}
+
+proc remove_stage {buffers} {
+  foreach buffer $buffers {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_balance before
+for {set stage 0} {$stage < 8} {incr stage} {
+  lassign [level_means slow] top slices
+  set gap [expr {$slices - $top}]
+  if {abs($gap) <= $::env(CLOCK_BALANCE)} {
+    break
+  }
+  set buffers {}
+  foreach inst [stage_targets $gap] {
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $::env(CLOCK_DELAY_CELLS) 0] \
+      -load_pins [list [get_pins [$inst getName]/A]] \
+      -buffer_name clock_balance_${stage}_[$inst getName] -net_name clknet_balance_${stage}_[$inst getName] \
+      -location [list [microns $x] [microns [expr {$y + [database_units 0.270]}]]]]
+    lappend buffers [$block findInst [get_name $buffer]]
+  }
+  set best ""
+  foreach cell $::env(CLOCK_DELAY_CELLS) {
+    foreach buffer $buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
+    lassign [level_means slow] trial_top trial_slices
+    set trial_gap [expr {$trial_slices - $trial_top}]
+    if {$best eq "" || abs($trial_gap) < abs([lindex $best 1])} {
+      set best [list $cell $trial_gap]
+    }
+  }
+  lassign $best cell trial_gap
+  if {abs($trial_gap) >= abs($gap)} {
+    remove_stage $buffers
+    break
+  }
+  foreach buffer $buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "balance stage %d: %s in front of the %s, slices %+.1f ps from the top" $stage $cell \
+    [expr {$gap > 0 ? "leaves" : "slice buffers"}] $trial_gap]
+}
+report_balance balanced
+
+# port budgets from the mean arrival of the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_corners tree
+
+# delay cells as input port buffers
+# An input that may change at the mean clock arrival needs about 45 ps of
+# hold at the fast corner, because the 5 % derates each way act on some
+# 300 ps of tree. Where a port's buffer feeds one register, the buffer
+# becomes a delay cell that gives most of it, in place of a buffer and two
+# delay cells from hold repair. It is kept from repair, which would size it
+# back into a buffer.
+set delay_cell [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
+set swapped 0
+foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
+  set net [$block findNet [get_full_name $port]]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set sinks [[[$buffer findITerm Y] getNet] getITerms]
+  if {[llength $sinks] != 2} {
+    continue
+  }
+  foreach sink $sinks {
+    if {[$sink getInst] ne $buffer && [[[$sink getInst] getMaster] isSequential]} {
+      $buffer swapMaster $delay_cell
+      $buffer setDoNotTouch 1
+      incr swapped
+    }
+  }
+}
+puts "input port buffers made delay cells: $swapped"
+estimate_parasitics -placement
+
+# repair at both corners
+# Hold is left to the stage after detailed routing, which repairs it on
+# extracted wires.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_port_registers
+report_corners repaired
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -corner $corner -format end -group_path_count 5
+}
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
