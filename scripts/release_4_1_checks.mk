@@ -19,7 +19,7 @@ RELEASE_4_1_SLICE_SPEF_FF = $(RELEASE_4_1_SLICE)/views/fec_slice_FF.spef
 .PHONY: release-4-1-eight-rows
 release-4-1-own-checks: release-4-1-checks release-4-1-slice-floorplan release-4-1-routed-latency \
   release-4-1-scan-sim release-4-1-xprop-sim release-4-1-hold-buffers release-4-1-equivalence \
-  release-4-1-clock-slew release-4-1-eight-rows power-intent-sim
+  release-4-1-clock-slew release-4-1-eight-rows power-intent-sim release-4-1-lef-drop-in
 
 release-4-1-check-fails: power-intent-check-fails
 
@@ -102,3 +102,32 @@ endef
 $(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),$(eval $(call release_4_1_clock_slew,$(mode),$(corner)))))
 
 release-4-1-clock-slew: $(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),$(CLOCK_SLEW_4_1_BUILD)/$(mode)_$(corner).passed))
+
+# abstracts of both levels against release 4.0's, pin by pin with direction
+# and use, written from each release's sign-off parasitics
+.PHONY: release-4-1-lef-drop-in
+release-4-1-lef-drop-in: scripts/lef_pins.py
+	@mkdir -p $(RELEASE_4_1_CHECKS_BUILD)
+	@status=0; \
+	for level in fec_slice irrawaddy_fec; do \
+	  released=$(BUILD)/$${level}_4_0/views/$$level.lef; new=$(BUILD)/$${level}_4_1/views/$$level.lef; \
+	  test -f $$released -a -f $$new || { echo "missing abstract $$released or $$new"; status=1; continue; }; \
+	  test ! $$new -ot $(BUILD)/$${level}_4_1/final.def || { echo "$$new is older than its layout"; status=1; continue; }; \
+	  python3 scripts/lef_pins.py $$released $$new > $(RELEASE_4_1_CHECKS_BUILD)/lef_drop_in_$$level.txt || status=1; \
+	  cat $(RELEASE_4_1_CHECKS_BUILD)/lef_drop_in_$$level.txt; \
+	done; \
+	exit $$status
+
+# release 4.1's synthesized levels against release 4.0's RTL
+# Registers that the new gates load in fewer cycles differ cycle by cycle
+# from release 4.0's, so the proof is expected to end on them; the report
+# lists what it proved and what not, and make does not stop on it.
+RELEASE_4_1_AGAINST_4_0 = $(BUILD)/equivalence_4_1/against_4_0
+
+.PHONY: release-4-1-against-4-0
+release-4-1-against-4-0: eco-4-0-sources eco-4-1-sources
+	-$(MAKE) fec_slice-equivalence FEC_SLICE_EQUIVALENCE_NETLIST=$(RELEASE_4_1_SLICE)/01_synth.v \
+	  FEC_SLICE_EQUIVALENCE_DIR=$(RELEASE_4_1_AGAINST_4_0)/fec_slice FEC_SLICE_PACKAGE=$(ECO_4_0_SOURCES)/rtl/fec_pkg.sv
+	-$(MAKE) irrawaddy_fec_eco-equivalence IRRAWADDY_FEC_ECO_EQUIVALENCE_NETLIST=$(RELEASE_4_1_TOP)/01_synth.v \
+	  IRRAWADDY_FEC_ECO_EQUIVALENCE_DIR=$(RELEASE_4_1_AGAINST_4_0)/irrawaddy_fec \
+	  IRRAWADDY_FEC_ECO_RTL='$(patsubst rtl/%,$(ECO_4_0_SOURCES)/rtl/%,$(IRRAWADDY_FEC_RTL))'

@@ -126,9 +126,19 @@ foreach inst [$block getInsts] {
   set gate_net [[$inst findITerm GCLK] getNet]
   lappend gate_nets [$gate_net getName]
   foreach iterm [$gate_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      dict set leaf_of [[$iterm getInst] getName] $leaf_net
+    set sink [$iterm getInst]
+    if {$sink eq $inst} {
+      continue
     }
+    # A spare flop takes the clock of its nearest register. Behind a gate it
+    # would be clocked only when the gate runs, so it moves to the leaf.
+    if {[string match spare_* [$sink getName]]} {
+      $iterm disconnect
+      $iterm connect [$block findNet $leaf_net]
+      lset counts $column [expr {[lindex $counts $column] + 1}]
+      puts "[$sink getName] moved from [$gate_net getName] to $leaf_net"
+    }
+    dict set leaf_of [$sink getName] $leaf_net
   }
   puts [format "%s on %s drives %d clock pins" [$inst getName] [[lindex $slice_nets $column] getName] \
     [expr {[llength [$gate_net getITerms]] - 1}]]
