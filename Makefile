@@ -25,6 +25,9 @@ BUILD ?= build
 -include scripts/release_4_0_checks.mk
 -include scripts/power_intent.mk
 -include scripts/release_4_1_checks.mk
+-include scripts/power_breakdown.mk
+-include scripts/credit_station_proof.mk
+-include scripts/power_by_r.mk
 -include scripts/eight_rows.mk
 -include scripts/handoff_sdc.mk
 

@@ -19,9 +19,10 @@ RELEASE_4_1_SLICE_SPEF_FF = $(RELEASE_4_1_SLICE)/views/fec_slice_FF.spef
 .PHONY: release-4-1-eight-rows
 release-4-1-own-checks: release-4-1-checks release-4-1-slice-floorplan release-4-1-routed-latency \
   release-4-1-scan-sim release-4-1-xprop-sim release-4-1-hold-buffers release-4-1-equivalence \
-  release-4-1-clock-slew release-4-1-eight-rows power-intent-sim release-4-1-lef-drop-in
+  release-4-1-clock-slew release-4-1-eight-rows power-intent-sim release-4-1-lef-drop-in \
+  release-4-1-credit-station
 
-release-4-1-check-fails: power-intent-check-fails
+release-4-1-check-fails: power-intent-check-fails credit-station-reset-proof-fails
 
 release-4-1-eight-rows: eco-4-1-sources
 	$(MAKE) eight-rows-sim EIGHT_ROWS_RTL_DIR=$(ECO_4_1_SOURCES)/rtl EIGHT_ROWS_BUILD=$(BUILD)/eight_rows_4_1
@@ -131,3 +132,10 @@ release-4-1-against-4-0: eco-4-0-sources eco-4-1-sources
 	-$(MAKE) irrawaddy_fec_eco-equivalence IRRAWADDY_FEC_ECO_EQUIVALENCE_NETLIST=$(RELEASE_4_1_TOP)/01_synth.v \
 	  IRRAWADDY_FEC_ECO_EQUIVALENCE_DIR=$(RELEASE_4_1_AGAINST_4_0)/irrawaddy_fec \
 	  IRRAWADDY_FEC_ECO_RTL='$(patsubst rtl/%,$(ECO_4_0_SOURCES)/rtl/%,$(IRRAWADDY_FEC_RTL))'
+
+# the survivor of the top's mutant draw, the credit stations' reset removed,
+# proved equal at the ports under the reset rule on release 4.1's RTL
+.PHONY: release-4-1-credit-station
+release-4-1-credit-station:
+	$(MAKE) credit-station-reset-proof CREDIT_STATION_RTL=$(ECO_4_1_SOURCES)/rtl CREDIT_STATION_SOURCES=eco-4-1-sources \
+	  CREDIT_STATION_BUILD=$(BUILD)/credit_station_proof/release_4_1
