@@ -52,8 +52,11 @@ IRRAWADDY_FEC_RTL = $(addprefix $(ECO_4_1_SOURCES)/rtl/,$(filter-out fec_pkg.sv 
   $(ECO_4_1_SOURCES)/rtl/fec_pkg.sv $(ECO_4_1_SOURCES)/rtl/clock_gate.sv $(ECO_4_1_SOURCES)/rtl/fec_slice.sv
 IRRAWADDY_FEC_PARASITICS = $(BUILD)/signoff/irrawaddy_fec_4_1/parasitics
 
-# The top's tree takes its clock gates' nets too.
+# The top's tree takes its clock gates' nets too, and splits leaves that
+# span more than 50 um: the four longest spanned 56 to 70 um and the others
+# 32 um at most.
 IRRAWADDY_FEC_CTS_SCRIPT = flow/irrawaddy_fec_4_1/cts.tcl
+IRRAWADDY_FEC_CTS_SETTINGS += CLOCK_LEAF_SPAN=50
 
 # Setup slack beyond the repair margin goes to power after the tree.
 IRRAWADDY_FEC_POWER_SETTINGS = RECOVER_POWER=100

@@ -176,6 +176,60 @@ proc report_leaf_latencies {} {
 # slices' own insertion delay, which their timing views give
 clock_tree_synthesis -clk_nets [concat [lmap net $leaf_nets {$net getName}] $gate_nets] \
   -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
+
+# long leaves
+# The builder prices clock wires at M5's resistance, and a leaf that ran 56 um
+# along the spine's east end reached 61.8 ps at its clock pins when routed.
+# A leaf whose sinks span more than CLOCK_LEAF_SPAN um (half perimeter) gives
+# the half farther from its buffer to a second buffer of the same cell, fed
+# from the same net and placed among them, so both halves keep one buffer
+# stage.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[microns [expr {$width + $height}]] <= $::env(CLOCK_LEAF_SPAN)} {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set origin [expr {$axis == 0 ? $driver_x : $driver_y}]
+  set sinks [lsort -real -command [list apply {{origin axis a b} {
+    expr {abs([lindex $a $axis] - $origin) < abs([lindex $b $axis] - $origin) ? -1 : 1}}} $origin $axis] $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set name [$inst getName]_far
+  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+  set far_net [odb::dbNet_create $block ${name}_net]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $far_net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s spans %.1f um: %d of its %d sinks moved to %s" [$inst getName] \
+    [microns [expr {$width + $height}]] [llength $far] [llength $sinks] $name]
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
