@@ -47,6 +47,18 @@ fec_slice_4_0,setup_slack_ns,0.083358
 fec_slice_4_0,synth_cells,10075
 fec_slice_4_0,timed_endpoints,7059
 fec_slice_4_0,wire_length_um,117700
+fec_slice_4_1,cell_area_um2,1698.1
+fec_slice_4_1,core_area_um2,5973.51
+fec_slice_4_1,die_area_um2,5973.51
+fec_slice_4_1,excepted_endpoints,0
+fec_slice_4_1,exceptions,1
+fec_slice_4_1,hold_slack_ns,0.008552
+fec_slice_4_1,period_ns,1
+fec_slice_4_1,power_mw,43.1161
+fec_slice_4_1,setup_slack_ns,0.060615
+fec_slice_4_1,synth_cells,10270
+fec_slice_4_1,timed_endpoints,7062
+fec_slice_4_1,wire_length_um,107591
 irrawaddy_fec,bench_drain_gap_cycles,0
 irrawaddy_fec,bench_passthrough_cycles,10
 irrawaddy_fec,bench_repair_start_cycles,1
@@ -129,6 +141,23 @@ irrawaddy_fec_4_0,source_gbps_at_eight_rows,409.6
 irrawaddy_fec_4_0,synth_cells,7605
 irrawaddy_fec_4_0,timed_endpoints,20512
 irrawaddy_fec_4_0,wire_length_um,164558
+irrawaddy_fec_4_1,bench_drain_gap_cycles,0
+irrawaddy_fec_4_1,bench_passthrough_cycles,10
+irrawaddy_fec_4_1,bench_repair_start_cycles,1
+irrawaddy_fec_4_1,bench_tx_gbps,512
+irrawaddy_fec_4_1,cell_area_um2,2007.96
+irrawaddy_fec_4_1,core_area_um2,62509.7
+irrawaddy_fec_4_1,die_area_um2,64721.2
+irrawaddy_fec_4_1,excepted_endpoints,0
+irrawaddy_fec_4_1,exceptions,1
+irrawaddy_fec_4_1,hold_slack_ns,0.008009
+irrawaddy_fec_4_1,period_ns,1
+irrawaddy_fec_4_1,power_mw,352.793
+irrawaddy_fec_4_1,setup_slack_ns,0.047615
+irrawaddy_fec_4_1,source_gbps_at_eight_rows,409.6
+irrawaddy_fec_4_1,synth_cells,7640
+irrawaddy_fec_4_1,timed_endpoints,20491
+irrawaddy_fec_4_1,wire_length_um,160114
 irrawaddy_fec_eco,bench_drain_gap_cycles,0
 irrawaddy_fec_eco,bench_passthrough_cycles,10
 irrawaddy_fec_eco,bench_repair_start_cycles,1

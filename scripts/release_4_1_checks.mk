@@ -75,7 +75,7 @@ release-4-1-equivalence: release-4-1-top-equivalence release-4-1-slice-equivalen
 release-4-1-top-equivalence: eco-4-1-sources
 	$(MAKE) irrawaddy_fec_eco-equivalence IRRAWADDY_FEC_ECO_EQUIVALENCE_NETLIST=$(RELEASE_4_1_TOP)/final.v \
 	  IRRAWADDY_FEC_ECO_EQUIVALENCE_DIR=$(RELEASE_4_1_EQUIVALENCE)/irrawaddy_fec \
-	  IRRAWADDY_FEC_ECO_RTL='$(patsubst rtl/%,$(ECO_4_1_SOURCES)/rtl/%,$(IRRAWADDY_FEC_RTL))'
+	  IRRAWADDY_FEC_ECO_RTL='$(patsubst rtl/%,$(ECO_4_1_SOURCES)/rtl/%,$(IRRAWADDY_FEC_RTL) rtl/clock_gate.sv)'
 
 release-4-1-slice-equivalence: eco-4-1-sources
 	$(MAKE) fec_slice-equivalence FEC_SLICE_EQUIVALENCE_NETLIST=$(RELEASE_4_1_SLICE)/final.v \
