@@ -1024,3 +1024,130 @@ F3 and F10 changed what it claims.
        and sign-off differ by up to 0.3 ps with either file, since they pick
        different reference registers.
      - ``make handoff-3-0-sdc-check``
+
+Release 4.1 review
+------------------
+
+The section *Release 4.1* of the plan was reviewed by a reviewer who had no
+part in it and got only the request for the power recovery and that
+section. The reviewer worked through a gated register read in the cycle its
+enable rises, coefficients at a block boundary and in a window of one block,
+a configuration write and a reset in mid-window, scan shift through gated
+registers, R changing between windows, input hold at FF without the delay
+cells and the drop with the new gates, and recomputed the section's sums and
+margins. No finding changed a layout; R3 and R4 changed what the section
+claims, and the others asked for figures or statements that it now gives.
+The cases of a register read as its gate opens, the coefficients at a block
+boundary and in a one-block window, R changing between windows and the drop
+worked as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R1
+     - Reset in mid-window: no port takes a transfer in reset, so a gate
+       opened only by a loss report or a configuration write stays shut,
+       its registers keep their old values, and the next window's R comes
+       from stale averages.
+     - serious as stated
+     - None needed: both gates with a reset also run in every cycle of the
+       west reset (the interface's table says so), so their registers reset
+       as in release 4.0. The section now says it.
+     - the locked bench's ``reset_sweep`` and ``reset_random`` (sign-off
+       ``bench``, run 72); the top's power-intent check, which demands the
+       gate in reset cycles; the four-state reset run
+   * - R2
+     - The start utilization setting rises to 53.3 % with more cells in
+       the same outline.
+     - minor
+     - The request fixes the outline; the start utilization is 53.6 % by
+       the floorplan check and 53.4 % by ``make utilization``, within their
+       53 +- 1 points, as release 3.0's 52.85 %. Stated in the section.
+     - slice floorplan check (``05_check_floorplan``), ``make
+       release-4-1-checks`` utilization
+   * - R3
+     - The slice's description lists only the gate check, which none of
+       release 4.0's three survivors fails; and a bind into ``fec_slice``
+       might meet the slices' netlists in the top's netlist runs.
+     - serious as stated
+     - The section now says that only the top's bench catches the slice's
+       survivors. In the top's netlist runs the whole block is one flat
+       module, so the bind into ``fec_slice`` reaches no instance.
+     - run 72: ``gatesim`` 24 of 24 and ``power`` built with the three
+       check files; ``make power-intent-check-fails`` (each mutant on the
+       slice or top bench named there)
+   * - R4
+     - The list of mutated copies adds up to an odd number, not 14.
+     - minor
+     - The list left out the zero-coefficient copy; the section now
+       names all 14.
+     - ``make power-intent-check-fails``
+   * - R5
+     - The top's breakdown rows sum to 8.144 of 8.544 mW.
+     - minor
+     - The row for the rest was 1.280 mW and is 1.680 mW.
+     - ``make power-breakdown`` (run 50)
+   * - R6
+     - The gated registers' draws and savings disagree (a 0.14 mW saving of
+       a 0.11 mW draw; under 3 % against 5 % of cycles).
+     - minor
+     - The section now gives each group's draw and saving from runs 50 and
+       72, and "at most 5 %".
+     - ``make power-breakdown`` (runs 50 and 72)
+   * - R7
+     - Input hold without the delay cells, and gates on the 1,056 data
+       registers, are rejected without a run; the cell counts differ from
+       the request's.
+     - minor
+     - Neither was tried; the section says so, with the estimate of about
+       0.2 mW for the data registers and the 548 delay cells and 766 hold
+       buffers (0.212 mW) of run 72 counted apart.
+     - none; listed as not tried
+   * - R8
+     - The rail analysis gives the current a bump five times too high, the
+       VSS offset as half a pitch, and a cause that the swapped solves do
+       not fully bear out.
+     - minor
+     - Corrected to 4.71 and 4.31 mA and 21 um; the section now says the
+       bumps explain most of the difference and the straps' meeting points
+       the rest, and that the solves ran in a scratch session.
+     - sign-off ``ir`` of runs 50 and 72; the scratch solves are not part
+       of the project
+   * - R9
+     - Figures without a run; the recovery not measured alone; the 10 %
+       reserve not shown on a map after the change.
+     - minor
+     - Runs are named in the section; the recovery's own saving stays
+       unmeasured; the map of run 64's guides is in the section.
+     - ``make fec_slice_4_1-congestion`` (run 64)
+   * - R10
+     - The clock tree, the descriptor stations and the macros by port clock
+       are not weighed; the top's leakage is missing.
+     - minor
+     - Added: the tree and the stations with their figures, the read and
+       write gates' 4,096 runs each, leakage 0.020 mW.
+     - ``make power-breakdown``
+   * - R11
+     - Most of the slice's saving comes from the slice bench's random drain
+       beats, which the block does not send.
+     - minor
+     - The section now compares the releases inside the block: 2.0 mW at
+       R = 8, 21.4 mW at R = 0.
+     - ``make power-by-r``, ``make power-by-r-4-1``
+   * - R12
+     - No partial proof against release 4.0 with the chain and lane 0 cut.
+     - minor
+     - Not tried; the section says so, and the benches stand.
+     - none
+   * - R13
+     - The scan shift run does not hold the gates' functional enables low.
+     - minor
+     - Listed as a weakness; the power-intent checks hold every test enable
+       to ``scan_en`` in every cycle.
+     - ``make release-4-1-scan-sim``, ``make power-intent-sim``

@@ -347,3 +347,38 @@ top and 0.48 % on VDD and 0.46 % on VSS in a slice, estimates as before.
 
 The MAC must advertise at least 64 (8 + 1) + L = 576 + L credits, 590 for a
 MAC that returns a credit one cycle after it takes a beat (L = 14).
+
+Power recovery, release 4.1
+---------------------------
+
+Release 4.1 is a drop-in for release 4.0: the same ports, pins, pin order,
+layers, outline and timing at both levels (both abstracts equal release
+4.0's pin by pin), the same function at every port, and the same grid and
+bumps (``signoff/irrawaddy_fec_4_0_bumps.toml``). ``make handoff-4-1``
+builds its views in ``build/handoff_4_1``. Inside, the slices' multipliers
+stay still on drain beats and in rows at or above R, and the top's
+configuration registers, loss averages and chain coefficients are clocked
+only when they take a value (the document *Interface*, section *Clock
+gating*); in mode ``shift`` every gated register is clocked through its
+test enable on ``scan_en``.
+
+The block's power at TT on the routed netlists, with R set by
+configuration and full windows at one beat a cycle (``make
+power-by-r-4-1``, estimates, since the SRAM model is typical-only):
+
+=====================  ==========  ==========  ==========  ==========  ==========
+R                      0           2           4           8           no beat
+=====================  ==========  ==========  ==========  ==========  ==========
+block (mW)             42.4        133.0       213.4       350.5       20.0
+of it in the macros    8.3         90.0        162.5       286.6       8.3
+release 4.0 (mW)       63.8        148.6       224.1       352.6       21.9
+=====================  ==========  ==========  ==========  ==========  ==========
+
+Sign-off's figure, 352.8 mW, takes each slice at its own bench's power
+(43.1 mW); the grid is sized for the macros' Liberty with both clocks
+running, above all of these. The static drop is 1.15 % on VDD and 1.37 % on
+VSS at the top and 0.48 % and 0.46 % in a slice. On the routed layout the
+slices' registers come 5 to 7 ps after the top's at SS, and those of
+``u_slice_n0`` and ``u_slice_s0``, whose clock buffer also drives the top's
+three gates, 20 to 22 ps after; at FF within 1 ps, and 8 to 10 ps for
+column 0. Clock pins see at most 40.5 ps of slew at TT.

@@ -1500,3 +1500,375 @@ the same endpoint counts; the two pick different reference registers for the
 mean clock arrival. ``make handoff-3-0-sdc-check-fails`` finds
 ``clk`` defined twice in the four in-line flow and func files that the
 hand-off carried before; the shift files define it once.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 at lower power, a drop-in for it: the same
+function, clock, ports, pins, pin order and die outline, and the slice in
+release 4.0's outline, with both levels laid out anew. Its goals are the
+specification's: at most 43.5 mW for the slice and 355.0 mW for the block,
+at TT on sign-off's workload, with every bar of release 4.0. Releases 1.0 to
+4.0 build as before, with their stage hashes.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes power from the workload run of each level's own bench on its
+routed netlist, and the block's figure is its own cells plus each slice at
+its own run's power. ``make power-breakdown`` splits each run's per-instance
+power by unit and stage: registers, macros, gates and port cells by name,
+and every other cell with the first of those that its outputs reach. On
+release 4.0 (runs 49 and 50):
+
+==============================  ==========  ===================================  ==========
+slice                           mW          top's own cells                      mW
+==============================  ==========  ===================================  ==========
+macros                          35.674      clock network                        1.542
+multiplier cones (logic into    3.556       west port registers                  1.097
+the product registers)
+product registers               0.997       east port registers                  1.074
+write data (logic into the      0.883       issue stage, lanes                   0.964
+macros)
+clock network                   0.807       descriptor stations                  0.544
+port buffers and their logic    0.879       logic into the east port             0.461
+S1 registers                    0.713       port buffers                         0.432
+SRAM port gates                 0.191       loss averages and their logic        0.362
+S2, S3 and the rest             0.534       configuration and its logic          0.147
+                                            hold buffers, port delay cells       0.241
+                                            the rest                             1.680
+total                           44.234      total                                8.544
+==============================  ==========  ===================================  ==========
+
+By kind, the slice's figure is 35.67 mW of macros, 5.52 mW of logic, 2.02 mW
+of registers and 1.01 mW of clock network. Leakage is 1.04 mW in the slice
+and 0.020 mW in the top's cells, all but 0.005 mW of the slice's in the
+macros' Liberty, so threshold voltage has nothing to give. The macros'
+clocks already run only in the cycles that use a port: over the workload's
+5,140 cycles each row's read gate and write gate run 4,096 times each
+(activity of run 49), which is what two windows at R = 8 need (31 of 32
+blocks read and 32 write 64 beats each, and the drain reads 64 beats a
+row). The macros' energy is therefore the least that the access pattern
+allows, 35.67 mW split evenly between the read and the write clocks.
+
+The slice's bench drives random lanes and coefficients on every beat,
+drain beats and idle cycles included: its coefficient bits toggle 0.108
+times a cycle (run 49's activity), against 0.006 inside the block (``make
+power-by-r``). So the multiplier cones switched in cycles whose products no
+register takes, far more in the slice's own bench than in the block. At the
+top a register draws about 1.1 uW from its clock pin alone (the loss
+averages, 192 registers that hold, drew 0.217 mW in run 50). The loss
+averages, the configuration registers and the 128 coefficient registers of
+the chains' control take a new value in at most 5 % of cycles (a loss
+report), and drew 0.246, 0.111 and about 0.14 mW of the issue stage's
+0.279 mW of control registers.
+
+Measures
+~~~~~~~~
+
+RTL changes are one patch, ``eco/09_power_recovery_rtl.patch``, on top of
+``eco/01`` to ``eco/08``. The interface's section *Clock gating* gives the
+cycles in which each gate runs. The top's two gates with a reset, on the
+configuration registers and the loss averages, run in every cycle of the
+west reset as well, so their registers reset as before.
+
+==========================================  ========================================  ====================
+measure                                     figure behind it                          saving, run
+==========================================  ========================================  ====================
+a row's coefficient is zero unless its      cones 3.56 mW, switching on drain and     slice -0.81 mW with
+product gate runs (slice)                   idle beats and in rows at or above R      recovery (run 57)
+power recovery after the tree: setup        slice +68 ps at placement and +83 ps      not measured alone
+slack beyond the 20 ps margin given to      at sign-off (runs 47, 49)
+smaller cells (both levels)
+lane 0's register clocked only on source    lane 0's fan-out to the cones: 375        slice -0.34 mW
+beats (slice)                               buffers and inverters, 0.85 mW (run 60)   (runs 63 against 57)
+loss averages on a gate (top)               192 registers, 0.246 mW, a new value      -0.207 mW (run 72)
+                                            in 5 % of cycles
+configuration registers on a gate (top)     91 registers, 0.111 mW, written only by   -0.111 mW (run 72)
+                                            configuration beats
+chain coefficients on a gate (top)          128 registers loaded every cycle, new     -0.143 mW (run 72)
+                                            values once a block
+==========================================  ========================================  ====================
+
+The slice's cones fell from 3.556 to 2.493 mW and its total from 44.234 to
+43.116 mW (run 64); the top's own cells fell from 8.544 to 7.864 mW (run
+72), of which 0.461 mW in the gated registers, 0.133 mW in the clock
+network, whose gated branches stop, and the rest in the recovery. The
+savings of runs 57 and 63 add to 1.15 mW, against 1.118 mW between runs 49
+and 64.
+
+Weighed and not taken, each on its figure:
+
+* The top's 548 port delay cells (input buffers made delay cells, release
+  2.0's rule) and 766 hold buffers draw 0.212 mW in all (run 72), since a
+  delay cell switches little charge. An earlier clock for the port
+  registers would meet input hold without some of them, but takes the same
+  time from their paths into the issue stage; it was not tried.
+* Smaller SRAM port gates (ICGx2 for ICGx5) saved 0.01 mW (run 57): a gate's
+  power is the 25 fF clock pin that it drives.
+* Removing the buffers that timing-driven placement kept took 0.40 mW of
+  them out, and repair put 0.45 mW of larger ones back (run 60).
+* Taking the top's output port buffers out (run 66) was followed by a
+  repair that added 637 buffers elsewhere; that run was not measured for
+  power, and the buffers stay.
+* Gates on the west port's and the issue stage's 1,056 data registers would
+  save their clock power in drain cycles, about 0.2 mW, but put those
+  registers behind a gate at the message-buffer inputs, where hold is
+  tightest; not tried.
+* The clock tree (0.81 mW in the slice, 1.41 mW at the top) and the
+  descriptor stations (0.55 mW, loaded on every valid beat) were left as
+  they are: the tree's leaves are sized for the 60 ps clock-pin slew, and
+  the stations change on every beat.
+
+Power by repair count
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power-by-r`` runs ``tests/power_runs_tb.sv`` on the block's routed
+netlists (top and slices) with R set by configuration (``REPAIR_MIN`` =
+``REPAIR_MAX`` = R) and full windows at one beat a cycle, and a run with no
+valid beat, and computes power on the flat design with sign-off's libraries
+and parasitics, at TT:
+
+=====  ======  ==================  ==================  ==================
+R      cycles  top's cells (mW)    slice cells (mW)    block (mW)
+=====  ======  ==================  ==================  ==================
+               4.0      4.1        4.0      4.1        4.0      4.1
+0      2,048   8.996    8.231      46.512   25.845     63.800   42.368
+2      2,176   8.842    8.080      49.808   34.872     148.644  132.981
+4      2,304   8.704    7.945      52.968   43.030     224.104  213.427
+8      2,560   8.472    7.719      57.537   56.246     352.563  350.518
+idle   2,048   4.891    4.245      8.743    7.477      21.926   20.015
+=====  ======  ==================  ==================  ==================
+
+The slice cells are the eight slices' together; the macros add 8.29 mW of
+leakage at R = 0 and 286.55 mW at R = 8 on both releases. Inside the block
+the slices' coefficients change once a block and lane 0 holds through the
+drain, so at R = 8 release 4.1 saves 2.0 mW of the block's cells, not the
+9.6 mW that the two sign-off runs show, which take each slice from its own
+bench's random drain beats. The saving grows as R falls, since rows at or
+above R keep their cones still: 21.4 mW at R = 0. The runs leave out loss
+reports, glitches and scan mode.
+
+Power intent
+~~~~~~~~~~~~
+
+A gate that runs in more cycles than its rule changes nothing at the ports,
+so release 4.0's draw left three slice survivors that only waste power: a
+row's product enable held at 1, a read enable's first-block term stuck, and
+a clock gate's test enable inverted at the cell inside its wrapper. Checks
+written from the interface's section *Clock gating* are bound into the
+design: into ``fec_slice`` (every row's read, write and product gates, the
+lane 0 gate and the zero coefficient, each gate against its cycles and each
+test enable against ``scan_en``), into the top's three units (each gate's
+gated clock against its cycles) and into ``clock_gate`` (a rising edge of
+the gated clock only with an enable high, none missing, and a known test
+enable). Sign-off compiles a description's files beside the flattened
+netlist in its netlist runs, so a bind into the description's own top would
+stop them. The top's description therefore lists all three files, and its
+netlist runs, where the top is one flat module, build with them (run 72,
+``gatesim`` and ``power``). The slice's description lists the gate check
+alone, and only the top's bench catches the slice's three survivors. ``make
+power-intent-check-fails`` shows 14 mutated copies of the RTL failing with a
+checker's message while the bench itself passes: release 4.0's three
+survivors, the zero coefficient, both pins of the cell inside the wrapper,
+and the enable and the test enable of each of the four gates that release
+4.1 adds.
+
+Sign-off's mutant check simulates a netlist that Yosys writes without
+assertions, so it cannot use these checks, and its draw on release 4.1
+keeps the slice's survivors (slice 27 of 30, 15 of 20 in control logic;
+top 27 of 30, 18 of 20). The top's survivor in ``credit_station_0``, whose
+reset is removed, is proved equal at the ports under the interface's reset
+rule (at least 4 cycles of reset), by k-induction at depth 10 on the RTL
+with the units that it does not reach cut at their pins (``make
+credit-station-reset-proof``); with a 3-cycle reset the same proof fails,
+and removing the east port's credit reset fails it too (``make
+credit-station-reset-proof-fails``).
+
+Equivalence
+~~~~~~~~~~~
+
+Both routed levels are proved equal to release 4.1's RTL (``make
+release-4-1-equivalence``, and sign-off's ``equiv`` and ``rtl``). Against
+release 4.0's RTL the checker cannot close it (``make
+release-4-1-against-4-0``): the top's synthesized netlist differs at the
+slices' ``in_ctrl`` coefficient pins, which now hold a block's
+coefficients through its drain, and the slice's proof found no relation
+between the registers once lane 0's register loads in fewer cycles. No
+partial proof with those registers cut was tried. The benches stand for
+release 4.0's function: the locked bench's twelve runs (sign-off's
+``bench`` of the top), the slice bench's five and the eight-row bench's
+five, all unchanged, pass on release 4.1's sources.
+
+Layout
+~~~~~~
+
+The floorplan derives the slice's outline from its cell area at the start
+utilization, and the patch adds 8.6 um2 of cells, which gave a slice 0.270
+um wider at 53 % (run 63). A setting of 53.3 % gives release 4.0's outline,
+91.422 x 65.340 um, and the start utilization is 53.6 % by the slice's
+floorplan check and 53.4 % by ``make utilization``, within their 53 +- 1
+points, as release 3.0 did with 52.85 %. The top's die, pins and pin order
+follow, sign-off's ``frozen`` holds them to release 4.0's routed top, and
+both abstracts equal release 4.0's pin by pin (``make
+release-4-1-lef-drop-in``).
+
+Release 4.0's slice kept only 5 % of each layer back at global route,
+since M6, the only layer that crosses the north band's macros, was one
+track short at its east end. Most lane pins stand at the band's heights:
+the edge above the corner pairs runs from 29.6 to 64.8 um and the band from
+36.2 um up. The guides of run 60 counted 309 nets that cross x = 71.5 um on
+M6 at the band's heights, among them 55 from an input buffer at the west
+edge to a lane register at the east and 61 into or out of the output
+buffers. A placement region to keep the lane registers below the band
+stopped the placer, which closes a region that holds cells to every other
+cell (run 58). A routability-driven pass of global placement
+(``flow/fec_slice/routability.tcl``), which spreads cells where the global
+routes are short of tracks, gave no overflow with 10 % kept back (runs 63
+and 64), and the slice routes with 10 % again. The lane pins stay at the
+band's heights, so M6 over the band stays close to full: the map of run
+64's guides (``doc/images/fec_slice_4_1_congestion.png``) reads 537 gcells
+with every track left after the 10 % in use and 21 over (release 4.0: 375
+and 29 after 5 %), where the router itself found none.
+
+The top's three gates stand in the west region. The top's tree is built
+only under the trunk's leaves that it names, so each gate's net is named
+too, and each gate hangs on its column's slice buffer, a stage ahead of
+the leaves, so that the gate and its tree take about a leaf tree's time.
+As a sink of its leaf, a gate put its registers about 100 ps late, and hold
+before the repair on extracted wires was -118 ps (run 66). A spare flop
+takes the clock of its nearest register, which in the west region can be
+behind a gate; the tree stage moves such a spare to the leaf (six spares).
+One leaf along the spine's east end spanned 56 um and read 61.8 ps at its
+clock pins at TT (run 70), so the stage splits the four leaves whose sinks
+span more than 50 um between two buffers of one stage (run 72).
+
+Clock balance
+~~~~~~~~~~~~~
+
+The tree stage balances as release 4.0's. Before it the slices' registers
+came 72.0 ps after the top's by the stage's estimate at SS; a BUFx4 in front
+of the leaves took that to 41.0 ps, a second BUFx4 to 14.2 ps and a BUFx12
+to 8.7 ps before (8.9 ps once the tree was placed; 7.7 ps at FF), so the
+last step is about 23 ps. On the routed layout (``make
+release-4-1-checks``, port clocks) the slices come after the top:
+
+======  ==================  ==============================  ==================
+corner  tree stage          routed                          estimate's error
+======  ==================  ==============================  ==================
+SS      slices -8.9 ps      +5.1 to +6.8, columns 1 to 3;   about 14 ps; 29 to
+                            +19.9, +22.3 in column 0        31 ps in column 0
+FF      slices -7.7 ps      -0.7 to +1.0, columns 1 to 3;   about 7 ps; 15 to
+                            +7.6, +10.2 in column 0         18 ps in column 0
+======  ==================  ==============================  ==================
+
+The three gates load column 0's slice buffer, which drives ``u_slice_n0``
+and ``u_slice_s0``, and that column's slices come 15 ps later than the
+others. Flat timing needs no stage of its own: in mode ``func`` flat setup
+at SS is +43 ps (a configuration register into the redundancy selector) and
+flat hold at FF +8 ps, and in mode ``shift`` +4,082 ps and +8 ps.
+
+Carried from release 4.0's review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's drop differs by rail mostly because of its bumps. Both rails carry
+517.7 mA through the same straps and vias, but the power-grid stage puts 120
+VDD bumps in 12 columns from x 29.6 to 425.6 um, 36 um apart, and 110 VSS
+bumps in 11 columns from 50.6 to 410.6 um: VSS starts 21 um later and has
+no column at the east end. Over ``u_slice_s1`` two VSS columns stand in the
+channels and one at a slice's edge, against three VDD columns over it, so
+that slice sees 113.2 mOhm to its VSS bumps against 82.9 mOhm to VDD, and a
+VSS bump carries 4.71 mA on average against 4.31 mA. Solved again on
+release 4.0's routed top with sign-off's currents, VSS fed at VDD's columns
+drops 8.77 mV instead of 9.83, and VDD fed at VSS's columns 10.96 mV
+instead of 8.27; the remaining difference comes from where each rail's M7
+straps meet the slices' M6 straps. These solves ran in a scratch session
+and are not part of the project. Release 4.1 keeps the grid and bumps, and
+its drop is 1.15 % on VDD and 1.37 % on VSS at the top (run 72), 0.48 % and
+0.46 % in the slice (run 64).
+
+Results
+~~~~~~~
+
+=============================  =======================  =======================
+figure                         release 4.0              release 4.1
+=============================  =======================  =======================
+slice power at TT              44.2 mW                  43.1 mW (goal 43.5)
+block power at TT              362.4 mW                 352.8 mW (goal 355.0)
+top's own cells                8.54 mW                  7.86 mW
+leakage, slice and top cells   1.04 and 0.020 mW        1.04 and 0.020 mW
+cells, slice (synthesis)       10,075                   10,270
+cells, top (synthesis)         7,605                    7,640
+standard cells placed,         12,916 and 15,039        13,253 and 14,699
+slice and top
+setup at SS, slice             +83.4 ps                 +60.6 ps
+setup at SS, top               +85.0 ps                 +47.6 ps
+setup at SS, flat              +79 ps                   +43 ps
+hold at FF, slice              +12.1 ps                 +8.6 ps
+hold at FF, top                +5.4 ps                  +8.0 ps
+hold at FF, flat               +7 ps                    +8 ps
+SLVT share                     1.4 % (slice 0.8 %,      2.2 % (slice 1.6 %,
+                               top 5.8 %)               top 6.0 %)
+hold buffers at the top        606                      766
+spares                         210 and 675              210 and 600
+IR drop, slice                 VDD 0.48 %, VSS 0.46 %   VDD 0.48 %, VSS 0.46 %
+IR drop, top                   VDD 1.18 %, VSS 1.40 %   VDD 1.15 %, VSS 1.37 %
+clock pins' slew at TT         52.6 ps                  40.6 ps
+global route reserve, slice    5 %                      10 %
+=============================  =======================  =======================
+
+=======================================  =================================================
+check                                    release 4.1
+=======================================  =================================================
+locked bench, 12 runs, with the power    pass, in sign-off's ``bench`` of the top (run 72)
+intent checks
+slice bench, 5 runs                      pass (run 64)
+eight-row bench, 5 runs                  pass on release 4.1's sources
+power-intent checks                      pass on both benches (``make power-intent-sim``);
+                                         14 mutated copies caught
+routed netlists, workload, windows,      pass-through 10 cycles, first repair beat 1 cycle
+``repair_tag`` and ``last_packet``       after the last source beat, no drain gap, 512
+                                         bits a cycle
+mutants                                  slice 27 of 30, 15 of 20; top 27 of 30, 18 of 20;
+                                         the top's reset survivor proved equal
+scan shift                               slice 3 chains, top 32 chains, no bit wrong
+four-state reset run                     no control output unknown after reset
+equivalence                              both routed levels equal to release 4.1's RTL
+abstracts                                both equal to release 4.0's pin by pin
+=======================================  =================================================
+
+The figures come from the sign-off runs 64 and 72 and the own checks on
+their layouts (record runs/015). Setup fell where the recovery gave slack to
+smaller cells down to the repair's margin of 20 ps in the flow. The slice's
+hold is within its margin and its leakage unchanged. The SRAM-based figures
+stay estimates, as in every release.
+
+The scan shift run (``make release-4-1-scan-sim``) shifts with ``scan_en``
+high and does not force the gates' functional enables low, so it would not
+show a test enable that fails in a cycle whose functional enable happens to
+be high; the power-intent checks hold every test enable to ``scan_en``.
+
+Shared scripts
+~~~~~~~~~~~~~~
+
+Release 4.1 runs the stage rules of the releases before it with release
+2.0's settings, through ``make RELEASE=4.1`` (``flow/release_4_1.mk``). New
+stages run only where a release sets them, and every earlier stage hash is
+unchanged:
+
+====================================  ===============================================
+item                                  release 4.1
+====================================  ===============================================
+sources                               release 4.0's patches and ``eco/09``, in
+                                      ``build/eco_4_1``
+slice start utilization               53.3 %, outline held to release 4.0's
+slice placement                       a routability-driven pass after global
+                                      placement (``04_routability``)
+slice and top power recovery          a stage after the tree (``06_power``)
+slice global-route reserve            10 % of every layer
+top tree                              ``flow/irrawaddy_fec_4_1/cts.tcl``: gates on
+                                      the slice buffers, spares off gated nets,
+                                      leaves over 50 um split
+stages on extracted wires             release 3.0's
+bumps                                 release 4.0's (``make bumps-check-4-1``)
+====================================  ===============================================

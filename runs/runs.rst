@@ -63,7 +63,36 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 52     top 4.0, clean      sign-off        +85.0      0       +5.4       0         0      2,025        014_release_4_0
 53     slice 4.0, release  sign-off        +83.4      0       +12.1      0         0      1,691        014_release_4_0
 54     top 4.0, release    sign-off        +85.0      0       +5.4       0         0      2,025        014_release_4_0
+55     slice 4.1           global route                                  2                             015_release_4_1
+56     slice 4.1           global route                                  1                             015_release_4_1
+57     slice 4.1           routed, power   +58.5      0       +11.6      0         0                   015_release_4_1
+58     slice 4.1           global place                                                                015_release_4_1
+59     slice 4.1           global route                                  1                             015_release_4_1
+60     slice 4.1           routed, power   +41.3      0       +11.0      0         0                   015_release_4_1
+61     slice 4.1           global route                                  1                             015_release_4_1
+62     slice 4.1           global route                                  1                             015_release_4_1
+63     slice 4.1           sign-off        +78.8      0       +9.9       0         0      1,695        015_release_4_1
+64     slice 4.1           sign-off        +60.6      0       +8.6       0         0      1,698        015_release_4_1
+65     top 4.1             clock tree                                                                  015_release_4_1
+66     top 4.1             routed          +33.4      0       -27.6      0                             015_release_4_1
+67     top 4.1             routed          +32.5      0       -39.7      0                             015_release_4_1
+68     top 4.1             routed          +39.4      0       -49.2      0                             015_release_4_1
+69     top 4.1             routed, power   +23.3      0       +7.9       0                             015_release_4_1
+70     top 4.1             sign-off        +48.9      0       +7.2       0         0      2,000        015_release_4_1
+71     top 4.1             routed          +36.5      0       -30.0      0                             015_release_4_1
+72     top 4.1             sign-off        +47.6      0       +8.0       0         0      2,008        015_release_4_1
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+
+Runs 55 to 72 are release 4.1's, the power recovery, in the working build.
+The slice's trials 55 to 62 stopped at global route or placement, or were
+routed at 5 % only to measure power with sign-off's ``power`` check (57:
+43.426 mW, 60: 43.576 mW); run 63 failed only ``record`` at a slice 0.270
+um too wide, and run 64 is the slice signed off and recorded (43.116 mW).
+The top's runs 65 to 68 and 71 stopped at the clock tree or left hold
+misses after the repair on extracted wires (the flow's hold at FF is
+given); run 69's trial failed ``equiv`` on spare flops behind a gate, run
+70 failed only ``clocks`` (61.8 ps at TT), and run 72 is the top signed off
+and recorded (352.8 mW). Runs 73 to 76 come from a clean checkout.
 
 Runs 46 to 50 are release 4.0's, the eight-row part, in the working build.
 Run 46 stopped at global route on three gcells one track short and was not
