@@ -56,6 +56,16 @@ the order of its pins on each edge, in an outline of its own: a slice of
 146.9 um. Releases 1.0 to 3.0 still build unchanged, with unchanged stage
 hashes, and release 3.0's hand-off constraints now define each clock once.
 
+Release 4.1 is release 4.0 at lower power, a drop-in with the same function,
+ports, pins and outline at both levels: 352.8 mW for the block and 43.1 mW
+for a slice on sign-off's workload (goals 355.0 and 43.5), against 362.4 and
+44.2 mW. The slices' multipliers stay still on drain beats and in rows that
+a window does not use, and the top's configuration registers, loss averages
+and chain coefficients are clocked only when they take a value. Checks bound
+into the RTL hold every clock gate to the cycles that the interface gives
+it, and the slice routes again with 10 % of each layer kept back. Releases
+1.0 to 4.0 still build unchanged, with unchanged stage hashes.
+
 ![Routed top level, release 2.0](doc/images/irrawaddy_fec_2_0_final.png)
 
 Release 2.0's routed top, 481.1 x 160.4 um: the west region with the ports
@@ -77,8 +87,12 @@ looks the same at this scale; its used spare gates are the shaded boxes in
 Release 4.0's routed [top](doc/images/irrawaddy_fec_4_0_final.png) and
 [slice](doc/images/fec_slice_4_0_final.png) (placed
 [here](doc/images/fec_slice_4_0_place.png)) have two pairs in each of the
-slice's bands. The pictures are drawn by the flows' picture stages and
-copied here by hand.
+slice's bands, and release 4.1's
+[top](doc/images/irrawaddy_fec_4_1_final.png) and
+[slice](doc/images/fec_slice_4_1_final.png) keep them, with the slice's
+[use of the global routes' tracks](doc/images/fec_slice_4_1_congestion.png).
+The pictures are drawn by the flows' picture stages and copied here by
+hand.
 
 ## Targets and results
 
@@ -88,7 +102,10 @@ is commit 4e75106, release 2.1 is commit b6bf1b2, release 3.0 is commit
 [runs/013_release_3_0.rst](runs/013_release_3_0.rst)) and release 4.0 is
 commit 81861fa (runs 51 to 54 and its own checks,
 [runs/014_release_4_0.rst](runs/014_release_4_0.rst); bus plan
-[doc/bus_plan_4_0.rst](doc/bus_plan_4_0.rst)). A clean
+[doc/bus_plan_4_0.rst](doc/bus_plan_4_0.rst)), and release 4.1 is commit
+e525d3e (runs 64 and 72 and its own checks,
+[runs/015_release_4_1.rst](runs/015_release_4_1.rst); bus plan
+[doc/bus_plan_4_1.rst](doc/bus_plan_4_1.rst)). A clean
 checkout of 0ea93ae with an empty build folder built both releases with
 `make signoff`, which gave SIGNOFF PASS for `fec_slice`, `irrawaddy_fec`
 (release 1.0) and `irrawaddy_fec_eco` (release 1.1), and every own check
@@ -104,32 +121,69 @@ unchanged; release 1.1's come from runs 21 to 25
 from its clean build, runs 35 and 36, and its own checks
 ([runs/012_release_2_1.rst](runs/012_release_2_1.rst)).
 
-| target | requirement | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 3.0 | release 4.0 | source |
-|---|---|---|---|---|---|---|---|---|
-| clock, setup at SS | 1.0 GHz (release 3.0: 1.1 GHz, 909 ps), 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | top +58.7 ps, flat +59 ps | slice +55.8 ps, top +46.5 ps, flat +49 ps at 909 ps (1.1 GHz) | slice +83.4 ps, top +85.0 ps, flat +79 ps | sign-off `slack`, `make checks` |
-| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | top +2.8 ps, flat +4 ps | slice +9.3 ps, top +9.9 ps, flat +2 ps | slice +12.1 ps, top +5.4 ps, flat +7 ps | sign-off `slack`, `make checks` |
-| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | same | same | same | sign-off `slack` |
-| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | same SDC (1.0 GHz) | sign-off `sdc` |
-| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | same SDC (1.0 GHz) | sign-off `sdc` |
-| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | 3.1 % (top 6.9 %), unchanged | 5.8 % (slice 5.7 %, top 7.1 %) | 1.4 % (slice 0.8 %, top 5.8 %) | `make vt-mix` |
-| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | unchanged | 53.0 % by the own check (setting 52.85 % for release 2.0's outline) | 53.0 % by the floorplan script, 53.1 % by the own check | floorplan stage, `make utilization` |
-| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | unchanged | unchanged | columns 11.97 um, spine 11.88 um | `make utilization`, top floorplan check |
-| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | 440.6 x 146.9 um, 3.000:1, 64,721 um2 (goal 68,000) | sign-off `goals`, `frozen`, top floorplan check |
-| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | release 2.0's slice | release 2.0's, held by `frozen` | 91.4 x 65.3 um, 5,974 um2 (goal 6,300) | sign-off `goals` |
-| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | pins and order unchanged | pins, order, direction and use equal to release 2.0's at both levels | release 2.1's ports and pin order, held by `frozen`; new places | `make checks`, sign-off `frozen`, `make handoff` |
-| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | top M7 and M9; M1 to M4 and V1 to V3 changed | slice M6, top M7 and M9 | slice M6, top M7 and M9 | sign-off `routing` |
-| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.49 %, top 1.45 % (estimates) | slice 0.48 %, top 1.40 % (estimates) | sign-off `ir` |
-| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | 10 | 10 at 909 ps | 10 | bench, `make routed-latency` |
-| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
-| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 bits a cycle, 563 Gbit/s at 1.1 GHz | 512 Gbit/s, 409.6 Gbit/s of source data at R = 8 | bench `workload` |
-| grade throughput | `grade_tx_gbps` at least 563 Gbit/s (release 3.0) | | | | | 563.3 Gbit/s | | sign-off `goals` |
-| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | 0 cells added, removed, moved or resized (0), 21 nets rerouted (21) |  | | sign-off `frozen`, `goals` |
-| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | 8 used, 502 left (3.4 %), farthest register 19.6 um | slice 270, top 585 (4.0 %), farthest register 16.7 um | slice 210 (1.7 %), top 675 (6.2 %), farthest register 20.0 and 18.3 um | placed-design checks of both levels |
-| eight-row source rate | `source_gbps_at_eight_rows` at least 400 Gbit/s (release 4.0) | | | | | | 409.6 Gbit/s | sign-off `goals` |
-| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | 660 | 660 | 606 | `make release-2-0-hold-buffers`, `make release-3-0-hold-buffers` |
-| last-packet bit | `tx_desc[39]` on every beat of a window's last packet (release 2.1) | | | | on the RTL (bench, 12 runs) and the routed netlist (`last_packet`), proved equal to the patched RTL | on the RTL and the routed netlist at 909 ps, proved equal to the patched RTL | on the RTL and the routed netlist, proved equal to the patched RTL | bench, `make release-2-1-routed-latency`, `make irrawaddy_fec_2_1-equivalence` |
+| target | requirement | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 3.0 | release 4.0 | release 4.1 | source |
+|---|---|---|---|---|---|---|---|---|---|
+| clock, setup at SS | 1.0 GHz (release 3.0: 1.1 GHz, 909 ps), 30 ps uncertainty, 5 % OCV | slice +93.6 ps, top +71.9 ps, flat +67 ps | top +71.9 ps, flat +68 ps | slice +71.1 ps, top +73.9 ps, flat +61 ps | top +58.7 ps, flat +59 ps | slice +55.8 ps, top +46.5 ps, flat +49 ps at 909 ps (1.1 GHz) | slice +83.4 ps, top +85.0 ps, flat +79 ps | slice +60.6 ps, top +47.6 ps, flat +43 ps | sign-off `slack`, `make checks` |
+| hold at FF | 8 ps uncertainty | slice +10.4 ps, top +8.2 ps, flat +7 ps | top +7.4 ps, flat +6 ps | slice +11.6 ps, top +2.8 ps, flat +4 ps | top +2.8 ps, flat +4 ps | slice +9.3 ps, top +9.9 ps, flat +2 ps | slice +12.1 ps, top +5.4 ps, flat +7 ps | slice +8.6 ps, top +8.0 ps, flat +8 ps | sign-off `slack`, `make checks` |
+| modes | `func` and `shift` | both timed at SS, TT and FF | same | same | same | same | same | same | sign-off `slack` |
+| input delay | 400 ps (`mb_`, `tx_credit`), 550 ps (`lr_`) | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | same SDC (1.0 GHz) | same SDC (1.0 GHz) | sign-off `sdc` |
+| output delay | 450 ps to the MAC | in the SDC, held by sign-off | same SDC | same SDC | same SDC | same SDC, clock at 909 ps | same SDC (1.0 GHz) | same SDC (1.0 GHz) | sign-off `sdc` |
+| Vt mix | SLVT at most 28 % of cells | 4.3 % (slice 3.8 %, top 8.1 %) | 4.3 % (top 8.0 %) | 3.1 % (slice 2.6 %, top 6.9 %) | 3.1 % (top 6.9 %), unchanged | 5.8 % (slice 5.7 %, top 7.1 %) | 1.4 % (slice 0.8 %, top 5.8 %) | 2.2 % (slice 1.6 %, top 6.0 %) | `make vt-mix` |
+| utilization | 53 % at start (partition) | 53.0 % by the floorplan script, 53.1 % by the own check | slice unchanged | 53.1 %, spares not counted | unchanged | 53.0 % by the own check (setting 52.85 % for release 2.0's outline) | 53.0 % by the floorplan script, 53.1 % by the own check | 53.3 % setting for release 4.0's outline; 53.6 % by the floorplan check, 53.4 % by the own check | floorplan stage, `make utilization` |
+| channels | at most 12 um | columns 11.99 um, spine 11.88 um | unchanged | unchanged | unchanged | unchanged | columns 11.97 um, spine 11.88 um | unchanged | `make utilization`, top floorplan check |
+| outline | 3:1, long side west to east | 481.1 x 160.4 um, 3.000:1, 77,165 um2 (goal 80,000) | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | unchanged, held by `frozen` | 440.6 x 146.9 um, 3.000:1, 64,721 um2 (goal 68,000) | release 4.0's, held by `frozen` | sign-off `goals`, `frozen`, top floorplan check |
+| slice outline | goal 7,550 um2 | 102.0 x 72.1 um, 7,354 um2 | the same slice | unchanged, held by `frozen` | release 2.0's slice | release 2.0's, held by `frozen` | 91.4 x 65.3 um, 5,974 um2 (goal 6,300) | release 4.0's, 5,974 um2 (goal 6,300) | sign-off `goals` |
+| pin edges | data west to east, loss reports north | as placed, held by the floorplan checks | pins and order unchanged | pins and order unchanged at both levels | pins and order unchanged | pins, order, direction and use equal to release 2.0's at both levels | release 2.1's ports and pin order, held by `frozen`; new places | release 4.0's ports, pins and order, held by `frozen`; both abstracts equal release 4.0's pin by pin | `make checks`, sign-off `frozen`, `make handoff` |
+| layers | partition M1 to M6, top to M7, M8 and M9 power | slice M6, top M7 and M9 | top M7 and M9 | slice M6, top M7 and M9 | top M7 and M9; M1 to M4 and V1 to V3 changed | slice M6, top M7 and M9 | slice M6, top M7 and M9 | slice M6, top M7 and M9 | sign-off `routing` |
+| static IR drop | 3 % per rail (1.0 % slice, 2.0 % top) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.45 %, top 1.32 % (estimates) | top 1.32 % (estimate) | slice 0.49 %, top 1.45 % (estimates) | slice 0.48 %, top 1.40 % (estimates) | slice 0.48 %, top 1.37 % (estimates) | sign-off `ir` |
+| pass-through | at most 12 cycles | 10 on RTL and on the routed netlists | 10 | 10 | 10 | 10 at 909 ps | 10 | 10 | bench, `make routed-latency` |
+| repair timing | first repair beat in the cycle after the last source beat | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | 1 cycle, no drain gap | bench, `make routed-latency` |
+| throughput | one beat per cycle | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 Gbit/s | 512 bits a cycle, 563 Gbit/s at 1.1 GHz | 512 Gbit/s, 409.6 Gbit/s of source data at R = 8 | 512 Gbit/s, 409.6 Gbit/s of source data at R = 8 | bench `workload` |
+| grade throughput | `grade_tx_gbps` at least 563 Gbit/s (release 3.0) | | | | | 563.3 Gbit/s |  | | sign-off `goals` |
+| ECO size | goals of the ECO's configuration (plan, Release 1.1) | | 80 cells added (79 to 155), 29 removed (29), 0 moved (0), 207 nets rerouted (350) | | 0 cells added, removed, moved or resized (0), 21 nets rerouted (21) |  |  | | sign-off `frozen`, `goals` |
+| spare cells | slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind | | | slice 270 (1.8 %), top 510 (3.5 %), farthest register 18.3 and 19.5 um | 8 used, 502 left (3.4 %), farthest register 19.6 um | slice 270, top 585 (4.0 %), farthest register 16.7 um | slice 210 (1.7 %), top 675 (6.2 %), farthest register 20.0 and 18.3 um | slice 210 (1.7 %), top 600 (4.3 %), farthest register 18.8 and 19.5 um | placed-design checks of both levels |
+| eight-row source rate | `source_gbps_at_eight_rows` at least 400 Gbit/s (release 4.0) | | | | | | 409.6 Gbit/s | 409.6 Gbit/s | sign-off `goals` |
+| hold buffers at the top | at most 1,000 (release 2.0) | 2,373 | 2,374 | 660 (and 556 input port buffers that are delay cells) | 660 | 660 | 606 | 766 | `make release-2-0-hold-buffers`, `make release-3-0-hold-buffers`, `make release-4-1-hold-buffers` |
+| last-packet bit | `tx_desc[39]` on every beat of a window's last packet (release 2.1) | | | | on the RTL (bench, 12 runs) and the routed netlist (`last_packet`), proved equal to the patched RTL | on the RTL and the routed netlist at 909 ps, proved equal to the patched RTL | on the RTL and the routed netlist, proved equal to the patched RTL | on the RTL and the routed netlist, proved equal to the patched RTL | bench, `make release-2-1-routed-latency`, `make irrawaddy_fec_2_1-equivalence` |
+| power at TT on the workload | slice at most 43.5 mW, block at most 355.0 mW (release 4.1) | | | | | | slice 44.2 mW, block 362.4 mW | slice 43.1 mW, block 352.8 mW | sign-off `power`, `goals` |
 
 ## Status
+
+Release 4.1, the power recovery, is commit e525d3e; its figures come from
+the working build's runs 64 and 72, both SIGNOFF PASS. Sign-off
+reads 43.116 mW for the slice and 352.79 mW for the block at TT on its
+workload (goals 43.5 and 355.0; release 4.0 44.23 and 362.41), setup
++60.6 ps in the slice and +47.6 ps at the top at SS, and hold +8.6 and
++8.0 ps at FF (runs 64 and 72). `frozen` holds the top's ports, pins, pin
+order and outline to release 4.0's routed top, and both abstracts equal
+release 4.0's pin by pin. The own checks on its layouts: flat timing in
+both modes at SS and FF (setup +43 ps, hold +8 ps), the port register
+clocks, clock slew (clock pins at most 40.5 ps at TT), both placed-design
+checks with the spares in release 4.0's outline, the Vt mix (2.2 % SLVT),
+766 hold buffers, the scan shift through every chain, the four-state reset
+run, the latency checks on the routed netlists with `last_packet`, both
+routed levels' equivalence to the patched RTL, the eight-row bench, the
+power-intent checks on both benches with their 14 failing copies (release
+4.0's three power-only survivors among them), and the proof that the top's
+surviving reset mutant of `credit_station_0` changes no port under the
+reset rule. The bench catches 27 of 30 and 15 of 20 mutants in the slice
+and 27 of 30 and 18 of 20 at the top. A clean build of the commit and
+CI on it had not finished when this was written. signoff/pending is empty.
+
+Weak or open in release 4.1: most of the slices' saving shows on their own
+bench, whose drain beats carry random coefficients; inside the block
+release 4.1 saves 2.0 mW at R = 8 and 21.4 mW at R = 0 (`make power-by-r`);
+the recovery's own saving was not measured, and the input hold without
+delay cells and gates on the top's 1,056 data registers were not tried;
+sign-off's mutant check simulates a netlist without the power-intent
+checks, so its draw keeps the slice's three power-only survivors, which
+only the checks on the top's bench catch; against release 4.0's RTL the
+equivalence checker cannot close the new gates, so the benches stand; the
+top's three gates make column 0's slices 15 ps later than the others; M6
+over the slice's north band stays close to full; half the slice's spare
+flops take a gated clock, as since release 2.0; and the scan shift run
+does not hold the gates' functional enables low (plan, *Release 4.1*;
+review, *Release 4.1 review*; record runs/015_release_4_1.rst).
 
 Release 4.0, the eight-row part, is commit 81861fa. A clean checkout of it
 with an empty build folder ran `make signoff` (exit 0, 5,920 s), which
@@ -305,13 +359,16 @@ the build folder.
 
 ## Hand-off views
 
-`make handoff` builds release 3.0's and release 4.0's views. Release 3.0's
+`make handoff` builds the views of releases 3.0, 4.0 and 4.1. Release 3.0's
 go into `build/handoff_3_0`, with the SDC of both levels at 909 ps (the
 1.0 GHz files that they read put in line, with one definition of each
 clock), and both abstracts are compared with release 2.0's (size and every
 pin's shapes, direction and use). `make handoff-4-0` builds release 4.0's
 into `build/handoff_4_0`, with the 1.0 GHz SDC and its bus plan
-([doc/bus_plan_4_0.rst](doc/bus_plan_4_0.rst)). `make handoff-2-1` builds release 2.1's views
+([doc/bus_plan_4_0.rst](doc/bus_plan_4_0.rst)), and `make handoff-4-1`
+release 4.1's into `build/handoff_4_1`
+([doc/bus_plan_4_1.rst](doc/bus_plan_4_1.rst)), whose abstracts `make
+release-4-1-lef-drop-in` compares with release 4.0's. `make handoff-2-1` builds release 2.1's views
 into `build/handoff_2_1`, with release 2.0's slice, compares the top's abstract with release 2.0's (size and
 every pin shape), and adds `masks.txt`, the GDS layers that differ from
 release 2.0's top, which are the masks that a fab needs for release 2.1.
@@ -386,8 +443,11 @@ run. Each stage reruns only when the content of its inputs changes.
 | `make release-3-0-own-checks`, `make release-3-0-check-fails` | the project's own checks on release 3.0's layouts, and their failing copies |
 | `make fec_slice_4_0`, `make irrawaddy_fec_4_0` | release 4.0's slice and top at eight rows, from the releases' own rules with `RELEASE=4.0` (`flow/release_4_0.mk`) |
 | `make release-4-0-own-checks`, `make release-4-0-check-fails` | the project's own checks on release 4.0's layouts, with the eight-row bench, and its failing run on ten rows |
+| `make fec_slice_4_1`, `make irrawaddy_fec_4_1` | release 4.1's slice and top, with `RELEASE=4.1` (`flow/release_4_1.mk`) |
+| `make release-4-1-own-checks`, `make release-4-1-check-fails` | the project's own checks on release 4.1's layouts, with the power-intent checks, the eight-row bench and the credit stations' reset proof, and their failing copies |
+| `make power-breakdown`, `make power-by-r`, `make power-by-r-4-1` | sign-off's workload power of releases 4.0 and 4.1 by unit and stage; the block's power at R = 0, 2, 4, 8 and idle on the routed netlists |
 | `make eight-rows-sim` | the bench of the eight-row items (`tests/eight_rows_tb.sv`) |
 | `make handoff-3-0-sdc-check`, `make handoff-3-0-sdc-check-fails` | release 3.0's hand-off SDC with one definition of each clock, timed against sign-off's, and the check's failure on the in-line copies |
 | `make path-classes` | setup at SS and hold at FF by path class, on release 2.0's, 2.1's and 3.0's layouts |
-| `make handoff`, `make handoff-4-0`, `make handoff-2-1`, `make handoff-2-0`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of releases 3.0 and 4.0 in `build/handoff_3_0` and `build/handoff_4_0`, of release 2.1 in `build/handoff_2_1`, of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
+| `make handoff`, `make handoff-4-1`, `make handoff-4-0`, `make handoff-2-1`, `make handoff-2-0`, `make handoff-1-0`, `make handoff-eco` | the hand-off views of releases 3.0, 4.0 and 4.1 in `build/handoff_3_0`, `build/handoff_4_0` and `build/handoff_4_1`, of release 2.1 in `build/handoff_2_1`, of release 2.0 in `build/handoff_2_0`, of release 1.0 in `build/handoff`, of release 1.1 in `build/handoff_1_1` |
 | `bash .ci/run` | the CI run, which is the test command |
