@@ -67,7 +67,7 @@ Run 63's slice came out 91.692 um wide: the floorplan sizes the outline from
 the cell area at 53 %, and the patch adds 8.6 um2. The start utilization of
 53.3 % gives release 4.0's 91.422 x 65.340 um again (run 64), and the
 floorplan check holds the outline to release 4.0's. Run 64 passed sign-off
-with ``--record`` (excerpt in ``runs/signoff/release_4_1_fec_slice.txt``):
+with ``--record`` (excerpt in ``runs/signoff/release_4_1_fec_slice_4_1.txt``, from the clean build):
 
 ::
 
@@ -121,7 +121,7 @@ um; every other leaf spans 32 um at most) between two buffers of one stage
 buffers.
 
 Run 72 passed sign-off with ``--record`` (excerpt in
-``runs/signoff/release_4_1_irrawaddy_fec.txt``):
+``runs/signoff/release_4_1_irrawaddy_fec_4_1.txt``, from the clean build):
 
 ::
 
@@ -167,3 +167,18 @@ run does not hold the gates' functional enables low. In the slice, about
 half of the spare flops (14 of 28) take a product or lane gate's clock, as
 in every release since 2.0, so a metal-only change that uses one of them
 gets a gated clock; the top's spares are now all on ungated leaves.
+
+Clean build
+-----------
+
+A clean checkout of commit e525d3e with an empty build folder ran ``make
+signoff`` (exit 0, 8,237 s, with CI running beside it for 26 minutes). It
+rebuilt releases 1.0 to 4.0 and gave SIGNOFF PASS for their ten
+configurations, then built release 4.1 and gave SIGNOFF PASS for
+``fec_slice_4_1`` and ``irrawaddy_fec_4_1`` (runs 73 and 74), with every own
+check passing on each release's layouts. ``signoff run --release`` passed on
+both (runs 75 and 76, 222 s and 561 s, ``frozen`` and goals included), and
+``make handoff`` built the views of releases 3.0, 4.0 and 4.1. The clean
+build's routed netlists and DEFs of releases 4.0 and 4.1 equal the working
+build's byte for byte, so release 4.0 was rebuilt unchanged.
+

@@ -81,6 +81,10 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 70     top 4.1             sign-off        +48.9      0       +7.2       0         0      2,000        015_release_4_1
 71     top 4.1             routed          +36.5      0       -30.0      0                             015_release_4_1
 72     top 4.1             sign-off        +47.6      0       +8.0       0         0      2,008        015_release_4_1
+73     slice 4.1, clean    sign-off        +60.6      0       +8.6       0         0      1,698        015_release_4_1
+74     top 4.1, clean      sign-off        +47.6      0       +8.0       0         0      2,008        015_release_4_1
+75     slice 4.1, release  sign-off        +60.6      0       +8.6       0         0      1,698        015_release_4_1
+76     top 4.1, release    sign-off        +47.6      0       +8.0       0         0      2,008        015_release_4_1
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 Runs 55 to 72 are release 4.1's, the power recovery, in the working build.
@@ -92,7 +96,9 @@ The top's runs 65 to 68 and 71 stopped at the clock tree or left hold
 misses after the repair on extracted wires (the flow's hold at FF is
 given); run 69's trial failed ``equiv`` on spare flops behind a gate, run
 70 failed only ``clocks`` (61.8 ps at TT), and run 72 is the top signed off
-and recorded (352.8 mW). Runs 73 to 76 come from a clean checkout.
+and recorded (352.8 mW). Runs 73 to 76 come from a clean checkout of
+commit e525d3e: 73 and 74 are its ``make signoff``, 75 and 76 its
+``--release`` runs, excerpted in ``signoff/``.
 
 Runs 46 to 50 are release 4.0's, the eight-row part, in the working build.
 Run 46 stopped at global route on three gcells one track short and was not

@@ -149,8 +149,16 @@ from its clean build, runs 35 and 36, and its own checks
 
 ## Status
 
-Release 4.1, the power recovery, is commit e525d3e; its figures come from
-the working build's runs 64 and 72, both SIGNOFF PASS. Sign-off
+Release 4.1, the power recovery, is commit e525d3e. A clean checkout of it
+with an empty build folder ran `make signoff` (exit 0, 8,237 s), which
+rebuilt releases 1.0 to 4.0 and gave SIGNOFF PASS for their ten
+configurations, and then built release 4.1 and gave SIGNOFF PASS for
+`fec_slice_4_1` and `irrawaddy_fec_4_1` (runs 73 and 74), with every own
+check passing on each release's layouts; `signoff run --release` passed on
+both (runs 75 and 76, goals and `frozen` included), and `make handoff`
+built the views of releases 3.0, 4.0 and 4.1. Its routed netlists and DEFs
+of releases 4.0 and 4.1 equal the working build's (runs 64 and 72) byte for
+byte. Sign-off
 reads 43.116 mW for the slice and 352.79 mW for the block at TT on its
 workload (goals 43.5 and 355.0; release 4.0 44.23 and 362.41), setup
 +60.6 ps in the slice and +47.6 ps at the top at SS, and hold +8.6 and
