@@ -175,8 +175,11 @@ power-intent checks on both benches with their 14 failing copies (release
 4.0's three power-only survivors among them), and the proof that the top's
 surviving reset mutant of `credit_station_0` changes no port under the
 reset rule. The bench catches 27 of 30 and 15 of 20 mutants in the slice
-and 27 of 30 and 18 of 20 at the top. A clean build of the commit and
-CI on it had not finished when this was written. signoff/pending is empty.
+and 27 of 30 and 18 of 20 at the top. CI passed its 54 steps in 1,208 s
+(wall time, run alone, in a fresh clone with an empty HOME, on commit
+3e022cf, which differs from e525d3e only in records and documents), with
+the steps of releases 4.0 and 4.1 beside the others; later commits change
+only documents and records. signoff/pending is empty.
 
 Weak or open in release 4.1: most of the slices' saving shows on their own
 bench, whose drain beats carry random coefficients; inside the block
