@@ -4,6 +4,7 @@ BUILD ?= build
 -include flow/release_3_0.mk
 -include flow/release_4_0.mk
 -include flow/release_4_1.mk
+-include flow/release_4_2.mk
 
 -include tools/tools.mk
 -include tools/top.mk

@@ -177,6 +177,16 @@ Reports are applied in the order received, so two reports on one path in
 consecutive cycles both take effect, the second on the result of the first. The
 loss of path p is ``A[11:4]``.
 
+From release 4.2 a report of a path that is not active (bit p of
+``PATH_MASK`` is 0) is dropped. No average changes, and the path's average
+keeps the value that it had, so a path that is enabled again starts from the
+loss it had when it was masked. The mask that a report sees follows
+`Configuration`_: a report taken in the cycle in which a ``PATH_MASK`` write
+is accepted sees the old mask, and a report taken one cycle later or after
+sees the new one. In releases up to 4.1 every report is applied, and the
+receive pipeline's reports of a masked path, which carries no packets, raise
+its average towards 255.
+
 Redundancy selection
 --------------------
 
@@ -343,6 +353,23 @@ credit count at 4095, a data beat accepted      the credit is counted, and the c
                                                 4096 less the beat's need
 loss report in the cycle of a ``LOSS_SHIFT``     the report uses the old shift, and a report one
 write                                           cycle later the new one
+loss report in the cycle of a ``PATH_MASK``      the report sees the old mask: it is applied if
+write (release 4.2)                             its path was active and dropped if not
+loss report one cycle after a ``PATH_MASK``      the report sees the new mask
+write (release 4.2)
+loss reports of a masked path (release 4.2)     dropped, and the path's average keeps its value;
+                                                once the path is active again its reports update
+                                                that value, and R is taken from it
+two reports on one path in consecutive cycles,  the first sees the old mask and the second the
+the first in the cycle of a ``PATH_MASK``       new one: a path masked by the write keeps the
+write (release 4.2)                             first report's result, a path enabled by it
+                                                takes only the second
+every path masked (release 4.2)                 every report is dropped, W = 0, and packets go
+                                                to path 0
+loss report in cycle H + 3, the last cycle of   not taken, as in every release, because the
+the west reset                                  report register is still in reset; a report in
+                                                cycle H + 4 is applied, since every path is
+                                                active after reset
 reset asserted during a transfer                see `Reset`_; a beat accepted at the edge where
                                                 ``rst_n`` is first low is in flight and may be
                                                 discarded
@@ -446,7 +473,8 @@ lane 0                         S1's lane 0 register of a slice      the slice's 
 configuration                  every configuration register         the top's west reset is asserted, or a configuration
                                                                     write is registered
 loss averages                  the 16 loss averages                 the top's west reset is asserted, or a loss report is
-                                                                    registered
+                                                                    registered whose path is active (release 4.2; up to
+                                                                    release 4.1 any registered loss report)
 chain coefficients             the coefficient fields of both       the issue stage takes a valid source beat with beat
                                chains' control at the issue stage   address 0
 =============================  ===================================  ===========================================================
