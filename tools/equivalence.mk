@@ -1,6 +1,11 @@
 EQUIVALENCE_THREADS ?= 3
 EQUIVALENCE_BUDGET ?= 600
 
+# A reset held for the interface's minimum of four cycles before the
+# comparison, where a release names one (EQUIVALENCE_RESET = rst_n).
+EQUIVALENCE_RESET ?=
+EQUIVALENCE_RESET_CYCLES ?= 4
+
 # netlist under check and the folder of the proof
 FEC_SLICE_EQUIVALENCE_NETLIST ?= $(FEC_SLICE_BUILD)/04_global_place.v
 FEC_SLICE_EQUIVALENCE_DIR ?= $(FEC_SLICE_BUILD)/equivalence
@@ -58,6 +63,7 @@ define equivalence_proof
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {$(EQUIVALENCE_SCAN_ENABLE): 0}"; \
+	  $(if $(EQUIVALENCE_RESET),echo "reset: {$(EQUIVALENCE_RESET): 0}"; echo "reset_cycles: $(EQUIVALENCE_RESET_CYCLES)";) \
 	  echo "threads: $(EQUIVALENCE_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
