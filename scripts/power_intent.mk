@@ -27,37 +27,37 @@ POWER_INTENT_BENCH_top = $(ECO_4_1_SOURCES)/tb/irrawaddy_fec_tb.sv
 
 # A run passes only with exit status 0 and BENCH PASS as its last line, so a
 # crash, a time-out or a failed check fails it. A design description without
-# its checkers would pass unchecked, so that fails too. Arguments: bench, run
-# name, plusargs.
+# its checkers would pass unchecked, so that fails too. Arguments: the prefix
+# of the release's variables, bench, run name, plusargs.
 define power_intent_run
-	@mkdir -p $(POWER_INTENT_BUILD)
-	@printf '%s\n' $(POWER_INTENT_FILES_$(1)) $(POWER_INTENT_MODELS) > $(POWER_INTENT_BUILD)/$(1).f
-	@for listed in $(POWER_INTENT_LISTED_$(1)); do \
+	@mkdir -p $($(1)_BUILD)
+	@printf '%s\n' $($(1)_FILES_$(2)) $(POWER_INTENT_MODELS) > $($(1)_BUILD)/$(2).f
+	@for listed in $($(1)_LISTED_$(2)); do \
 	  design=$${listed%%:*}; check=$${listed#*:}; \
 	  python3 -c "import json, sys; sys.exit(sys.argv[2] not in json.load(open(sys.argv[1]))['files'])" \
 	    designs/$$design.json $$check || \
-	    { echo "$(2): FAIL, designs/$$design.json does not list $$check"; exit 1; }; \
+	    { echo "$(3): FAIL, designs/$$design.json does not list $$check"; exit 1; }; \
 	done
-	@log=$(POWER_INTENT_BUILD)/$(2).log; \
-	timeout $(POWER_INTENT_SECONDS) $(call sim_list,$(POWER_INTENT_BUILD)/$(1).f,$(POWER_INTENT_TOP_$(1)),$(POWER_INTENT_BENCH_$(1)) $(3)) \
+	@log=$($(1)_BUILD)/$(3).log; \
+	timeout $(POWER_INTENT_SECONDS) $(call sim_list,$($(1)_BUILD)/$(2).f,$($(1)_TOP_$(2)),$($(1)_BENCH_$(2)) $(4)) \
 	  > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	  echo "$(2): BENCH PASS"; \
+	  echo "$(3): BENCH PASS"; \
 	else \
-	  echo "$(2): FAIL, exit status $$status, last line: $$(tail -n 1 $$log)"; \
+	  echo "$(3): FAIL, exit status $$status, last line: $$(tail -n 1 $$log)"; \
 	  grep -m 5 'power intent:' $$log; \
-	  echo $(2) >> $(POWER_INTENT_BUILD)/failed; \
+	  echo $(3) >> $($(1)_BUILD)/failed; \
 	fi
 endef
 
 .PHONY: power-intent-sim power-intent-check-fails
 power-intent-sim: eco-4-1-sources
 	@rm -f $(POWER_INTENT_BUILD)/failed
-	$(call power_intent_run,slice,slice_workload,+test=workload)
-	$(call power_intent_run,slice,slice_windows,+test=windows +seed=1)
-	$(call power_intent_run,top,top_workload,+test=workload)
-	$(call power_intent_run,top,top_windows,+test=windows)
+	$(call power_intent_run,POWER_INTENT,slice,slice_workload,+test=workload)
+	$(call power_intent_run,POWER_INTENT,slice,slice_windows,+test=windows +seed=1)
+	$(call power_intent_run,POWER_INTENT,top,top_workload,+test=workload)
+	$(call power_intent_run,POWER_INTENT,top,top_windows,+test=windows)
 	@test ! -e $(POWER_INTENT_BUILD)/failed || \
 	  { echo "power-intent-sim: failed: $$(tr '\n' ' ' < $(POWER_INTENT_BUILD)/failed)"; exit 1; }
 
@@ -136,33 +136,43 @@ POWER_INTENT_MUTANT_RUN_top = +test=windows
 
 # A mutant is caught only when its run fails with a checker's message, or
 # with the one message that it names. A time-out, or a failure without that
-# message, leaves it uncaught.
-power-intent-mutant-%: eco-4-1-sources
-	@test -n "$(POWER_INTENT_FILE_$*)" || { echo "$*: no such mutant"; exit 1; }
-	@rm -rf $(POWER_INTENT_BUILD)/$*
-	@mkdir -p $(POWER_INTENT_BUILD)/$*/rtl
-	@cp $(POWER_INTENT_RTL)/*.sv $(POWER_INTENT_BUILD)/$*/rtl/
-	@sed -i -e $(POWER_INTENT_EDIT_$*) $(POWER_INTENT_BUILD)/$*/rtl/$(POWER_INTENT_FILE_$*)
-	@! cmp -s $(POWER_INTENT_RTL)/$(POWER_INTENT_FILE_$*) $(POWER_INTENT_BUILD)/$*/rtl/$(POWER_INTENT_FILE_$*) || \
-	  { echo "$*: the substitution matched nothing in $(POWER_INTENT_FILE_$*)"; exit 1; }
-	@diff $(POWER_INTENT_RTL)/$(POWER_INTENT_FILE_$*) $(POWER_INTENT_BUILD)/$*/rtl/$(POWER_INTENT_FILE_$*) \
-	  > $(POWER_INTENT_BUILD)/$*/change.diff || true
-	@printf '%s\n' $(patsubst $(POWER_INTENT_RTL)/%,$(POWER_INTENT_BUILD)/$*/rtl/%,$(POWER_INTENT_FILES_$(POWER_INTENT_ON_$*))) \
-	  $(POWER_INTENT_MODELS) > $(POWER_INTENT_BUILD)/$*/files.f
-	@log=$(POWER_INTENT_BUILD)/$*/run.log; \
-	timeout $(POWER_INTENT_SECONDS) $(call sim_list,$(POWER_INTENT_BUILD)/$*/files.f,$(POWER_INTENT_TOP_$(POWER_INTENT_ON_$*)),$(POWER_INTENT_BENCH_$(POWER_INTENT_ON_$*)) $(POWER_INTENT_MUTANT_RUN_$(POWER_INTENT_ON_$*))) \
+# message, leaves it uncaught. A mutant runs on its bench's run unless it
+# names its own. Arguments: the prefix of the release's variables, mutant.
+define power_intent_mutant
+	@test -n "$($(1)_FILE_$(2))" || { echo "$(2): no such mutant"; exit 1; }
+	@rm -rf $($(1)_BUILD)/$(2)
+	@mkdir -p $($(1)_BUILD)/$(2)/rtl
+	@cp $($(1)_RTL)/*.sv $($(1)_BUILD)/$(2)/rtl/
+	@sed -i -e $($(1)_EDIT_$(2)) $($(1)_BUILD)/$(2)/rtl/$($(1)_FILE_$(2))
+	@! cmp -s $($(1)_RTL)/$($(1)_FILE_$(2)) $($(1)_BUILD)/$(2)/rtl/$($(1)_FILE_$(2)) || \
+	  { echo "$(2): the substitution matched nothing in $($(1)_FILE_$(2))"; exit 1; }
+	@diff $($(1)_RTL)/$($(1)_FILE_$(2)) $($(1)_BUILD)/$(2)/rtl/$($(1)_FILE_$(2)) \
+	  > $($(1)_BUILD)/$(2)/change.diff || true
+	@printf '%s\n' $(patsubst $($(1)_RTL)/%,$($(1)_BUILD)/$(2)/rtl/%,$($(1)_FILES_$($(1)_ON_$(2)))) \
+	  $(POWER_INTENT_MODELS) > $($(1)_BUILD)/$(2)/files.f
+	@log=$($(1)_BUILD)/$(2)/run.log; \
+	timeout $(POWER_INTENT_SECONDS) $(call sim_list,$($(1)_BUILD)/$(2)/files.f,$($(1)_TOP_$($(1)_ON_$(2))),$($(1)_BENCH_$($(1)_ON_$(2))) $(or $($(1)_RUN_$(2)),$($(1)_MUTANT_RUN_$($(1)_ON_$(2))))) \
 	  > $$log 2>&1; \
 	status=$$?; \
-	message=$$(grep -m 1 '$(or $(POWER_INTENT_MESSAGE_$*),power intent:)' $$log); \
+	message=$$(grep -m 1 '$(or $($(1)_MESSAGE_$(2)),power intent:)' $$log); \
 	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ -n "$$message" ]; then \
-	  echo "$*: caught, exit status $$status, bench's last line '$$(tail -n 1 $$log)'"; \
+	  echo "$(2): caught, exit status $$status, bench's last line '$$(tail -n 1 $$log)'"; \
 	  echo "  $$message"; \
 	else \
-	  echo "$*: NOT CAUGHT, exit status $$status, last line '$$(tail -n 1 $$log)'"; \
+	  echo "$(2): NOT CAUGHT, exit status $$status, last line '$$(tail -n 1 $$log)'"; \
 	  exit 1; \
 	fi
+endef
+
+# Arguments: the prefix of the mutants' targets, mutants.
+define power_intent_check_fails
+	@$(MAKE) --no-print-directory -k $(addprefix $(1),$(2)) || \
+	  { echo "$@: a mutant was not caught, or could not be made"; exit 1; }
+	@echo "$@: all $(words $(2)) mutants caught"
+endef
+
+power-intent-mutant-%: eco-4-1-sources
+	$(call power_intent_mutant,POWER_INTENT,$*)
 
 power-intent-check-fails:
-	@$(MAKE) --no-print-directory -k $(addprefix power-intent-mutant-,$(POWER_INTENT_MUTANTS)) || \
-	  { echo "power-intent-check-fails: a mutant was not caught, or could not be made"; exit 1; }
-	@echo "power-intent-check-fails: all $(words $(POWER_INTENT_MUTANTS)) mutants caught"
+	$(call power_intent_check_fails,power-intent-mutant-,$(POWER_INTENT_MUTANTS))
