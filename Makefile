@@ -4,7 +4,6 @@ BUILD ?= build
 -include flow/release_3_0.mk
 -include flow/release_4_0.mk
 -include flow/release_4_1.mk
--include flow/release_4_2.mk
 
 -include tools/tools.mk
 -include tools/top.mk
@@ -21,11 +20,15 @@ BUILD ?= build
 -include scripts/spares.mk
 -include scripts/release_2_0_checks.mk
 -include flow/release_2_1.mk
+-include flow/release_4_2.mk
 -include scripts/release_2_1_checks.mk
 -include scripts/release_3_0_checks.mk
 -include scripts/release_4_0_checks.mk
 -include scripts/power_intent.mk
+-include scripts/power_intent_4_2.mk
 -include scripts/release_4_1_checks.mk
+-include scripts/release_4_2_checks.mk
+-include scripts/inactive_paths_bench.mk
 -include scripts/power_breakdown.mk
 -include scripts/credit_station_proof.mk
 -include scripts/power_by_r.mk
@@ -83,7 +86,7 @@ bumps-check-4-1: irrawaddy_fec_4_1
 # 2.1 follows, in metal alone on release 2.0's top, and release 3.0, the
 # 1.1 GHz grade, comes last. A failing step does not stop the others; make
 # fails at the end.
-.PHONY: signoff signoff-eco signoff-2-0 signoff-2-1 signoff-3-0 signoff-4-0 signoff-4-1
+.PHONY: signoff signoff-eco signoff-2-0 signoff-2-1 signoff-3-0 signoff-4-0 signoff-4-1 signoff-4-2
 signoff: fec_slice irrawaddy_fec
 	status=0; \
 	$(MAKE) bumps-check || status=1; \
@@ -96,6 +99,7 @@ signoff: fec_slice irrawaddy_fec
 	$(MAKE) signoff-3-0 || status=1; \
 	$(MAKE) signoff-4-0 || status=1; \
 	$(MAKE) signoff-4-1 || status=1; \
+	$(MAKE) signoff-4-2 || status=1; \
 	exit $$status
 
 signoff-eco: irrawaddy_fec_eco
@@ -146,7 +150,16 @@ signoff-4-1: fec_slice_4_1 irrawaddy_fec_4_1 irrawaddy_fec_4_0
 	$(MAKE) -k release-4-1-own-checks release-4-1-check-fails || status=1; \
 	exit $$status
 
-# views handed to chip integration, for releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0 and 4.1
+# Release 4.2 follows release 4.1, in metal alone on its routed top, with
+# release 4.1's slice.
+signoff-4-2: irrawaddy_fec_4_2 irrawaddy_fec_4_1
+	status=0; \
+	signoff run signoff/irrawaddy_fec_4_2.toml || status=1; \
+	$(RELEASE_4_1) irrawaddy_fec-abstract || status=1; \
+	$(MAKE) -k release-4-2-own-checks release-4-2-check-fails || status=1; \
+	exit $$status
+
+# views handed to chip integration, for releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0, 4.1 and 4.2
 # The flat timing reports go with them whatever their verdict, which is
 # printed above and judged by make signoff. Release 1.1 changes the top only,
 # so both releases hand over the same slice.
@@ -174,7 +187,7 @@ define handoff_copy
 endef
 
 .PHONY: handoff handoff-1-0 handoff-eco handoff-2-0 handoff-2-0-copy handoff-2-1 handoff-2-1-copy handoff-3-0 handoff-3-0-copy
-.PHONY: handoff-4-0 handoff-4-0-copy handoff-4-1 handoff-4-1-copy
+.PHONY: handoff-4-0 handoff-4-0-copy handoff-4-1 handoff-4-1-copy handoff-4-2 handoff-4-2-copy
 handoff-1-0: fec_slice irrawaddy_fec irrawaddy_fec-abstract bus-plan
 	-$(MAKE) -k flat-timing
 	$(call handoff_copy,$(BUILD)/handoff,$(BUILD)/irrawaddy_fec,$(IRRAWADDY_FEC_VIEW_DIR),$(IRRAWADDY_FEC_PARASITICS),$(BUILD)/checks)
@@ -184,7 +197,7 @@ handoff-1-0: fec_slice irrawaddy_fec irrawaddy_fec-abstract bus-plan
 # each clock.
 HANDOFF_3_0_SDC = $(foreach level,fec_slice irrawaddy_fec,$(foreach mode,$(HANDOFF_SDC),$(HANDOFF_SDC_3_0_BUILD)/$(level)/$(mode).sdc))
 
-handoff: handoff-3-0 handoff-4-0 handoff-4-1
+handoff: handoff-3-0 handoff-4-0 handoff-4-1 handoff-4-2
 
 handoff-3-0: irrawaddy_fec_3_0 $(HANDOFF_3_0_SDC) $(word 1,$(LEF_DROP_IN_TOP))
 	$(RELEASE_3_0) fec_slice-views irrawaddy_fec-abstract
@@ -214,6 +227,19 @@ handoff-4-1: irrawaddy_fec_4_1
 
 handoff-4-1-copy:
 	$(call handoff_copy,$(BUILD)/handoff_4_1,$(IRRAWADDY_FEC_BUILD),$(IRRAWADDY_FEC_VIEW_DIR),$(IRRAWADDY_FEC_PARASITICS),$(BUILD)/checks_4_1)
+
+# Release 4.2's views come from its ECO database with release 4.1's slice,
+# with the GDS layers that differ from release 4.1's top: the masks that a
+# fab needs for release 4.2.
+handoff-4-2: irrawaddy_fec_4_2 irrawaddy_fec_4_2-abstract
+	$(RELEASE_4_1) fec_slice-views irrawaddy_fec-abstract
+	-$(MAKE) -k release-4-2-checks release-4-2-gds-layers
+	$(RELEASE_4_1) handoff-4-2-copy
+
+handoff-4-2-copy:
+	$(call handoff_copy,$(BUILD)/handoff_4_2,$(BUILD)/irrawaddy_fec_4_2,$(BUILD)/irrawaddy_fec_4_2/views,$(BUILD)/signoff/irrawaddy_fec_4_2/parasitics,$(BUILD)/checks_4_2)
+	cp $(BUILD)/checks_4_2/gds_layers.txt $(BUILD)/handoff_4_2/masks.txt
+	python3 scripts/lef_pins.py $(BUILD)/irrawaddy_fec_4_1/views/irrawaddy_fec.lef $(BUILD)/handoff_4_2/irrawaddy_fec.lef
 
 # Release 2.1's views, with release 2.0's slice. Its top keeps release 2.0's
 # pins and outline, and the layers of its GDS that differ from release 2.0's

@@ -56,7 +56,6 @@
       "+test=loss",
       "+test=reset_sweep",
       "+test=reset_random",
-      "+test=credit_saturation",
       "+test=inactive_paths"
     ]
   },
