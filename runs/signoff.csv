@@ -158,6 +158,23 @@ irrawaddy_fec_4_1,source_gbps_at_eight_rows,409.6
 irrawaddy_fec_4_1,synth_cells,7640
 irrawaddy_fec_4_1,timed_endpoints,20491
 irrawaddy_fec_4_1,wire_length_um,160114
+irrawaddy_fec_4_2,bench_drain_gap_cycles,0
+irrawaddy_fec_4_2,bench_passthrough_cycles,10
+irrawaddy_fec_4_2,bench_repair_start_cycles,1
+irrawaddy_fec_4_2,bench_tx_gbps,512
+irrawaddy_fec_4_2,cell_area_um2,2007.96
+irrawaddy_fec_4_2,core_area_um2,62509.7
+irrawaddy_fec_4_2,die_area_um2,64721.2
+irrawaddy_fec_4_2,excepted_endpoints,0
+irrawaddy_fec_4_2,exceptions,1
+irrawaddy_fec_4_2,hold_slack_ns,0.008009
+irrawaddy_fec_4_2,period_ns,1
+irrawaddy_fec_4_2,power_mw,352.809
+irrawaddy_fec_4_2,setup_slack_ns,0.038985
+irrawaddy_fec_4_2,source_gbps_at_eight_rows,409.6
+irrawaddy_fec_4_2,synth_cells,7659
+irrawaddy_fec_4_2,timed_endpoints,20491
+irrawaddy_fec_4_2,wire_length_um,160822
 irrawaddy_fec_eco,bench_drain_gap_cycles,0
 irrawaddy_fec_eco,bench_passthrough_cycles,10
 irrawaddy_fec_eco,bench_repair_start_cycles,1

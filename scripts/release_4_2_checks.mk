@@ -70,7 +70,7 @@ release-4-2-hold-buffers: $(RELEASE_4_2_TOP)/final.v scripts/hold_groups.py
 
 # the routed top against the patched RTL, with the slices as boxes
 # From any power-up state the proof finds no relation between the registers
-# (run 86), so both designs start from the interface's reset of four cycles.
+# (run 85), so both designs start from the interface's reset of four cycles.
 RELEASE_4_2_EQUIVALENCE = IRRAWADDY_FEC_ECO_RTL='$(patsubst rtl/%,$(ECO_4_2_SOURCES)/rtl/%,$(IRRAWADDY_FEC_RTL) rtl/clock_gate.sv)' \
   EQUIVALENCE_RESET=rst_n
 
