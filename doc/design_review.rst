@@ -1151,3 +1151,155 @@ worked as written.
      - Listed as a weakness; the power-intent checks hold every test enable
        to ``scan_en`` in every cycle.
      - ``make release-4-1-scan-sim``, ``make power-intent-sim``
+
+Release 4.2 review
+------------------
+
+The section *Release 4.2* of the plan, as first written before its sign-off
+run, was reviewed by a reviewer who had no part in it and got only the
+request for the change and that section. The reviewer worked through a
+spare kind running out near the loss estimator, the select nets' fan-out, a
+report in the cycle of a ``PATH_MASK`` write and the cycle after, a mask
+layer touched by the router, hold on a short new net into the gate's
+enable and scan shift through the averages, and recomputed the budget. The
+two findings called serious (F2, F7) asked for figures of the routed ECO
+that the section did not yet give; sign-off's run 86 and the own checks
+give them, and no layout changed. F1 and F7 corrected statements of the
+section, and the others asked for figures, runs or statements that it now
+gives or that the run record holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - F1
+     - A spare kind runs out near the loss estimator: the count of AOI22
+       and OAI22 left by group was wrong, and the west floor counts the
+       two kinds together and no inverters.
+     - moderate
+     - The section now gives the count by group (``w1_6`` none, three
+       groups one each) and says a change of this size cannot be made in
+       the west region in metal again.
+     - the top's floorplan check on the ECO layout (52 AOI22 and OAI22,
+       15 buffers, 34 flops west of the first slice) and
+       ``make release-4-2-spares-used-fails``
+   * - F2
+     - The select nets of bits 0 and 1 fan out to eight and four spare
+       gates in several groups from a BUFx2 and an INVx1: slew or
+       capacitance may break the limits, and resizing is not allowed.
+     - serious
+     - None needed: sign-off's electrical check passes at every corner and
+       mode; the worst slew of any signal pin is 237 ps at SS
+       (``spare_w1_5_oai220/A2``, the select of bit 1) against 320 ps, and
+       the worst capacitance 3.7 fF against 23 fF.
+     - sign-off ``electrical``, run 86
+   * - F3
+     - A report in the cycle of a ``PATH_MASK`` write: the stage counts
+       from acceptance to the registers are asserted, not shown.
+     - moderate
+     - None needed: the run ``inactive_paths`` reports at every offset from
+       two cycles before to three after the accepted beat, in both
+       directions, and fails on release 4.1's RTL at offset +1. The
+       request names ``LOSS_SHIFT`` as the precedent for a stated cycle;
+       the mask follows the same rule, which the interface now gives.
+     - ``make inactive-paths-sim``, ``make inactive-paths-fails-on-4-1``;
+       ``inactive_paths`` on the routed netlists
+       (``make release-4-2-routed-latency``)
+   * - F4
+     - A mask layer touched by the router on a changed net is caught only
+       at the end, and no output is shown.
+     - moderate
+     - None needed: the GDS comparison lists M1 to M4 and V1 to V3 only,
+       M1 through VIA12 instances alone, and sign-off's frozen ``layers``
+       holds V4 to M9 with 0 changes. A copy with one V4 square fails the
+       comparison.
+     - ``make release-4-2-gds-layers``, ``release-4-2-gds-layers-fails``;
+       sign-off ``frozen``, run 86
+   * - F5
+     - Hold into ENA: release 4.1's 181 ps does not bound the new, shorter
+       path, and the reset tap and the hold buffers' nets are rerouted.
+     - moderate
+     - None needed: hold at FF into ENA is +162.5 ps in sign-off; worst
+       hold at FF is +8.0 ps as in release 4.1, flat +8 ps in both modes.
+     - sign-off ``slack``, run 86; flat timing in both modes
+   * - F6
+     - Scan shift through the averages: the gate's test enable and the
+       carried run with the functional enable held low are not mentioned.
+     - moderate
+     - The section now names the run. It finds every clock gate by its
+       cell, not by the driver of its enable, and holds the gate's own
+       enable input, so the new OAI22 is held with the rest.
+     - ``make release-4-2-scan-gates-low`` and
+       ``release-4-2-scan-gates-low-fails`` (the averages' gate's test
+       enable cut fails on chain 3)
+   * - F7
+     - The budget does not hold on its own numbers: bit 0 has seven levels
+       after QN, the 5 ps buffer rule is unclear, and QN taps may cost up
+       to 48 ps.
+     - serious
+     - The rule is now written out. On the routed ECO, setup at SS into
+       ENA is +105.7 ps and the worst setup +39.0 ps (``path_mask[13]``,
+       read at its QN, to ``worst[0]``); flat setup at SS is +27 ps.
+     - sign-off ``slack``, run 86; ``make release-4-2-checks`` (flat
+       timing)
+   * - F8
+     - The ``except`` may name registers whose logic is unchanged and miss
+       the gate.
+     - moderate
+     - None needed: sign-off's logic comparison reports the 192 averages'
+       registers, whose gate's enable changed, and no other point; every
+       other frozen item passes with 0 changes.
+     - sign-off ``frozen``, runs 83 and 86
+   * - F9
+     - The bound of 53 assumes one tie net a group.
+     - minor
+     - None needed: the groups tie every gate input low on one net, and
+       the stage's list and sign-off both count 53.
+     - ``touched_nets.txt`` of stage 02; sign-off ``goals``, run 86
+   * - F10
+     - The released enable's inverter is left without a load.
+     - minor
+     - The section names it; sign-off's structure and LVS checks pass.
+     - sign-off ``structure``, ``lvs``, run 86
+   * - F11
+     - Equivalence needs the gate taken as an enable, and the mapped-patch
+       check covers the tree alone.
+     - moderate
+     - The routed top is proved equal to the patched RTL from the
+       interface's reset; a copy with a wrong mask tap is found different.
+       Sign-off's ``equiv`` and ``rtl`` pass.
+     - ``make release-4-2-equivalence``,
+       ``release-4-2-equivalence-fails``; sign-off, run 86
+   * - F12
+     - Antennas on the new nets, which can take no diode.
+     - moderate
+     - Not checked: the kit has no antenna rules, and sign-off's
+       ``antenna`` check does not apply to it.
+     - none
+   * - F13
+     - The rows of requests that meet on one resource, and the mask's
+       reset.
+     - moderate
+     - The rows are in *Interface*, *Requests that meet on one resource*;
+       ``PATH_MASK`` resets to 0xFFFF with the west reset, so every path
+       is active after reset.
+     - ``inactive_paths`` (reports in H + 3 and H + 4); the four-state
+       reset run (``make release-4-2-xprop-sim``)
+   * - F14
+     - Tests that the request asks for are not named.
+     - moderate
+     - The section's *Tests* and *Results* now name them.
+     - runs 86 to 88 and the own checks of run record 016
+   * - F15
+     - Each spare's distance is given as a range and to an anchor, not to
+       the pins it joins, and no routed length is given.
+     - minor
+     - The run record lists every spare with its distance to its anchor.
+       Routed lengths by net are not given; the electrical and slack
+       checks bound their effect.
+     - run record 016

@@ -382,3 +382,29 @@ slices' registers come 5 to 7 ps after the top's at SS, and those of
 ``u_slice_n0`` and ``u_slice_s0``, whose clock buffer also drives the top's
 three gates, 20 to 22 ps after; at FF within 1 ps, and 8 to 10 ps for
 column 0. Clock pins see at most 40.5 ps of slew at TT.
+
+Loss reports of inactive paths, release 4.2
+-------------------------------------------
+
+Release 4.2 changes one rule at the ports: a loss report whose path is not
+active (bit p of ``PATH_MASK`` is 0) is dropped, and the path's average
+keeps its value until the path is enabled again (the document *Interface*,
+sections *Loss reports* and *Requests that meet on one resource*). A report
+taken in the cycle in which a ``PATH_MASK`` write is accepted sees the old
+mask, and one taken a cycle later the new one, as for ``LOSS_SHIFT``. The
+receive pipeline may therefore keep reporting every path at its interval:
+a masked path no longer climbs to the maximum while it is off, and the
+firmware can enable it again without a burst of repair packets. Nothing
+else changes at the ports, and a system that never masks a path sees
+release 4.1's behaviour.
+
+Release 4.2 is release 4.1's top changed in metal alone, with release 4.1's
+slice, so its cells, pins, pin order, outline, grid and bumps are release
+4.1's, and the top's abstract equals release 4.1's pin by pin. Only the
+masks M1 to M4 and V1 to V3 of the top differ; ``make handoff-4-2`` builds
+the views in ``build/handoff_4_2`` with ``masks.txt``, the per-layer
+comparison of both tops' GDS with the slices merged. The change took 23 of
+the west region's spares, which leaves 52 AOI22 and OAI22 there against the
+floor of 50, so the next change in metal must be small or lie elsewhere.
+Setup at SS is +39.0 ps at the top (+27 ps flat) and hold at FF +8.0 ps, and
+the power at TT is 352.8 mW as in release 4.1.

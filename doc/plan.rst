@@ -1872,3 +1872,299 @@ top tree                              ``flow/irrawaddy_fec_4_1/cts.tcl``: gates 
 stages on extracted wires             release 3.0's
 bumps                                 release 4.0's (``make bumps-check-4-1``)
 ====================================  ===============================================
+
+Release 4.2
+-----------
+
+Release 4.2 drops the loss reports of inactive paths (*Interface*, *Loss
+reports*). A masked path carries no packets, so the receive pipeline reports
+it as 255 lost per 256, and in release 4.1 its average climbs towards the
+maximum while it is off; when the firmware enables it again, the block sends
+the largest repair count until the average falls. In release 4.2 a report
+whose ``PATH_MASK`` bit is 0 changes no average. It is a metal-only change of
+release 4.1's routed top: no cell is added, removed, moved or resized, fill
+included, and only M1 to M4 and the vias V1 to V3 change. The slice is
+release 4.1's.
+
+The change
+~~~~~~~~~~
+
+The loss estimator registers a report (``report_valid``, ``report_path``,
+``report_sample``) in the cycle after it is taken, and updates the averages
+one edge later. The configuration registers are written at the edge that
+ends the cycle after a configuration beat is accepted. A report taken in
+cycle c therefore reads the mask in cycle c + 1, which is the mask before a
+``PATH_MASK`` write whose beat is accepted in cycle c, and a report taken in
+cycle c + 1 reads the new one. That is the rule of *Interface*,
+*Configuration*, which ``LOSS_SHIFT`` already follows, so no cycle needs to
+be stated apart.
+
+The RTL patch (``eco/10``) gives the loss estimator the mask and forms
+``report_active = report_valid & path_mask[report_path]``. It is the enable
+of the averages' clock gate, which was ``~rst_n | report_valid``, and the
+condition of the update. In the layout the gate carries the drop alone: once
+the gate does not run, no average changes, whatever its next-state logic
+gives, so one pin changes where the update's sixteen write enables would
+need sixteen. *Interface*, *Clock gating*, gives the gate's new cycles, and
+``eco/12`` changes the power-intent check of that gate to match. The bench
+patch (``eco/11``) drops the same reports in the bench's reference model and
+adds the run ``inactive_paths``.
+
+Budget
+~~~~~~
+
+The gate hangs on the first column's slice buffer, so its clock reaches it
+at 288.5 ps at SS, where the report and mask registers are clocked at 530 to
+537 ps. Release 4.1's figures on its routed top, from the flow's extraction
+and sign-off's run 74:
+
+==============================================  ===========  ============
+path or net (setup at SS, hold at FF)           flow         sign-off
+==============================================  ===========  ============
+``report_valid`` to the gate's ENA, setup       457.5 ps     not reported
+                                                             (the reset's
+                                                             path is worst)
+west reset to the gate's ENA, setup             365.7 ps     365.7 ps
+``report_valid`` to the gate's ENA, hold        181.3 ps     181.3 ps
+``report_path`` QN, worst path through it       37.7 ps      47.6 ps
+``path_mask`` QN, worst path through it         38.1 ps      56.2 ps
+                                                             (``worst[0]``)
+==============================================  ===========  ============
+
+The new logic runs from the QN of a path or mask register, at about 600 to
+640 ps, to ENA, required at 1,219.9 ps: about 580 ps for a tree of five gates
+and the final one, about 90 ps a level with 10 to 20 um of wire between
+spare groups. Hold has 181 ps of room, since the gate is clocked 70 ps
+before the registers at FF. The tight part is not the new path but its
+inputs: the registers' QN nets start the loss update and the worst loss, the
+top's worst paths, with 38 to 52 ps in the flow. A new x1 load 10 um away
+cost those paths 25 to 48 ps in the first trial (run 78), so each input is
+taken from the net behind its register, through buffers, with the most
+slack. Where that net is the register's QN, a buffer behind the register
+whose slack is at most 5 ps lower is taken instead, because a buffer drives
+the new load with far less delay.
+
+Mapped patch
+~~~~~~~~~~~~
+
+``flow/irrawaddy_fec_4_2/inactive_drop.tcl`` holds the gates, and
+``make release-4-2-mapped-patch`` checks them against the rule for every
+value of the west reset, ``report_valid``, the path and the mask (4,194,304
+cases). Each level of the tree is a 2:1 multiplexer by one path bit, in an
+AOI22 or an OAI22, both of which invert, so four levels from the mask's
+complement give the complement of the selected bit:
+
+===========  ======  ==============================================================
+gate         kind    function
+===========  ======  ==============================================================
+path_0_low   INV     path bit 0, for pairs 0 to 3
+path_0_high  INV     path bit 0, for pairs 4 to 7
+path_1       INV     path bit 1
+path_n_2     BUF     complement of bit 2, one load on the register's buffer
+path_2       INV     path bit 2
+path_n_3     BUF     complement of bit 3
+path_3       INV     path bit 3
+pair_0 to 7  AOI22,  mask of path 2k or 2k + 1 by bit 0 (four of each kind)
+             OAI22
+quad_0 to 3  AOI22,  complement of the mask of paths 4k to 4k + 3 by bit 1
+             OAI22
+octet_0, 1   AOI22,  mask of paths 8k to 8k + 7 by bit 2
+             OAI22
+inactive     OAI22   complement of ``PATH_MASK[report_path]`` by bit 3
+enable       OAI22   not (``rst_n`` and (inactive or not ``report_valid``)), on ENA
+===========  ======  ==============================================================
+
+That is 23 gates: seven AOI22, nine OAI22, five INV and two BUF. The last
+OAI22 takes the reset on both B inputs. Bits 0 and 1 come from buffers that
+drive only a scan input, so they drive the first two levels themselves; bits
+2 and 3 come from buffers on the loss update's paths and take one spare
+buffer each there. The released enable's inverter keeps its input and loses
+its one load, ENA; the AND before it still drives the averages' next-state
+logic. ``report_valid`` is read at its register's QN, and the reset at the
+nearest net of the same reset station's tree (``net419``, 19.8 um from the
+gate) that is wired in M1 to M4.
+
+The inputs, found by query from the named registers (``taps.txt``, slack at
+SS on release 4.1's extraction):
+
+===========  ==================================  ========
+input        driver                              slack
+===========  ==================================  ========
+path bit 0   ``rebuffer3753``                    758.8 ps
+path bit 1   ``rebuffer3754``                    748.7 ps
+path bit 2   ``rebuffer7047``                    43.1 ps
+path bit 3   ``rebuffer7048``                    37.7 ps
+mask bit 0   ``rebuffer258``                     74.8 ps
+mask bit 1   ``hold7080``                        727.5 ps
+mask bit 2   ``hold7100``                        729.8 ps
+mask bit 3   ``u_cfg_decoder.path_mask[3] QN``   47.6 ps
+mask bit 4   ``hold7095``                        736.1 ps
+mask bit 5   ``hold7076``                        748.4 ps
+mask bit 6   ``u_cfg_decoder.path_mask[6] QN``   40.8 ps
+mask bit 7   ``u_cfg_decoder.path_mask[7] QN``   51.8 ps
+mask bit 8   ``rebuffer266``                     524.2 ps
+mask bit 9   ``u_cfg_decoder.path_mask[9] QN``   67.0 ps
+mask bit 10  ``load_slew5170``                   38.2 ps
+mask bit 11  ``hold7086``                        752.4 ps
+mask bit 12  ``load_slew5171``                   78.2 ps
+mask bit 13  ``u_cfg_decoder.path_mask[13] QN``  43.0 ps
+mask bit 14  ``hold7088``                        742.4 ps
+mask bit 15  ``rebuffer271``                     57.4 ps
+===========  ==================================  ========
+
+Every buffer behind mask bits 3, 6, 7, 9 and 13 is wired in M5 or above, so
+those bits are read at their registers.
+
+Each gate takes the spare of its kind nearest its anchor: the mean place of
+the drivers of its data inputs (a multiplexer's A1 and B1), for the two
+inverters of bit 0 the mask registers of their half, and for the last gate
+the clock gate. A spare is taken only if every register keeps a spare of
+that kind within 30 um; otherwise the stage stops. Seven groups of the west
+region give the 23 gates:
+
+=========  =======================================================  ==========
+group      spares used (gate)                                       distance to
+                                                                    anchor (um)
+=========  =======================================================  ==========
+``w0_5``   inv1 (path_0_low), aoi220 (octet_0), oai220 (inactive)   11.1 to 16.7
+``w0_6``   buf0 (path_n_3), inv1 (path_3), aoi220 (pair_0),         0.8 to 15.0
+           oai221 (pair_1), aoi221 (quad_0)
+``w0_7``   buf0 (path_n_2), inv0 (path_2)                           0.2, 12.4
+``w1_5``   aoi220 (pair_2), oai221 (pair_3), oai220 (quad_1)        0.6 to 10.8
+``w1_6``   aoi221, oai220, aoi220, oai221 (pair_4 to 7)             6.1 to 8.7
+``w1_7``   inv1 (path_1), oai220 (enable)                           8.7, 11.9
+``w2_6``   inv0 (path_0_high), aoi220, oai220 (quad_2, 3),          1.2 to 9.5
+           oai221 (octet_1)
+=========  =======================================================  ==========
+
+Masks
+~~~~~
+
+The change may touch M1 to M4 and V1 to V3, as release 2.1's did. A net whose
+released wiring leaves those layers is given no new load, because the router
+would join it with a via on a held layer. M2 and M3 alone were tried (run
+82): the routed nets fit, but with M4 held every net behind ``path_mask[7]``
+is out of reach, since its wiring uses M4, and most of the buffered inputs
+of the table above too, which leaves the registers' QN pins with 38 to 52 ps
+of slack for the rest. M1 changes only through the landing pads of new V1
+vias. ``make release-4-2-gds-layers`` reads both tops' GDS, slices merged,
+and lists the layers that differ: M1 to M4 and V1 to V3, with the slice cell
+the same. The V4 to M9 masks, the base layers and the slices' masks are
+release 4.1's.
+
+Method
+~~~~~~
+
+The stages are release 2.1's, on release 4.1's routed database, each
+saved:
+
+======  =========================================================  ===========
+stage   content                                                    tool
+======  =========================================================  ===========
+01      synthesis of the patched RTL with release 4.1's script      synthesis
+        and settings, for sign-off's equivalence
+02      the spares found, the inputs chosen by slack, the gates     layout
+        connected; changed nets unrouted (``spare_eco.tcl``)
+03      every other net held as special wiring, the changed nets    router
+        routed in M2 to M4 (release 2.1's ``route.tcl``)
+04      their wiring spliced into the patched DEF; every other      own script
+        net, component, pin and supply net checked against
+        release 4.1's
+05, 06  the database, its netlist, extraction and reports           layout
+07      GDS with release 4.1's slices merged                        KLayout
+======  =========================================================  ===========
+
+The routed nets take 6 s. The router reported no violation.
+
+Frozen items and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/irrawaddy_fec_4_2.toml`` starts from release 4.1's routed top and
+keeps its ports, pins, pin order, outline, base layers, clock tree and
+logic, and holds the wires, vias and fill of V4 to M9. The logic differs
+only at the 192 registers of the 16 averages, whose gate now runs on active
+paths' reports, and they stand under ``except`` with that reason. Its own
+goals are 0 cells added, removed, moved and resized, and at most 53 nets
+rerouted: one new net for each of the 23 gates, the 22 nets that gain a load
+(20 inputs of path and mask, ``report_valid``'s QN and the reset), the
+released enable's net, and the tie net of each of the seven groups used.
+
+Spares left
+~~~~~~~~~~~
+
+The top's floorplan check counts no used spare. West of the first slice it
+finds 34 flops, 52 AOI22 and OAI22 and 15 buffers, where it asks for 25, 50
+and 4, so the next change in the west region can take two more AOI22 or
+OAI22 there before the check fails; the groups nearest the loss estimator
+have few left: ``w1_6`` none, ``w0_6`` one OAI22, ``w2_6`` and ``w1_5``
+one AOI22 each, ``w0_5`` one of each, ``w1_7`` three and ``w0_7`` all four.
+The floor counts the two kinds together and no inverters, of which this
+change took five of the region's 34. A change of this size cannot be made in
+the west region in metal again. Every register still has a spare of every
+kind within 30 um (the farthest 25.1 um from an OAI22).
+
+Tests
+~~~~~
+
+The bench's run ``inactive_paths`` (``eco/11``) reports a path at each
+offset from two cycles before to three after the accepted ``PATH_MASK``
+beat, on a path being masked and on one being enabled, sends reports of 255
+to a masked path for two windows and reads R from the kept average in the
+three windows after it returns, sends two reports on one path across a
+write, masks every path, and reports in cycles H + 3 and H + 4 around the
+end of reset. R is read from each window's repair packets on the east pins.
+``make inactive-paths-fails-on-4-1`` runs it on release 4.1's RTL, where it
+must fail with the drop's own message, and ``make inactive-paths-sim`` runs
+every run of release 4.2's description and ``credit_saturation`` on release
+4.2's RTL. Sign-off reads at most twelve runs from a description, so release
+4.2's lists ``inactive_paths`` in place of ``credit_saturation``, which the
+own checks run on the RTL and the routed netlists. The locked ``config`` run
+expected R = ``N_ROWS`` in a window whose loss came from reports of masked
+paths; the bench patch adds one report of path 1 in the cycle after the
+write that enables it, so that the window still takes ``N_ROWS``.
+
+The averages' power-intent check (``eco/12``) reads the mask itself, not
+``report_active``, so that a fault in that term is seen. ``make
+power-intent-check-fails-4-2`` runs ten failing copies of the patched RTL:
+release 4.1's eight of the top's gates and of the gate cell, the drop
+removed, and the gate's enable without the mask (a power-only fault that
+only the check sees). The scan shift run ``make release-4-2-scan-gates-low``
+holds every clock gate's functional enable at 0 for the whole shift, on
+release 4.1's slice and release 4.2's top through every chain (25 and 203
+gates); its copies with the test enable of one slice gate and of the
+averages' gate cut fail on a chain. The routed top is proved equal to the
+patched RTL from the interface's reset of four cycles (``make
+release-4-2-equivalence``); from any power-up state the proof finds no
+relation between the registers, as noted in run 85, and a copy whose first
+pair gate reads the wrong mask bit is found different.
+
+Results
+~~~~~~~
+
+Sign-off's run 86 on the ECO layout, against release 4.1's run 74:
+
+================================  =============  =============
+figure                            release 4.1    release 4.2
+================================  =============  =============
+setup at SS, worst                +47.6 ps       +39.0 ps
+setup at SS into the gate's ENA   +365.7 ps      +105.7 ps
+hold at FF, worst                 +8.0 ps        +8.0 ps
+hold at FF into the gate's ENA    +181.3 ps      +162.5 ps
+flat setup at SS / hold at FF     +43 / +8 ps    +27 / +8 ps
+worst slew of a signal pin (SS)   166.6 ps       237 ps (limit 320 ps)
+IR drop, VDD / VSS                1.15 / 1.37 %  1.15 / 1.37 %
+power at TT                       352.79 mW      352.81 mW
+mutants, all / control            27/30, 18/20   27/30, 18/20
+cells added, removed, moved,      not a goal     0, 0, 0, 0
+resized
+nets rerouted                     not a goal     53 (goal 53)
+DRC markers judged                0              0
+stock DRC markers, not judged     366,462        366,474
+GDS layers that differ            not a goal     M1 to M4, V1 to V3
+================================  =============  =============
+
+The worst setup path runs from ``path_mask[13]``, read at its register's
+QN, to ``worst[0]``; the loss update's paths from ``report_path[3]`` have
++41.4 ps. The worst slew, at ``spare_w1_5_oai220/A2``, is the select of bit 1 from
+one spare inverter to four multiplexers in three groups. The twelve more stock markers lie in the
+rules that stock blocks break, around the new vias.

@@ -85,7 +85,26 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 74     top 4.1, clean      sign-off        +47.6      0       +8.0       0         0      2,008        015_release_4_1
 75     slice 4.1, release  sign-off        +60.6      0       +8.6       0         0      1,698        015_release_4_1
 76     top 4.1, release    sign-off        +47.6      0       +8.0       0         0      2,008        015_release_4_1
+77     top 4.2, trial      stopped                                                                     016_release_4_2
+78     top 4.2, trial      routed          -7.2       -7.2    +8.9                 0      2,008        016_release_4_2
+79     top 4.2, trial      routed          -31.4      -34.6   +8.9                 0      2,008        016_release_4_2
+80     top 4.2, trial      routed          -1.6       -1.6    +8.9                 0      2,008        016_release_4_2
+81     top 4.2, trial      routed          +15.7      0       +8.9                 0      2,008        016_release_4_2
+82     top 4.2, M2 and M3  stopped                                                                     016_release_4_2
+83     top 4.2             sign-off, fail  +39.0      0       +8.0       0         0      2,008        016_release_4_2
+84     top 4.2             sign-off, fail  +39.0      0       +8.0       0         0      2,008        016_release_4_2
+85     top 4.2, proof      undecided                                                                   016_release_4_2
+86     top 4.2             sign-off        +39.0      0       +8.0       0         0      2,008        016_release_4_2
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+
+Runs 77 to 86 are release 4.2's, the metal-only change of release 4.1's
+routed top (*Plan*, *Release 4.2*), in the working build. Runs 77 to 82 are
+trials of its ECO stages on the flow's extraction (DRC counts the router's
+markers on the changed nets); 77 and 82 stopped in the spare stage, on an
+input wired above the layers that may change. Run 83 failed ``design`` (13
+bench runs) and ``frozen`` (the averages' logic), run 84 only ``record``,
+run 85 is the own equivalence proof that ended undecided from any power-up
+state, and run 86 is the top signed off and recorded.
 
 Runs 55 to 72 are release 4.1's, the power recovery, in the working build.
 The slice's trials 55 to 62 stopped at global route or placement, or were
