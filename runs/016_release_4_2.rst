@@ -161,3 +161,19 @@ measures each spare's distance to its anchor, not to every pin it joins.
 Antennas are not checked, since the kit has none. The own equivalence
 proof needs the reset that the interface requires, where earlier releases
 proved from any power-up state.
+
+Clean build
+-----------
+
+A clean checkout of commit df07bb7 with an empty build folder ran ``make
+signoff`` (exit 0, 10,125 s, with CI running beside it for its first 33
+minutes). It rebuilt releases 1.0 to 4.1 and gave SIGNOFF PASS for their
+twelve configurations, then built release 4.2 and gave SIGNOFF PASS for
+``irrawaddy_fec_4_2`` (run 87), with every own check and every failing copy
+passing on each release's layouts. ``signoff run --release`` passed on it
+(run 88, 741 s, ``frozen`` with ``base_layers`` and ``layers`` and the goals
+included; excerpt in ``runs/signoff/release_4_2_irrawaddy_fec_4_2.txt``),
+and ``make handoff`` built the views of releases 3.0, 4.0, 4.1 and 4.2. The
+clean build's routed netlists and DEFs of releases 4.1 and 4.2 equal the
+working build's byte for byte, so release 4.1 was rebuilt unchanged.
+

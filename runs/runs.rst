@@ -95,6 +95,8 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 84     top 4.2             sign-off, fail  +39.0      0       +8.0       0         0      2,008        016_release_4_2
 85     top 4.2, proof      undecided                                                                   016_release_4_2
 86     top 4.2             sign-off        +39.0      0       +8.0       0         0      2,008        016_release_4_2
+87     top 4.2, clean      sign-off        +39.0      0       +8.0       0         0      2,008        016_release_4_2
+88     top 4.2, release    sign-off        +39.0      0       +8.0       0         0      2,008        016_release_4_2
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 Runs 77 to 86 are release 4.2's, the metal-only change of release 4.1's
@@ -104,7 +106,10 @@ markers on the changed nets); 77 and 82 stopped in the spare stage, on an
 input wired above the layers that may change. Run 83 failed ``design`` (13
 bench runs) and ``frozen`` (the averages' logic), run 84 only ``record``,
 run 85 is the own equivalence proof that ended undecided from any power-up
-state, and run 86 is the top signed off and recorded.
+state, and run 86 is the top signed off and recorded. Runs 87 and 88 come
+from a clean checkout of commit df07bb7, whose ``make signoff`` also signed
+off releases 1.0 to 4.1 again with the same netlists; run 88 is its
+``--release`` run, excerpted in ``signoff/``.
 
 Runs 55 to 72 are release 4.1's, the power recovery, in the working build.
 The slice's trials 55 to 62 stopped at global route or placement, or were
