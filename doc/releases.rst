@@ -335,10 +335,12 @@ M1 to M4 and V1 to V3 changed. The slice is release 4.1's. Releases 1.0 to
 Sign-off
 ~~~~~~~~
 
-The top gave SIGNOFF PASS in the working build (run 86): setup +39.0 ps at
-SS, hold +8.0 ps at FF, flat +27 ps and +8 ps, 352.81 mW, ``frozen`` with
-base layers, clock tree, logic and V4 to M9 held. Every own check passes on
-its layout, and every failing copy fails.
+The top gave SIGNOFF PASS in the working build (run 86) and in a clean
+checkout of commit df07bb7 (runs 87 and 88, ``--release`` included), whose
+``make signoff`` rebuilt releases 1.0 to 4.1 with the same netlists in
+10,125 s: setup +39.0 ps at SS, hold +8.0 ps at FF, flat +27 ps and +8 ps,
+352.81 mW, ``frozen`` with base layers, clock tree, logic and V4 to M9 held.
+Every own check passes on its layout, and every failing copy fails.
 
 Weak or open
 ~~~~~~~~~~~~

@@ -15,8 +15,10 @@ The current part is release 4.2 (commit df07bb7). It drops the loss reports
 of paths that are not active, so a masked path keeps its loss until it is
 enabled again, and was made in metal alone on release 4.1's routed top: 23
 spare gates of the west region, M1 to M4 and V1 to V3 changed, no cell added,
-removed, moved or resized. The slice is release 4.1's. The top gave SIGNOFF
-PASS in the working build (run 86); the records are in
+removed, moved or resized. The slice is release 4.1's. A clean checkout of that
+commit with an empty build folder ran `make signoff` in 10,125 s and gave
+SIGNOFF PASS for all thirteen configurations of releases 1.0 to 4.2 (release
+4.2: runs 87 and 88, `--release` included); the records are in
 [runs/016_release_4_2.rst](runs/016_release_4_2.rst) and the plan's section
 *Release 4.2*.
 
@@ -30,10 +32,11 @@ two pairs of macros in each of its two bands
 
 ## Targets and results
 
-The top's figures come from the working build's sign-off run 86 and the own
-checks on its layout (`make release-4-2-own-checks`), the slice's from release
-4.1's run 64, in [runs/runs.rst](runs/runs.rst). Release 4.1's sign-off and
-flat timing are excerpted in [runs/signoff/](runs/signoff/).
+The top's figures come from the working build's sign-off run 86, which the
+clean build's runs 87 and 88 repeat, and the own checks on its layout (`make
+release-4-2-own-checks`); the slice's come from release 4.1's run 64, in
+[runs/runs.rst](runs/runs.rst). Run 88 and the flat timing are excerpted in
+[runs/signoff/](runs/signoff/).
 
 | target | specification | release 4.2 | from |
 |---|---|---|---|
