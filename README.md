@@ -207,9 +207,9 @@ The targets of the earlier releases are listed in
   eight-row items, the power-intent checks) with their failing copies, and
   the slice and top as for release 2.0
 - release 4.2, beside the others: its patched sources, the sign-off of its
-  top's sources and bench, the bench of inactive paths, the power-intent
-  checks and the mapped patch with their failing copies; then the new run's
-  failure on release 4.1's RTL, its synthesis and its early sign-off
+  top's sources and bench (without coverage), the power-intent checks and
+  the mapped patch with their failing copies; then the new run's failure on
+  release 4.1's RTL, its synthesis and its early sign-off
 
 CI does not lay out release 4.2, since its ECO starts from release 4.1's
 routed top.
