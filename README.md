@@ -66,7 +66,10 @@ release-4-2-own-checks`); the slice's come from release 4.1's run 64, in
 | inactive paths | a report of a masked path changes no average (release 4.2) | on the RTL and the routed netlist; the routed top proved equal to the patched RTL | `inactive_paths`, own checks |
 
 The bench catches 27 of 30 and 15 of 20 mutants in the slice (run 64), and
-27 of 30 and 18 of 20 at the top (run 86).
+27 of 30 and 18 of 20 at the top (run 86). CI passed its 61 steps in 1,528 s,
+run alone, on commit 3a76acc, which differs from df07bb7 only in records,
+documents and the CI script; that is over the 20 minutes aimed at, as release
+4.1's CI was once before (1,549 s and 1,208 s on this machine).
 [signoff/pending](signoff/pending) is empty.
 
 ## Releases
