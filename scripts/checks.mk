@@ -30,6 +30,10 @@ CHECKS_CLOCKS = propagated
 CHECKS_LAYOUT = routed
 CHECKS_TOP_SPARES ?=
 
+# least flat setup slack by mode in ns, where a release sets one
+CHECKS_FLAT_SETUP_func ?=
+CHECKS_FLAT_SETUP_shift ?=
+
 # the specification's targets
 CHECKS_SLVT_LIMIT = 28
 CHECKS_START_UTILIZATION = 53
@@ -70,6 +74,7 @@ $(CHECKS_BUILD)/flat/$(1)_$(2).tsv: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST
 	  TOP_NETLIST=$(CHECKS_TOP_NETLIST) SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) SLICE_LEF=$(CHECKS_SLICE_LEF) \
 	  TOP_SPEF=$(CHECKS_TOP_SPEF_$(2)) SLICE_SPEF=$(CHECKS_SLICE_SPEF_$(2)) SDC=$(CHECKS_SDC_DIR)/$(1).sdc \
 	  PHYSICAL_CELLS='$(CHECKS_PHYSICAL_CELLS)' CLOCKS=$(CHECKS_CLOCKS) REPORT=$$(@:.tsv=.rpt) NET_SLACK=$$@.new \
+	  SETUP_MIN=$(CHECKS_FLAT_SETUP_$(1)) \
 	  $$(PNR) scripts/flat_timing.tcl > $$(@:.tsv=.log) 2>&1; status=$$$$?; \
 	echo $$$$status > $$(@:.tsv=.status); \
 	echo "flat_$(1)_$(2) $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" | tee -a $(CHECKS_BUILD)/times.txt; \

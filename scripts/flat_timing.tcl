@@ -196,6 +196,8 @@ foreach side {max min} check {setup hold} {
   puts $report [format "%-5s worst slack %s ns, failing endpoints %d" $check [nanoseconds $worst] $failing]
   if {$worst < 0} {
     lappend failures "$check slack [nanoseconds $worst] ns"
+  } elseif {$check eq "setup" && [info exists ::env(SETUP_MIN)] && $::env(SETUP_MIN) ne "" && $worst < $::env(SETUP_MIN) * 1e-9} {
+    lappend failures "setup slack [nanoseconds $worst] ns, below $::env(SETUP_MIN) ns"
   }
   foreach end $ends {
     puts $report [format "  %9s  %s -> %s" [nanoseconds [$end slack]] \

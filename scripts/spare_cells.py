@@ -7,12 +7,14 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from layout_reader import LayoutError
+from layout_reader import LayoutError, read_def, read_lef
 
 KIND = re.compile(r"^(SDFH|AOI22|OAI22|NAND2|NOR2|INV|BUF|TIEHI|TIELO)x")
 REGISTER = re.compile(r"^(SDF|DFF)")
 TIE = re.compile(r"^TIE(HI|LO)x")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+CLOCK_GATE = re.compile(r"^ICG")
+SCAN_FLOP = re.compile(r"^SDF")
 SETTINGS = ("SPARE_PREFIX", "SPARE_KINDS", "SPARE_REACH", "SPARE_SHARE")
 
 
@@ -50,6 +52,45 @@ def west_minimums(text):
             raise LayoutError(f"SPARE_WEST term {term} is not kind+kind:count")
         minimums.append((kinds.split("+"), int(least)))
     return minimums
+
+
+def near_minimums(text):
+    minimums = []
+    for term in text.split():
+        module, _, counts = term.partition(":")
+        wanted = []
+        for item in counts.split(","):
+            kinds, _, least = item.partition(":")
+            if not kinds or not least.isdigit():
+                raise LayoutError(f"SPARE_NEAR term {term} is not prefix:kind:count,kind:count")
+            wanted.append((kinds.split("+"), int(least)))
+        if not module or not wanted:
+            raise LayoutError(f"SPARE_NEAR term {term} is not prefix:kind:count,kind:count")
+        minimums.append((module, wanted))
+    return minimums
+
+
+def group_of(name):
+    return name.rsplit("_", 1)[0]
+
+
+def group_centres(points):
+    members = defaultdict(list)
+    for name, point in points.items():
+        members[group_of(name)].append(point)
+    return {group: (sum(x for x, _ in found) / len(found), sum(y for _, y in found) / len(found))
+            for group, found in members.items()}
+
+
+def module_centroid(registers, module):
+    points = [point for name, point in registers if name.startswith(module)]
+    if not points:
+        return None, 0
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)), len(points)
+
+
+def groups_near(centres, centroid, reach):
+    return {group for group, (x, y) in centres.items() if abs(x - centroid[0]) + abs(y - centroid[1]) <= reach}
 
 
 def nets_of(layout, masters):
@@ -114,6 +155,76 @@ def usage(layout, masters, nets, name, kind):
     return uses
 
 
+def is_output(layout, masters, owner, pin):
+    if owner not in layout.components:
+        return layout.pins.get(pin, {}).get("direction") == "INPUT"
+    master = masters[layout.components[owner].master]
+    return pin in master.pins and master.pins[pin].direction == "OUTPUT"
+
+
+def driver_of(layout, masters, net):
+    drivers = [(owner, pin) for owner, pin in net.connections if is_output(layout, masters, owner, pin)]
+    return drivers[0] if len(drivers) == 1 else None
+
+
+def clock_source(layout, masters, net_of, name, clock):
+    # back from CLK over buffers and inverters to a port or another cell
+    net = net_of.get((name, "CLK"))
+    seen = set()
+    while net is not None and net.name not in seen:
+        seen.add(net.name)
+        driver = driver_of(layout, masters, net)
+        if driver is None:
+            return f"net {net.name} without one driver"
+        owner, pin = driver
+        if owner not in layout.components:
+            return None if pin == clock else f"port {pin}"
+        master = layout.components[owner].master
+        if CLOCK_GATE.match(master):
+            return f"gate {owner}"
+        if not REPEATER.match(master):
+            return f"{owner} ({master})"
+        net = net_of.get((owner, "A"))
+    return "no clock net" if net is None else f"a loop at {net.name}"
+
+
+def on_chain(layout, masters, net_of, name):
+    # SI from a scan input or a scan flop, QN on to an SI or a scan output
+    components = layout.components
+    net, seen, fed = net_of.get((name, "SI")), set(), False
+    while net is not None and net.name not in seen:
+        seen.add(net.name)
+        driver = driver_of(layout, masters, net)
+        if driver is None:
+            break
+        owner, pin = driver
+        if owner not in components:
+            fed = pin.startswith("scan_in")
+            break
+        master = components[owner].master
+        if SCAN_FLOP.match(master):
+            fed = True
+            break
+        if not REPEATER.match(master):
+            break
+        net = net_of.get((owner, "A"))
+
+    pending, seen, reaches = [net_of.get((name, "QN"))], set(), False
+    while pending and not reaches:
+        net = pending.pop()
+        if net is None or net.name in seen:
+            continue
+        seen.add(net.name)
+        for owner, pin in net.connections:
+            if owner not in components:
+                reaches = reaches or pin.startswith("scan_out")
+            elif pin == "SI" and SCAN_FLOP.match(components[owner].master):
+                reaches = True
+            elif REPEATER.match(components[owner].master) and pin == "A" and (owner, "Y") in net_of:
+                pending.append(net_of[(owner, "Y")])
+    return fed, reaches
+
+
 def check_spares(report, layout, masters, settings, west_edge=None, count_used=False):
     try:
         missing = [key for key in SETTINGS if not settings.get(key)]
@@ -124,6 +235,9 @@ def check_spares(report, layout, masters, settings, west_edge=None, count_used=F
         reach = float(settings["SPARE_REACH"])
         share = float(settings["SPARE_SHARE"])
         minimums = west_minimums(settings.get("SPARE_WEST", ""))
+        near = near_minimums(settings.get("SPARE_NEAR", ""))
+        ungated = settings.get("SPARE_UNGATED", "0") not in ("", "0")
+        clock = settings.get("SPARE_CLOCK", "clk")
 
         spares, cells, registers, faults = {}, 0, [], []
         for name, component in layout.components.items():
@@ -151,7 +265,9 @@ def check_spares(report, layout, masters, settings, west_edge=None, count_used=F
     # A spare that a change has wired into its logic, with an input on a
     # driven net other than a tie net or an output with a load, becomes an
     # ordinary cell. An input on no net or on an undriven net leaves it a
-    # spare, so that the tie item below still catches it.
+    # spare, so that the tie item below still catches it. Groups keep the
+    # centres that they had before any change.
+    centres = group_centres({name: point for name, (_, point) in spares.items()})
     used = {name: usage(layout, masters, nets, name, kind) for name, (kind, _) in spares.items()}
     used = {name: uses for name, uses in used.items() if uses}
     print(f"{len(used)} spare cells used by a change, {'counted as spares' if count_used else 'not counted'}"
@@ -214,6 +330,40 @@ def check_spares(report, layout, masters, settings, west_edge=None, count_used=F
         report.check(not short, f"spares in the west region, west of {west_edge:.2f} um: {', '.join(terms)} "
                      f"({len(short)} short{listing(short)})")
 
+    # spares near named modules
+    # A group counts for a module where its centre lies within the reach of
+    # the centroid of the module's registers, so one group can serve two.
+    for module, wanted_near in near:
+        centroid, found = module_centroid(registers, module)
+        if centroid is None:
+            report.check(False, f"spares near {module}: no register named {module}*")
+            continue
+        groups = groups_near(centres, centroid, reach)
+        inside = Counter(kind for name, (kind, _) in spares.items() if group_of(name) in groups)
+        short, terms = [], []
+        for kinds, least in wanted_near:
+            count = sum(inside[kind] for kind in kinds)
+            terms.append(f"{'+'.join(kinds)} {count} of at least {least}")
+            if count < least:
+                short.append("+".join(kinds))
+        report.check(not short, f"spares near {module}, {len(groups)} groups within {reach:g} um of the centroid "
+                     f"({centroid[0]:.2f}, {centroid[1]:.2f}) um of its {found} registers: {', '.join(terms)} "
+                     f"({len(short)} short{listing(short)})")
+
+    # spare flops on the ungated clock and on a chain
+    if ungated:
+        net_of = nets[0]
+        flops = sorted(name for name, (kind, _) in spares.items() if kind == "flop")
+        sources = {name: clock_source(layout, masters, net_of, name, clock) for name in flops}
+        gated = [f"{name} behind {source}" for name, source in sources.items() if source]
+        report.check(flops and not gated, f"spare flops clocked from port {clock} over buffers and inverters alone: "
+                     f"{len(flops) - len(gated)} of {len(flops)}, {len(gated)} not{listing(gated, len(gated))}")
+        chains = {name: on_chain(layout, masters, net_of, name) for name in flops}
+        off = [f"{name} ({'no chain into SI' if not fed else 'QN reaches no SI or scan output'})"
+               for name, (fed, reaches) in chains.items() if not (fed and reaches)]
+        report.check(flops and not off, f"spare flops on a scan chain: {len(flops) - len(off)} of {len(flops)}"
+                     f"{listing(off)}")
+
     # inputs tied, outputs open
     components = layout.components
     net_of, tie_nets, _ = nets
@@ -267,6 +417,14 @@ def remove_spares(text, prefix, slice_master=None):
         removed = {name for members in groups.values() if sum(x for _, x in members) / len(members) < edge
                    for name, _ in members}
 
+    return without_components(text, removed), removed, edge / int(units[1])
+
+
+def without_components(text, removed):
+    found = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not found:
+        raise LayoutError("no COMPONENTS section")
+    entries = found[2].split(";")
     kept = [entry for entry in entries[:-1] if re.search(r"-\s+(\S+)", entry)[1] not in removed]
     body = ";".join(kept + entries[-1:])
     text = text[:found.start()] + f"COMPONENTS {len(kept)} ;" + body + text[found.end(2):]
@@ -275,7 +433,27 @@ def remove_spares(text, prefix, slice_master=None):
     if not nets:
         raise LayoutError("no NETS section")
     pins = re.sub(r"\(\s*(\S+)\s+\S+\s*\)\s*", lambda member: "" if member[1] in removed else member[0], nets[1])
-    return text[:nets.start(1)] + pins + text[nets.end(1):], removed, edge / int(units[1])
+    return text[:nets.start(1)] + pins + text[nets.end(1):]
+
+
+def spares_near(path, lefs, prefix, module, reach):
+    # the groups that the check's item counts for the module
+    layout = read_def(path, wires=False)
+    masters = read_lef(lefs)
+    points, registers = {}, []
+    for name, component in layout.components.items():
+        master = masters.get(component.master)
+        if master is None or component.x is None:
+            continue
+        if is_spare(name, prefix) and kind_of(component.master):
+            points[name] = centre(component, master)
+        elif master.is_cell and REGISTER.match(component.master):
+            registers.append((name, centre(component, master)))
+    centroid, _ = module_centroid(registers, module)
+    if centroid is None:
+        raise LayoutError(f"no register named {module}*")
+    groups = groups_near(group_centres(points), centroid, reach)
+    return {name for name in points if group_of(name) in groups}, groups, centroid
 
 
 def main():
@@ -285,7 +463,32 @@ def main():
     parser.add_argument("--prefix", default="spare_", help="instance name prefix of the spares")
     parser.add_argument("--west-of", metavar="MASTER", help="take out the spares west of the first instance of MASTER, "
                         "in place of the groups of the west third")
+    parser.add_argument("--near", metavar="PREFIX", help="take out the spare groups within the reach of the centroid "
+                        "of the registers named PREFIX*, in place of a west region")
+    parser.add_argument("--reach", type=float, default=30.0, help="reach of --near in um, along x plus y")
+    parser.add_argument("--lef", nargs="+", help="technology and cell LEFs, for --near")
     arguments = parser.parse_args()
+
+    if arguments.near:
+        if not arguments.lef:
+            print("--near needs --lef")
+            return 1
+        try:
+            removed, groups, centroid = spares_near(arguments.layout, arguments.lef, arguments.prefix, arguments.near,
+                                                    arguments.reach)
+            with open(arguments.layout) as file:
+                text = without_components(file.read(), removed)
+        except (LayoutError, OSError) as error:
+            print(f"cannot take spares out of {arguments.layout}: {error}")
+            return 1
+        if not removed:
+            print(f"{arguments.layout} has no spare within {arguments.reach:g} um of {arguments.near}")
+            return 1
+        with open(arguments.output, "w") as file:
+            file.write(text)
+        print(f"{arguments.output}: {len(removed)} spares of {len(groups)} groups within {arguments.reach:g} um of "
+              f"({centroid[0]:.2f}, {centroid[1]:.2f}) um, the centroid of {arguments.near}, taken out")
+        return 0
 
     try:
         with open(arguments.layout) as file:
