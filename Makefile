@@ -4,6 +4,7 @@ BUILD ?= build
 -include flow/release_3_0.mk
 -include flow/release_4_0.mk
 -include flow/release_4_1.mk
+-include flow/release_5_0.mk
 
 -include tools/tools.mk
 -include tools/top.mk
@@ -28,6 +29,9 @@ BUILD ?= build
 -include scripts/power_intent_4_2.mk
 -include scripts/release_4_1_checks.mk
 -include scripts/release_4_2_checks.mk
+-include scripts/release_5_0_checks.mk
+-include scripts/clock_spread.mk
+-include scripts/band_congestion.mk
 -include scripts/inactive_paths_bench.mk
 -include scripts/power_breakdown.mk
 -include scripts/credit_station_proof.mk
@@ -159,7 +163,7 @@ signoff-4-2: irrawaddy_fec_4_2 irrawaddy_fec_4_1
 	$(MAKE) -k release-4-2-own-checks release-4-2-check-fails || status=1; \
 	exit $$status
 
-# views handed to chip integration, for releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0, 4.1 and 4.2
+# views handed to chip integration, for releases 1.0, 1.1, 2.0, 2.1, 3.0, 4.0, 4.1, 4.2 and 5.0
 # The flat timing reports go with them whatever their verdict, which is
 # printed above and judged by make signoff. Release 1.1 changes the top only,
 # so both releases hand over the same slice.
@@ -187,7 +191,7 @@ define handoff_copy
 endef
 
 .PHONY: handoff handoff-1-0 handoff-eco handoff-2-0 handoff-2-0-copy handoff-2-1 handoff-2-1-copy handoff-3-0 handoff-3-0-copy
-.PHONY: handoff-4-0 handoff-4-0-copy handoff-4-1 handoff-4-1-copy handoff-4-2 handoff-4-2-copy
+.PHONY: handoff-4-0 handoff-4-0-copy handoff-4-1 handoff-4-1-copy handoff-4-2 handoff-4-2-copy handoff-5-0 handoff-5-0-copy
 handoff-1-0: fec_slice irrawaddy_fec irrawaddy_fec-abstract bus-plan
 	-$(MAKE) -k flat-timing
 	$(call handoff_copy,$(BUILD)/handoff,$(BUILD)/irrawaddy_fec,$(IRRAWADDY_FEC_VIEW_DIR),$(IRRAWADDY_FEC_PARASITICS),$(BUILD)/checks)
@@ -197,7 +201,7 @@ handoff-1-0: fec_slice irrawaddy_fec irrawaddy_fec-abstract bus-plan
 # each clock.
 HANDOFF_3_0_SDC = $(foreach level,fec_slice irrawaddy_fec,$(foreach mode,$(HANDOFF_SDC),$(HANDOFF_SDC_3_0_BUILD)/$(level)/$(mode).sdc))
 
-handoff: handoff-3-0 handoff-4-0 handoff-4-1 handoff-4-2
+handoff: handoff-3-0 handoff-4-0 handoff-4-1 handoff-4-2 handoff-5-0
 
 handoff-3-0: irrawaddy_fec_3_0 $(HANDOFF_3_0_SDC) $(word 1,$(LEF_DROP_IN_TOP))
 	$(RELEASE_3_0) fec_slice-views irrawaddy_fec-abstract
@@ -240,6 +244,16 @@ handoff-4-2-copy:
 	$(call handoff_copy,$(BUILD)/handoff_4_2,$(BUILD)/irrawaddy_fec_4_2,$(BUILD)/irrawaddy_fec_4_2/views,$(BUILD)/signoff/irrawaddy_fec_4_2/parasitics,$(BUILD)/checks_4_2)
 	cp $(BUILD)/checks_4_2/gds_layers.txt $(BUILD)/handoff_4_2/masks.txt
 	python3 scripts/lef_pins.py $(BUILD)/irrawaddy_fec_4_1/views/irrawaddy_fec.lef $(BUILD)/handoff_4_2/irrawaddy_fec.lef
+
+# Release 5.0's views, a drop-in for release 4.2's: the top's abstract keeps
+# release 4.2's pins and outline.
+handoff-5-0: irrawaddy_fec_5_0
+	$(RELEASE_5_0) fec_slice-views irrawaddy_fec-abstract
+	-$(MAKE) -k release-5-0-checks
+	$(RELEASE_5_0) handoff-5-0-copy
+
+handoff-5-0-copy:
+	$(call handoff_copy,$(BUILD)/handoff_5_0,$(IRRAWADDY_FEC_BUILD),$(IRRAWADDY_FEC_VIEW_DIR),$(IRRAWADDY_FEC_PARASITICS),$(BUILD)/checks_5_0)
 
 # Release 2.1's views, with release 2.0's slice. Its top keeps release 2.0's
 # pins and outline, and the layers of its GDS that differ from release 2.0's

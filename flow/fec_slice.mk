@@ -181,13 +181,22 @@ $(FEC_SLICE_BUILD)/01_synth.v: $(FEC_SLICE_BUILD)/01_synth.inputs
 	@mv $@.new $@
 
 # 02 floorplan, scan flops
+# A release may place the edge pins again after the floorplan, with a
+# script and settings of its own.
+FEC_SLICE_PIN_SCRIPT ?=
+FEC_SLICE_PIN_SETTINGS ?=
+
 $(FEC_SLICE_BUILD)/02_floorplan.inputs: $(FEC_SLICE_BUILD)/01_synth.v $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/floorplan.tcl $(FEC_SLICE_SDC) fec_slice-force
-	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS))
+  $(FEC_SLICE_FLOW)/floorplan.tcl $(FEC_SLICE_PIN_SCRIPT) $(FEC_SLICE_SDC) fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS)$(if $(FEC_SLICE_PIN_SETTINGS), $(FEC_SLICE_PIN_SETTINGS)))
 
 $(FEC_SLICE_BUILD)/02_floorplan.odb: $(FEC_SLICE_BUILD)/02_floorplan.inputs
 	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) \
-	  NETLIST=$(FEC_SLICE_BUILD)/01_synth.v OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),02_floorplan,$(PNR) $(FEC_SLICE_FLOW)/floorplan.tcl)
+	  NETLIST=$(FEC_SLICE_BUILD)/01_synth.v OUTPUT_DB=$(if $(FEC_SLICE_PIN_SCRIPT),$(@:.odb=_outline.odb),$@) \
+	  OUTPUT_DEF=$(if $(FEC_SLICE_PIN_SCRIPT),$(@:.odb=_outline.def),$(@:.odb=.def)),02_floorplan,$(PNR) $(FEC_SLICE_FLOW)/floorplan.tcl)
+	$(if $(FEC_SLICE_PIN_SCRIPT),$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) \
+	  $(FEC_SLICE_PIN_SETTINGS) INPUT_DB=$(@:.odb=_outline.odb) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),02_edge_pins, \
+	  $(PNR) $(FEC_SLICE_PIN_SCRIPT)))
 
 # 03 power grid
 $(FEC_SLICE_BUILD)/03_pdn.inputs: $(FEC_SLICE_BUILD)/02_floorplan.odb $(FEC_SLICE_FLOW)/load.tcl \
@@ -199,14 +208,19 @@ $(FEC_SLICE_BUILD)/03_pdn.odb: $(FEC_SLICE_BUILD)/03_pdn.inputs
 	  INPUT_DB=$(FEC_SLICE_BUILD)/02_floorplan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),03_pdn,$(PNR) $(FEC_SLICE_FLOW)/pdn.tcl)
 
 # 04 global placement, scan chains
+# A release may hold registers in place while the cells are placed, with a
+# script and settings of its own.
+FEC_SLICE_GLOBAL_PLACE_SCRIPT ?= $(FEC_SLICE_FLOW)/global_place.tcl
+FEC_SLICE_SEED_SETTINGS ?=
+
 $(FEC_SLICE_BUILD)/04_global_place.inputs: $(FEC_SLICE_BUILD)/03_pdn.odb $(FEC_SLICE_FLOW)/load.tcl \
-  $(FEC_SLICE_FLOW)/global_place.tcl $(FEC_SLICE_SDC) fec_slice-force
-	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS))
+  $(FEC_SLICE_GLOBAL_PLACE_SCRIPT) $(FEC_SLICE_SDC) fec_slice-force
+	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS)$(if $(FEC_SLICE_SEED_SETTINGS), $(FEC_SLICE_SEED_SETTINGS)))
 
 $(FEC_SLICE_BUILD)/04_global_place.odb: $(FEC_SLICE_BUILD)/04_global_place.inputs
-	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) \
+	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_SEED_SETTINGS) \
 	  INPUT_DB=$(FEC_SLICE_BUILD)/03_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
-	  OUTPUT_NETLIST=$(@:.odb=.v),04_global_place,$(PNR) $(FEC_SLICE_FLOW)/global_place.tcl)
+	  OUTPUT_NETLIST=$(@:.odb=.v),04_global_place,$(PNR) $(FEC_SLICE_GLOBAL_PLACE_SCRIPT))
 
 # placement again for routability, where a release has it
 # The spares' stage reads this database in place of the global placement.
@@ -231,12 +245,14 @@ $(FEC_SLICE_BUILD)/04_routability.odb: $(FEC_SLICE_BUILD)/04_routability.inputs
 FEC_SLICE_SPARE_SETTINGS ?=
 FEC_SLICE_PLACED = $(FEC_SLICE_BUILD)/$(if $(FEC_SLICE_SPARE_SETTINGS),04_spares,04_global_place)
 
-$(FEC_SLICE_BUILD)/04_spares.inputs: $(FEC_SLICE_GLOBAL_PLACED).odb flow/spares.tcl fec_slice-force
+FEC_SLICE_SPARE_SCRIPT ?= flow/spares.tcl
+
+$(FEC_SLICE_BUILD)/04_spares.inputs: $(FEC_SLICE_GLOBAL_PLACED).odb $(sort flow/spares.tcl $(FEC_SLICE_SPARE_SCRIPT)) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_SPARE_SETTINGS))
 
 $(FEC_SLICE_BUILD)/04_spares.odb: $(FEC_SLICE_BUILD)/04_spares.inputs
 	$(call fec_slice_run,$(FEC_SLICE_SPARE_SETTINGS) SPARE_IN_DB=$(FEC_SLICE_GLOBAL_PLACED).odb SPARE_OUT_DB=$@ \
-	  SPARE_OUT_DEF=$(@:.odb=.def) SPARE_OUT_NETLIST=$(@:.odb=.v),04_spares,$(PNR) flow/spares.tcl)
+	  SPARE_OUT_DEF=$(@:.odb=.def) SPARE_OUT_NETLIST=$(@:.odb=.v),04_spares,$(PNR) $(FEC_SLICE_SPARE_SCRIPT))
 
 $(FEC_SLICE_BUILD)/04_global_place.checked: $(FEC_SLICE_PLACED).odb \
   $(FEC_SLICE_FLOW)/check_setup.tcl scripts/check_floorplan.py scripts/spare_cells.py scripts/layout_reader.py
@@ -297,14 +313,17 @@ $(FEC_SLICE_BUILD)/06_power.odb: $(FEC_SLICE_BUILD)/06_power.inputs
 	  OUTPUT_NETLIST=$(@:.odb=.v),06_power,$(PNR) $(FEC_SLICE_FLOW)/power_recovery.tcl)
 
 # 07 global route, repair on its parasitics
+# A release may repair on the global routes with a margin of its own.
+FEC_SLICE_ROUTE_REPAIR_SETTINGS ?=
+
 $(FEC_SLICE_BUILD)/07_global_route.inputs: $(FEC_SLICE_TREE).odb $(FEC_SLICE_FLOW)/load.tcl \
   $(FEC_SLICE_FLOW)/global_route.tcl $(FEC_SLICE_SDC) fec_slice-force
 	$(call fec_slice_inputs,$(PNR) $(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) \
-	  $(FEC_SLICE_ROUTE_SETTINGS))
+	  $(FEC_SLICE_ROUTE_SETTINGS)$(if $(FEC_SLICE_ROUTE_REPAIR_SETTINGS), $(FEC_SLICE_ROUTE_REPAIR_SETTINGS)))
 
 $(FEC_SLICE_BUILD)/07_global_route.odb: $(FEC_SLICE_BUILD)/07_global_route.inputs
 	$(call fec_slice_run,$(FEC_SLICE_KIT) $(FEC_SLICE_PLACE_SETTINGS) $(FEC_SLICE_CLOCK_SETTINGS) $(FEC_SLICE_ROUTE_SETTINGS) \
-	  INPUT_DB=$(FEC_SLICE_TREE).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),07_global_route, \
+	  $(FEC_SLICE_ROUTE_REPAIR_SETTINGS) INPUT_DB=$(FEC_SLICE_TREE).odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def),07_global_route, \
 	  $(PNR) $(FEC_SLICE_FLOW)/global_route.tcl)
 
 # 08 detailed route with fillers

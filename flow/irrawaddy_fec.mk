@@ -107,12 +107,14 @@ $(IRRAWADDY_FEC_BUILD)/04_place.odb: $(IRRAWADDY_FEC_BUILD)/04_place.inputs
 IRRAWADDY_FEC_SPARE_SETTINGS ?=
 IRRAWADDY_FEC_PLACED = $(IRRAWADDY_FEC_BUILD)/$(if $(IRRAWADDY_FEC_SPARE_SETTINGS),04_spares,04_place)
 
-$(IRRAWADDY_FEC_BUILD)/04_spares.inputs: $(IRRAWADDY_FEC_BUILD)/04_place.odb flow/spares.tcl $(TOP_TOOL_FILES) FORCE
+IRRAWADDY_FEC_SPARE_SCRIPT ?= flow/spares.tcl
+
+$(IRRAWADDY_FEC_BUILD)/04_spares.inputs: $(IRRAWADDY_FEC_BUILD)/04_place.odb $(sort flow/spares.tcl $(IRRAWADDY_FEC_SPARE_SCRIPT)) $(TOP_TOOL_FILES) FORCE
 	$(call irrawaddy_fec_inputs,$(TOP_PNR) $(IRRAWADDY_FEC_SPARE_SETTINGS))
 
 $(IRRAWADDY_FEC_BUILD)/04_spares.odb: $(IRRAWADDY_FEC_BUILD)/04_spares.inputs
 	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_SPARE_SETTINGS) SPARE_IN_DB=$(IRRAWADDY_FEC_BUILD)/04_place.odb SPARE_OUT_DB=$@ \
-	  SPARE_OUT_DEF=$(@:.odb=.def),04_spares,$(TOP_PNR) flow/spares.tcl,$(IRRAWADDY_FEC_BUILD))
+	  SPARE_OUT_DEF=$(@:.odb=.def),04_spares,$(TOP_PNR) $(IRRAWADDY_FEC_SPARE_SCRIPT),$(IRRAWADDY_FEC_BUILD))
 
 # floorplan and scan targets of the placed top
 IRRAWADDY_FEC_FLOORPLAN_TARGETS = \

@@ -41,9 +41,9 @@ IRRAWADDY_FEC_2_0_SPARE_CHECK = \
 # The routed top may hold this many hold buffers at most.
 HOLD_BUFFER_LIMIT = 1000
 
-# Releases 3.0, 4.0 and 4.1 keep these settings, and change some of them in their
+# Releases 3.0, 4.0, 4.1 and 5.0 keep these settings, and change some of them in their
 # own files.
-ifneq ($(filter 2.0 3.0 4.0 4.1,$(RELEASE)),)
+ifneq ($(filter 2.0 3.0 4.0 4.1 5.0,$(RELEASE)),)
 
 # slice
 # The slice keeps release 1.0's synthesis, floorplan, grid and global
