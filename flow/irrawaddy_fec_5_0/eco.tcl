@@ -15,33 +15,55 @@ proc slacks {} {
 extract 09_eco_before
 
 # slice clock trim
-# Each column's slice buffer takes the cell of SLICE_BUFFER_CELLS that
-# brings its two slices' clock pins nearest the four columns' mean at the
-# slow corner. Routed, the two halves of the trunk differed by up to 5.5 ps
-# at sign-off, and by 3.3 ps on the stage's own extraction.
-proc column_arrival {column} {
+# Each column's slice buffer takes a cell of SLICE_BUFFER_CELLS (size or
+# threshold), the four chosen together so that the columns' clock pins
+# spread least at the worse of the two corners. Routed, the columns fed by
+# the west branch came up to 5.5 ps after the others at sign-off, and by
+# about two thirds of that on the stage's own extraction. A threshold
+# flavour alone evened the slow corner and left 4.6 ps at the fast one.
+proc column_arrival {column corner} {
   set late 0
   foreach row {n s} {
-    set late [expr {max($late, [clock_arrival [get_pins u_slice_$row$column/clk] slow])}]
+    set late [expr {max($late, [clock_arrival [get_pins u_slice_$row$column/clk] $corner])}]
   }
   return $late
 }
-set arrivals [lmap column {0 1 2 3} {column_arrival $column}]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}]
-foreach column {0 1 2 3} arrival $arrivals {
+set choices {}
+foreach column {0 1 2 3} {
   set buffer [$block findInst clock_trunk_slices_$column]
-  set best [list [[$buffer getMaster] getName] [expr {$arrival - $mean}]]
+  set released [[$buffer getMaster] getName]
+  set options {}
   foreach cell $::env(SLICE_BUFFER_CELLS) {
     $buffer swapMaster [[ord::get_db] findMaster $cell]
-    set offset [expr {[column_arrival $column] - $mean}]
-    if {abs($offset) < abs([lindex $best 1])} {
-      set best [list $cell $offset]
+    lappend options [list $cell [column_arrival $column slow] [column_arrival $column fast]]
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $released]
+  puts "column $column: [join [lmap option $options {format {%s %.1f / %.1f ps} {*}$option}] {, }]"
+  lappend choices $options
+}
+proc spread {options index} {
+  set times [lmap option $options {lindex $option $index}]
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+set best ""
+foreach a [lindex $choices 0] {
+  foreach b [lindex $choices 1] {
+    foreach c [lindex $choices 2] {
+      foreach d [lindex $choices 3] {
+        set options [list $a $b $c $d]
+        set worse [expr {max([spread $options 1], [spread $options 2])}]
+        if {$best eq "" || $worse < [lindex $best 0] - 0.05} {
+          set best [list $worse [lmap option $options {lindex $option 0}] [spread $options 1] [spread $options 2]]
+        }
+      }
     }
   }
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-  puts [format "column %d: slices %+.1f ps from the mean, %s gives %+.1f ps" $column \
-    [expr {$arrival - $mean}] {*}$best]
 }
+foreach column {0 1 2 3} cell [lindex $best 1] {
+  [$block findInst clock_trunk_slices_$column] swapMaster [[ord::get_db] findMaster $cell]
+}
+puts [format "slice buffers %s: columns spread %.1f ps at the slow corner, %.1f ps at the fast one" \
+  [join [lindex $best 1] {, }] {*}[lrange $best 2 3]]
 report_corners before
 lassign [slacks] setup hold slow_hold
 
