@@ -140,7 +140,7 @@ release-5-0-credit-station:
 
 # abstracts: the top's against release 4.2's, the slice's against release
 # 4.1's, pin by pin with direction and use
-release-5-0-lef-drop-in: irrawaddy_fec_5_0-abstract scripts/lef_pins.py
+release-5-0-lef-drop-in: irrawaddy_fec_5_0-abstract irrawaddy_fec_4_2-abstract scripts/lef_pins.py
 	@mkdir -p $(RELEASE_5_0_CHECKS_BUILD)
 	@status=0; \
 	for pair in irrawaddy_fec_4_2/views:irrawaddy_fec_5_0/views/irrawaddy_fec.lef fec_slice_4_1/views:fec_slice_5_0/views/fec_slice.lef; do \
