@@ -50,7 +50,8 @@ def port_group(port):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--prefix", default="hold")
+    parser.add_argument("--prefix", nargs="+", default=["hold"],
+                        help="name prefixes of hold buffers, each followed by digits")
     parser.add_argument("--slice", default="fec_slice")
     parser.add_argument("--table", help="tab-separated counts by group")
     parser.add_argument("--limit", type=int, help="most hold buffers allowed")
@@ -116,8 +117,8 @@ def main():
         return found
 
     counts = collections.Counter()
-    hold_buffers = [name for name in netlist.cells if name.startswith(arguments.prefix)
-                    and re.fullmatch(re.escape(arguments.prefix) + r"\d+", name)]
+    hold_buffers = [name for name in netlist.cells
+                    if any(re.fullmatch(re.escape(prefix) + r"\d+", name) for prefix in arguments.prefix)]
     for name in hold_buffers:
         start_cell, start_pin = start_of(name)
         ends = ends_of(name)
@@ -148,7 +149,7 @@ def main():
         counts[group] += 1
 
     if not hold_buffers:
-        print(f"no instance named {arguments.prefix}N in {arguments.netlist}")
+        print(f"no instance named {' or '.join(prefix + 'N' for prefix in arguments.prefix)} in {arguments.netlist}")
     delay_ports = [name for name, (master, pins) in netlist.cells.items()
                    if name not in hold_buffers and master.startswith("HB")
                    and driver.get(pins.get("A"), ("", ""))[0] == "<port>"]

@@ -19,7 +19,8 @@ RELEASE_5_0_SLICE_SPEF_FF = $(RELEASE_5_0_SLICE)/views/fec_slice_FF.spef
 .PHONY: release-5-0-hold-buffers release-5-0-equivalence release-5-0-top-equivalence release-5-0-slice-equivalence
 .PHONY: release-5-0-clock-slew release-5-0-eight-rows release-5-0-inactive-paths release-5-0-power-intent
 .PHONY: release-5-0-lef-drop-in release-5-0-credit-station
-release-5-0-own-checks: release-5-0-checks release-5-0-slice-floorplan release-5-0-routed-latency \
+release-5-0-own-checks: release-5-0-checks release-5-0-slice-floorplan release-5-0-slice-routed-spares \
+  release-5-0-routed-latency \
   release-5-0-scan-sim release-5-0-scan-gates-low release-5-0-xprop-sim release-5-0-hold-buffers \
   release-5-0-equivalence release-5-0-clock-slew release-5-0-clock-spread release-5-0-band \
   release-5-0-eight-rows release-5-0-inactive-paths release-5-0-power-intent release-5-0-lef-drop-in \
@@ -45,6 +46,13 @@ release-5-0-checks:
 # layout as the flow checks it
 release-5-0-slice-floorplan: eco-4-2-sources
 	$(RELEASE_5_0) $(RELEASE_5_0_SLICE)/05_place.checked
+
+# the slice's spares on its routed layout, after the tree and the repairs
+.PHONY: release-5-0-slice-routed-spares
+release-5-0-slice-routed-spares: $(RELEASE_5_0_SLICE)/final.def scripts/check_floorplan.py scripts/spare_cells.py
+	python3 scripts/check_floorplan.py $(FEC_SLICE_FLOORPLAN_SETTINGS) $(FEC_SLICE_GRID_SETTINGS) $(FEC_SLICE_PLACE_SETTINGS) \
+	  $(RELEASE_5_0_SLICE_SPARE_CHECK) --def $< --floorplan $(RELEASE_5_0_SLICE)/02_floorplan.def \
+	  --lef $(FEC_SLICE_TECH_LEF) $(FEC_SLICE_CELL_LEFS) $(FEC_SLICE_MACRO_LEFS)
 
 # the latency checks, last_packet, inactive_paths and credit_saturation on
 # the routed netlists
@@ -78,9 +86,10 @@ release-5-0-scan-gates-low-fails:
 release-5-0-xprop-sim: eco-4-2-sources
 	$(MAKE) xprop-sim XPROP_BUILD=$(BUILD)/xprop_5_0 XPROP_RTL='$(RELEASE_5_0_RTL)'
 
+# The last repair names its delay cells hold_end_N, and they count too.
 release-5-0-hold-buffers: $(RELEASE_5_0_TOP)/final.v scripts/hold_groups.py
 	@mkdir -p $(RELEASE_5_0_CHECKS_BUILD)
-	python3 scripts/hold_groups.py $(RELEASE_5_0_TOP)/final.v --limit $(HOLD_BUFFER_LIMIT) \
+	python3 scripts/hold_groups.py $(RELEASE_5_0_TOP)/final.v --limit $(HOLD_BUFFER_LIMIT) --prefix hold hold_end_ \
 	  --table $(RELEASE_5_0_CHECKS_BUILD)/hold_buffers.tsv
 
 # both routed levels against the patched RTL
@@ -216,7 +225,8 @@ release-5-0-band:
 	  if [ $$status -ne 0 ] && [ $$listed -eq 0 ]; then exit 1; fi; \
 	  if [ $$status -ne 0 ]; then echo "OPEN north band M6 over its target, listed in signoff/pending as $(RELEASE_5_0_BAND_ROW)"; fi
 
-# The script must fail on a report cut short and on one without M6.
+# The script must fail on a report cut short, on one without M6, and on
+# release 4.1's slice, whose north band is over its target.
 RELEASE_5_0_BAND_NEGATIVE = $(BUILD)/band_negative_5_0
 
 release-5-0-band-fails: scripts/band_congestion.py
@@ -231,3 +241,9 @@ release-5-0-band-fails: scripts/band_congestion.py
 	  test $$status -eq 2 || { cat $(RELEASE_5_0_BAND_NEGATIVE)/$$copy.log; echo "$$copy: exit $$status, not 2"; exit 1; }; \
 	  echo "$$copy: $$(tail -1 $(RELEASE_5_0_BAND_NEGATIVE)/$$copy.log)"; \
 	done
+	@$(MAKE) --no-print-directory $(BUILD)/fec_slice_4_1/07_gcell_usage.rpt BAND_CONGESTION_BUILD=$(BUILD)/fec_slice_4_1
+	@python3 scripts/band_congestion.py --usage $(BUILD)/fec_slice_4_1/07_gcell_usage.rpt \
+	  --def $(BUILD)/fec_slice_4_1/07_global_route.def --lef $(FEC_SLICE_MACRO_LEFS) \
+	  > $(RELEASE_5_0_BAND_NEGATIVE)/release_4_1.log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { cat $(RELEASE_5_0_BAND_NEGATIVE)/release_4_1.log; echo "release 4.1: exit $$status, not 1"; exit 1; }; \
+	  echo "release 4.1: $$(tail -1 $(RELEASE_5_0_BAND_NEGATIVE)/release_4_1.log)"

@@ -171,6 +171,7 @@ def clock_source(layout, masters, net_of, name, clock):
     # back from CLK over buffers and inverters to a port or another cell
     net = net_of.get((name, "CLK"))
     seen = set()
+    inverted = False
     while net is not None and net.name not in seen:
         seen.add(net.name)
         driver = driver_of(layout, masters, net)
@@ -178,12 +179,15 @@ def clock_source(layout, masters, net_of, name, clock):
             return f"net {net.name} without one driver"
         owner, pin = driver
         if owner not in layout.components:
-            return None if pin == clock else f"port {pin}"
+            if pin != clock:
+                return f"port {pin}"
+            return "an odd number of inverters" if inverted else None
         master = layout.components[owner].master
         if CLOCK_GATE.match(master):
             return f"gate {owner}"
         if not REPEATER.match(master):
             return f"{owner} ({master})"
+        inverted ^= master.startswith("INV")
         net = net_of.get((owner, "A"))
     return "no clock net" if net is None else f"a loop at {net.name}"
 
