@@ -59,6 +59,18 @@ fec_slice_4_1,setup_slack_ns,0.060615
 fec_slice_4_1,synth_cells,10270
 fec_slice_4_1,timed_endpoints,7062
 fec_slice_4_1,wire_length_um,107591
+fec_slice_5_0,cell_area_um2,1680.26
+fec_slice_5_0,core_area_um2,5973.51
+fec_slice_5_0,die_area_um2,5973.51
+fec_slice_5_0,excepted_endpoints,0
+fec_slice_5_0,exceptions,1
+fec_slice_5_0,hold_slack_ns,0.010342
+fec_slice_5_0,period_ns,1
+fec_slice_5_0,power_mw,43.0136
+fec_slice_5_0,setup_slack_ns,0.073
+fec_slice_5_0,synth_cells,10270
+fec_slice_5_0,timed_endpoints,7062
+fec_slice_5_0,wire_length_um,110720
 irrawaddy_fec,bench_drain_gap_cycles,0
 irrawaddy_fec,bench_passthrough_cycles,10
 irrawaddy_fec,bench_repair_start_cycles,1
@@ -175,6 +187,23 @@ irrawaddy_fec_4_2,source_gbps_at_eight_rows,409.6
 irrawaddy_fec_4_2,synth_cells,7659
 irrawaddy_fec_4_2,timed_endpoints,20491
 irrawaddy_fec_4_2,wire_length_um,160822
+irrawaddy_fec_5_0,bench_drain_gap_cycles,0
+irrawaddy_fec_5_0,bench_passthrough_cycles,10
+irrawaddy_fec_5_0,bench_repair_start_cycles,1
+irrawaddy_fec_5_0,bench_tx_gbps,512
+irrawaddy_fec_5_0,cell_area_um2,2021.68
+irrawaddy_fec_5_0,core_area_um2,62509.7
+irrawaddy_fec_5_0,die_area_um2,64721.2
+irrawaddy_fec_5_0,excepted_endpoints,0
+irrawaddy_fec_5_0,exceptions,1
+irrawaddy_fec_5_0,hold_slack_ns,0.003881
+irrawaddy_fec_5_0,period_ns,1
+irrawaddy_fec_5_0,power_mw,352.018
+irrawaddy_fec_5_0,setup_slack_ns,0.056436
+irrawaddy_fec_5_0,source_gbps_at_eight_rows,409.6
+irrawaddy_fec_5_0,synth_cells,7619
+irrawaddy_fec_5_0,timed_endpoints,20575
+irrawaddy_fec_5_0,wire_length_um,163220
 irrawaddy_fec_eco,bench_drain_gap_cycles,0
 irrawaddy_fec_eco,bench_passthrough_cycles,10
 irrawaddy_fec_eco,bench_repair_start_cycles,1
