@@ -39,24 +39,34 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: lef_pins.py RELEASED.lef NEW.lef")
-    released = read(sys.argv[1])
-    new = read(sys.argv[2])
+    arguments = sys.argv[1:]
+    # With --names, pins may move: their names, directions and uses must
+    # stay, and the size.
+    names_only = "--names" in arguments
+    if names_only:
+        arguments.remove("--names")
+    if len(arguments) != 2:
+        raise SystemExit("usage: lef_pins.py [--names] RELEASED.lef NEW.lef")
+    released = read(arguments[0])
+    new = read(arguments[1])
     faults = []
     if released[0] != new[0]:
         faults.append(f"macro {new[0]}, released {released[0]}")
     if released[1] != new[1]:
         faults.append(f"size {' x '.join(new[1])}, released {' x '.join(released[1])}")
     for pin in sorted(set(released[2]) | set(new[2])):
-        if released[2].get(pin) != new[2].get(pin):
+        before, after = released[2].get(pin), new[2].get(pin)
+        if names_only and before and after:
+            before, after = before[:2], after[:2]
+        if before != after:
             faults.append(f"pin {pin} differs")
     for fault in faults[:20]:
         print("FAIL " + fault)
     if faults:
-        print(f"FAIL {len(faults)} differences from {sys.argv[1]}")
+        print(f"FAIL {len(faults)} differences from {arguments[0]}")
         return 1
-    print(f"PASS {new[0]}: size and {len(new[2])} signal pins equal to {sys.argv[1]}")
+    what = "names, directions and uses" if names_only else "pins"
+    print(f"PASS {new[0]}: size and {len(new[2])} signal {what} equal to {arguments[0]}")
     return 0
 
 

@@ -13,6 +13,7 @@ RELEASE_5_0_RTL = $(shell python3 -c "import json; print(' '.join(f for f in jso
 RELEASE_5_0_SLICE_NETLIST = $(RELEASE_5_0_SLICE)/views/fec_slice.v
 RELEASE_5_0_SLICE_SPEF_SS = $(RELEASE_5_0_SLICE)/views/fec_slice_SS.spef
 RELEASE_5_0_SLICE_SPEF_FF = $(RELEASE_5_0_SLICE)/views/fec_slice_FF.spef
+RELEASE_5_0_SLICE_SPEF_TT = $(RELEASE_5_0_SLICE)/views/fec_slice_SS.spef
 
 .PHONY: release-5-0-own-checks release-5-0-check-fails release-5-0-checks release-5-0-slice-floorplan
 .PHONY: release-5-0-routed-latency release-5-0-scan-sim release-5-0-scan-gates-low release-5-0-xprop-sim
@@ -147,17 +148,17 @@ release-5-0-credit-station:
 	$(MAKE) credit-station-reset-proof CREDIT_STATION_RTL=$(RELEASE_5_0_RTL_DIR) CREDIT_STATION_SOURCES=eco-4-2-sources \
 	  CREDIT_STATION_BUILD=$(BUILD)/credit_station_proof/release_5_0
 
-# abstracts: the top's against release 4.2's, the slice's against release
-# 4.1's, pin by pin with direction and use
+# abstracts: the top's against release 4.2's pin by pin with direction and
+# use; the slice's against release 4.1's by size and pin names, directions
+# and uses, since its pins move for the north band
 release-5-0-lef-drop-in: irrawaddy_fec_5_0-abstract irrawaddy_fec_4_2-abstract scripts/lef_pins.py
 	@mkdir -p $(RELEASE_5_0_CHECKS_BUILD)
 	@status=0; \
-	for pair in irrawaddy_fec_4_2/views:irrawaddy_fec_5_0/views/irrawaddy_fec.lef fec_slice_4_1/views:fec_slice_5_0/views/fec_slice.lef; do \
-	  released=$(BUILD)/$${pair%%:*}/$$(basename $${pair#*:}); new=$(BUILD)/$${pair#*:}; \
-	  test -f $$released -a -f $$new || { echo "missing abstract $$released or $$new"; status=1; continue; }; \
-	  python3 scripts/lef_pins.py $$released $$new > $(RELEASE_5_0_CHECKS_BUILD)/lef_drop_in_$$(basename $$new .lef).txt || status=1; \
-	  cat $(RELEASE_5_0_CHECKS_BUILD)/lef_drop_in_$$(basename $$new .lef).txt; \
-	done; \
+	python3 scripts/lef_pins.py $(BUILD)/irrawaddy_fec_4_2/views/irrawaddy_fec.lef $(RELEASE_5_0_TOP)/views/irrawaddy_fec.lef \
+	  > $(RELEASE_5_0_CHECKS_BUILD)/lef_drop_in_irrawaddy_fec.txt || status=1; \
+	python3 scripts/lef_pins.py --names $(BUILD)/fec_slice_4_1/views/fec_slice.lef $(RELEASE_5_0_SLICE)/views/fec_slice.lef \
+	  > $(RELEASE_5_0_CHECKS_BUILD)/lef_drop_in_fec_slice.txt || status=1; \
+	cat $(RELEASE_5_0_CHECKS_BUILD)/lef_drop_in_irrawaddy_fec.txt $(RELEASE_5_0_CHECKS_BUILD)/lef_drop_in_fec_slice.txt; \
 	exit $$status
 
 # The top keeps release 4.0's die and grid, and so its bumps.
@@ -214,11 +215,14 @@ release-5-0-spares-fails: $(RELEASE_5_0_TOP)/final.def scripts/spare_cells.py sc
 # signoff/pending, so a figure over the limit is printed as open while that
 # row stands; a report that cannot be read fails, and so does a met target
 # with the row still there.
-RELEASE_5_0_BAND_ROW = fec_slice_5_0:band
+RELEASE_5_0_BAND_ROW = band_5_0:north_m6
 
 .PHONY: release-5-0-band release-5-0-band-fails
-release-5-0-band:
-	@$(MAKE) --no-print-directory band-congestion BAND_CONGESTION_BUILD=$(RELEASE_5_0_SLICE); status=$$?; \
+release-5-0-band: scripts/band_congestion.py
+	@$(MAKE) --no-print-directory $(RELEASE_5_0_SLICE)/07_gcell_usage.rpt BAND_CONGESTION_BUILD=$(RELEASE_5_0_SLICE)
+	@python3 scripts/band_congestion.py --usage $(RELEASE_5_0_SLICE)/07_gcell_usage.rpt \
+	  --def $(RELEASE_5_0_SLICE)/07_global_route.def --lef $(FEC_SLICE_MACRO_LEFS) --limit $(BAND_CONGESTION_LIMIT) \
+	  > $(RELEASE_5_0_SLICE)/band_congestion.txt; status=$$?; cat $(RELEASE_5_0_SLICE)/band_congestion.txt; \
 	  listed=$$(grep -c '^$(RELEASE_5_0_BAND_ROW) ' signoff/pending); \
 	  if [ $$status -eq 0 ] && [ $$listed -ne 0 ]; then echo "FAIL the band meets its target: remove $(RELEASE_5_0_BAND_ROW) from signoff/pending"; exit 1; fi; \
 	  if [ $$status -ne 0 ] && ! grep -q '^FAIL north band M6 peak' $(RELEASE_5_0_SLICE)/band_congestion.txt; then exit 1; fi; \
