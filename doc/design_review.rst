@@ -1303,3 +1303,165 @@ gives or that the run record holds.
        Routed lengths by net are not given; the electrical and slack
        checks bound their effect.
      - run record 016
+
+Release 5.0 review
+------------------
+
+The section *Release 5.0* of the plan, as first written before the last
+layouts and sign-off runs, was reviewed by a reviewer who had no part in it
+and got only the request for the release and that section. The reviewer
+worked through release 4.2's change made again beside the loss estimator,
+two such changes at once, a spare flop moved onto an ungated leaf, the top's
+gates moved off column 0, a slice pin moved for the north band and the
+band's relief spilling into M5 or the south band. The section then lacked
+its *North band* part, which an edit had dropped, and the results. Of the
+six serious findings, F3 changed the layout (32 spare groups in the west
+region in place of 26), F9 and F13 are answered by the restored section and
+the runs 107 and 108, F10 by a failing layout and the pending row, F11 by
+counts and checks of the last repair's cells, and F7 by the port-clock
+check's offsets. The tests that F1, F2, F4 and part of F5 ask for were not
+run; they stand below as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - F1
+     - Release 4.2's change made again beside the loss estimator: the
+       counts hold (five of the groups for nine OAI22), but reach, timing
+       into the gate's enable and the select nets' slew are not shown.
+     - moderate
+     - The neighbourhood now holds 12 groups. No rehearsal of the change
+       on release 5.0's layout was run; release 4.2's run 86 is the
+       nearest figure (+105.7 ps into the enable, 237 ps worst slew).
+     - open: an ECO rehearsal on a copy of run 108's database
+   * - F2
+     - Two changes of release 4.2's size at two units at once.
+     - moderate
+     - The neighbourhoods hold 12, 13 and 13 groups, so any two fit by
+       count; no allocation was made on the layout.
+     - open: an allocation of both changes to the nearest free groups
+   * - F3
+     - With 26 west groups, one change of release 4.2's size there left
+       88 AOI22 and OAI22 against the bar of 100.
+     - serious
+     - The squares are 9 um high again: 32 groups, 128 AOI22 and OAI22,
+       112 after such a change. The room that 26 groups were to give was
+       lost to a spine station's full fence, which the last repair now
+       leaves.
+     - the top's floorplan check (``SPARE_WEST``, ``SPARE_NEAR``), run 108
+   * - F4
+     - A spare flop moved to the clock root may stretch a leaf past 50 um
+       or get a leaf of its own.
+     - moderate
+     - The top's tree splits every leaf whose sinks span more than 50 um
+       (``CLOCK_LEAF_SPAN``), spare flops included; the slice's tree has
+       no span rule, and the slice's leaves were not measured.
+     - clock slew at every clock pin (57.1 ps at SS, ``make
+       release-5-0-clock-slew``); leaf spans: open
+   * - F5
+     - Scan links between an ungated spare and gated registers may lose
+       hold in mode ``shift`` at FF.
+     - moderate
+     - Sign-off times hold in mode ``shift`` at every corner, scan links
+       included; the chains keep their order (the spare stage stitches
+       before the tree, and no later stage reorders).
+     - runs 107 and 108 (``slack``, ``shift`` at FF); ``make
+       release-5-0-scan-sim`` and ``release-5-0-scan-gates-low``
+   * - F6
+     - ``SPARE_UNGATED`` passed an odd number of inverters and ran only
+       before the tree.
+     - minor
+     - The trace fails on an odd count of inverters, and runs on both
+       routed layouts too. No failing copy with an inverter was made.
+     - ``make release-5-0-slice-routed-spares``, the top's floorplan check
+       on the routed top
+   * - F7
+     - The slices' offset to the top's registers moves, with no bar or
+       sign-off figure.
+     - serious
+     - The port-clock check gives the routed offsets (+12.9 to +14.3 ps at
+       SS, +3.4 to +4.7 ps at FF) within its 50 ps tolerance; flat hold at
+       FF is +5 ps, +9 ps across the slice edges.
+     - ``make release-5-0-checks`` (port clocks, flat timing)
+   * - F8
+     - The gated registers' offset to the slices is not given.
+     - moderate
+     - Flat timing covers every path between them and the slices; its
+       worst across the slice edges is +71 ps setup at SS and +9 ps hold
+       at FF.
+     - flat timing, ``make release-5-0-checks``
+   * - F9
+     - The section gave no cause or fix for the north band.
+     - serious
+     - Restored: *North band* gives the nets by class, the causes, the
+       moved pins with their places and the held registers. The top's
+       pins are unchanged, and its stations keep their fences.
+     - *Bus plan, release 5.0* (``mb_data`` 12,850 um of top wire against
+       11,065, no station added); ``make release-5-0-routed-latency``
+       (pass-through 10 cycles); ``make release-5-0-lef-drop-in``
+   * - F10
+     - The band's reserve and the figures of M5 and the south band had no
+       bar, and no failing copy was congested.
+     - serious
+     - The reserve is 10 % of each layer; the script prints M5 and the
+       south band beside M6. The target is missed and stands in
+       ``signoff/pending``; release 4.1's slice is a failing layout.
+     - ``make release-5-0-band``, ``release-5-0-band-fails``
+   * - F11
+     - The last repair's delay cells: places, shared nets, setup before
+       routing, mode ``shift``, spares moved.
+     - serious
+     - The stage's log lists every cell with its pin, hold and setup; a
+       cell for a station's register leaves its fence; setup is checked
+       again by sign-off on the routed layout. Eleven spare cells moved by
+       0.1 to 2.8 um in the repair's legalization, before any change uses
+       them.
+     - run 108 (``slack``, both modes), ``09_eco.log``
+   * - F12
+     - Hold buffers with the delay cells may pass 1,000.
+     - moderate
+     - ``hold_groups.py`` counts the delay cells too: 537 in all.
+     - ``make release-5-0-hold-buffers``
+   * - F13
+     - No run showed the setup goals met, and the margins' offsets to
+       sign-off were not given.
+     - serious
+     - Slice +73.0 ps (goal 55), top +56.4 ps (goal 45), flat +57 ps (bar
+       40). The slice's recovery keeps 55 ps, the top's last repair 48 ps,
+       which sign-off read 8 ps higher.
+     - runs 107 and 108, flat timing
+   * - F14
+     - The clock spread had 0.2 ps of headroom.
+     - moderate
+     - The slice buffers are now chosen on extracted wires: 1.3 ps at SS,
+       1.1 ps at FF, both modes.
+     - ``make release-5-0-clock-spread``
+   * - F15
+     - No rule or check for a spare of each kind within 30 um of every
+       register.
+     - moderate
+     - The placed-design checks of both levels fail when a register is
+       farther; the farthest are 19.7 um (top) and 20.0 um (slice). The
+       share counts placed standard cells other than spares, taps, fillers
+       and decaps.
+     - the floorplan checks of both levels
+   * - F16
+     - Power and Vt mix against release 4.1.
+     - minor
+     - Slice 43.01 mW, block 352.02 mW at TT; SLVT 2.0 % of both levels.
+     - runs 107 and 108 (``power``), ``make release-5-0-checks`` (Vt mix)
+   * - F17
+     - Baselines to reconcile: west BUF count, column 0's lateness.
+     - minor
+     - Release 4.2's west region keeps 15 BUF; column 0 was 9.1 ps later
+       at the slices' pins at SS and 17 ps at their registers, the
+       request's 15 ps being the routed offset of release 4.1's plan. The
+       bar applies at the pins.
+     - the top's floorplan check on release 4.2 (release 4.2's checks),
+       ``make release-4-2-clock-spread-fails``

@@ -408,3 +408,26 @@ the west region's spares, which leaves 52 AOI22 and OAI22 there against the
 floor of 50, so the next change in metal must be small or lie elsewhere.
 Setup at SS is +39.0 ps at the top (+27 ps flat) and hold at FF +8.0 ps, and
 the power at TT is 352.8 mW as in release 4.1.
+
+New base, release 5.0
+---------------------
+
+Release 5.0 is a drop-in for release 4.2. Its function at the ports is
+release 4.2's, loss reports of inactive paths dropped included, and its top
+keeps release 4.2's outline, ports, pins, pin order, grid and bumps; the
+top's abstract equals release 4.2's pin by pin (``make
+release-5-0-lef-drop-in``). ``make handoff-5-0`` builds the views in
+``build/handoff_5_0``. Every mask differs from release 4.2's, since both
+levels are laid out anew.
+
+Inside, the slice keeps its outline and port names but its edge pins move:
+the lowest 20 bits of each lane stand below the north band and the other
+pins lower than before, each input level with its output twin, so the
+buses between slices stay straight. The slice is an internal partition, and
+only the top's own pins face the chip. Every spare flop of both levels
+takes an ungated clock, the west region holds 64 spare flops and 128 AOI22
+and OAI22, enough for two changes of release 1.1's size above release
+2.0's floor or one of each kind made so far, and the slices' clock pins lie
+within 1.3 ps of each other. Setup at SS is +56.4 ps at the top (+57 ps
+flat), +73.0 ps in the slice, hold at FF +3.9 ps at the top, and the power
+at TT is 352.0 mW.

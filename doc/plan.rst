@@ -2168,3 +2168,390 @@ QN, to ``worst[0]``; the loss update's paths from ``report_path[3]`` have
 +41.4 ps. The worst slew, at ``spare_w1_5_oai220/A2``, is the select of bit 1 from
 one spare inverter to four multiplexers in three groups. The twelve more stock markers lie in the
 rules that stock blocks break, around the new vias.
+
+Release 5.0
+-----------
+
+Release 5.0 is a new base of the eight-row part. Its function is release
+4.2's exactly and its top is a drop-in for release 4.2's, with the same
+outline, ports, pins, pin order and bumps, but both levels are laid out anew
+so that the changes to come find spares, margin and routing room again.
+After release 4.2 the part had none to spare: the west region kept 52 AOI22
+and OAI22 against its floor of 50, with none left in group ``w1_6`` beside
+the loss estimator; half the slice's spare flops (14 of 28) took a gated
+clock; the top's three clock gates loaded column 0's slice buffer, so that
+column's slices were clocked later than the others; M6 over the slice's
+north band was close to full; and setup at SS had fallen from +47.6 ps to
++39.0 ps. A metal change cannot mend any of these, so release 4.2's change
+is rolled into the RTL and the part is built again.
+
+Sources
+~~~~~~~
+
+The RTL is release 4.2's patched copy, the locked RTL with ``eco/01`` to
+``eco/10`` (``build/eco_4_2``), which release 4.2's make rule writes. Nothing
+in it changes. The averages' update condition and their gate's enable,
+``report_valid & path_mask[report_path]``, now come from synthesis of that
+source rather than from 23 spare cells. The benches are release 4.2's: the
+locked bench through ``eco/11``, the slice bench, the eight-row bench and the
+power-intent checks through ``eco/12``. ``designs/fec_slice_5_0.json`` and
+``designs/irrawaddy_fec_5_0.json`` name those files, and
+``flow/release_5_0.mk`` runs the releases' stage rules again with
+``RELEASE=5.0``, with release 4.1's settings and the changes below.
+
+Spares
+~~~~~~
+
+The mix is sized from the two changes made so far, both at the top:
+
+=================  ==========================================  ====================
+change             spares used                                 where
+=================  ==========================================  ====================
+release 1.1        25 flops, 50 AOI22 and OAI22 as 2:1         west region
+                   multiplexers, 4 BUF
+release 4.2        7 AOI22, 9 OAI22, 5 INV, 2 BUF              seven groups within
+                                                               17 um of the loss
+                                                               estimator, the
+                                                               configuration
+                                                               decoder and the
+                                                               redundancy selector
+=================  ==========================================  ====================
+
+Every group keeps release 2.0's contents (two scan flops, two each of AOI22,
+OAI22, NAND2, NOR2 and INV, a BUF and a tie cell of each value), which both
+changes fit. What changes is the number of groups in the west region, where
+both changes were made. Its squares are 12 um wide and 9 um high instead of
+18 um, which gives 32 groups there instead of 17 and 54 in the top, so the
+west region holds 64 flops, 128 AOI22 and OAI22 and 32 BUF. Release 2.0's
+floor there, one change of release 1.1's size, stays, and above it the
+region must hold a second one: 50 flops, 100 AOI22 and OAI22 and 8 BUF in
+all. A change of release 4.2's size made there first still leaves 112
+AOI22 and OAI22, above that bar, and both changes of the part's history
+together (116 gates) leave 12 above the floor. Squares 11 um high gave 26
+groups (104 gates), which a change of release 4.2's size would have taken
+below the bar; they were tried because the first layout of the second slice
+stopped the top's last repair 18 sites short, which a spine station's full
+fence caused and not the spares (*Margins and repair*). The groups whose
+centres lie within 30 um (x plus y) of the centroid of the loss estimator's,
+the configuration decoder's or the redundancy selector's registers must
+each hold a change of release 4.2's size; they hold 12, 13 and 13 groups.
+The three neighbourhoods overlap, since all three units stand in the north
+half of the west region, so two changes of release 4.2's size at once fit
+by count (ten groups of the 13 or so), but the far groups lie up to 30 um
+from the unit. Every register of both levels keeps a spare of each kind
+within 30 um (x plus y): the farthest at the top is 19.7 um, in the slice
+20.0 um.
+
+=================================  ==============  ==============  ============
+spares                             release 4.1     release 5.0     least
+                                   slice / 4.2     slice / top
+                                   top
+=================================  ==============  ==============  ============
+slice, groups and spares           14, 210         14, 210 (1.67   1 % of
+                                                   % of cells)     placed cells
+slice spare flops on a gated       14 of 28        0 of 28         0
+clock
+top, groups and spares             40, 600 (23     54, 810 (5.67   1.5 % of
+                                   used)           % of cells)     placed cells
+top spare flops on a gated clock   0 of 80         0 of 108        0
+west region: flops, AOI22 and      34, 52, 15      64, 128, 32     50, 100, 8
+OAI22, BUF
+beside the loss estimator: AOI22,  release 4.2     24, 24, 24, 12  7, 9, 5, 2
+OAI22, INV, BUF                    used them
+=================================  ==============  ==============  ============
+
+A next change of release 1.1's size would take 25 of the 64 flops and 50 of
+the 128 multiplexer gates, in 25 of the 32 groups, and leave 14 flops and
+28 gates above the floor. One of release 4.2's size at the loss estimator
+takes five of its twelve groups, the OAI22 deciding the count.
+
+Spare flops are placed before the clock tree and took the clock net of the
+nearest register, which in the slice is a clock gate's output half the time.
+A spare behind a gate is clocked only while its gate runs, and a change that
+needs a free-running register could not use it. The spares' stage
+(``flow/spares_ungated.tcl``) runs release 2.0's and then moves every spare
+flop's clock pin to the clock port's net, so that the tree builder gives it
+an ungated leaf; each keeps its place in its chain. The placed-design checks
+of both levels trace each spare flop's clock back to the port through
+buffers and inverters alone (``SPARE_UNGATED``), and fail on release 4.1's
+placed slice with its 14 gated spares.
+
+Clock plan
+~~~~~~~~~~
+
+The top's trunk is release 4.1's: from the clock pin east along the spine to
+its middle, two branches and one leaf and one slice buffer a column, each
+slice buffer driving the two slices of its column. In release 4.1 the three
+clock gates of the top (configuration registers, coefficients, loss
+averages, 411 registers) hung on column 0's slice buffer, a stage ahead of
+the leaves' trees. Their load slowed that buffer's edge to 47.7 ps against
+26.6 ps in the other columns, and column 0's slices saw the clock 9.1 ps
+later at SS at their pins and 17 ps later at their registers.
+
+In release 5.0 the gates hang on a trunk buffer of their own,
+``clock_trunk_gates_0``, which stands beside the branch of columns 0 and 1
+and is fed from the middle of the trunk by ``clock_trunk_gates_feed_0``
+beside the branches' driver. The gates thus keep the slice buffers' depth,
+and no branch or slice buffer drives anything of theirs. Two placements
+were tried first. Fed by the branch and placed at the gates' mean place, 98
+um west of it, the buffer's wire loaded the branch and spread the slices
+over 12.1 ps at SS (run 92); fed by the branch and placed beside it, the
+spread was 4.0 ps with the first slice and 5.5 ps with the second (runs 93
+and 100). The balance stages go in front of the leaves and the gates'
+buffer together, or in front of the slice buffers, and end with the slices
++12.5 ps after the top's registers at SS by the stage's estimate.
+
+Fed from the middle, the columns of the west branch still came 3 to 5 ps
+after those of the east branch (runs 101 to 104), the same in both modes,
+which the stage's own extraction showed at about two thirds of sign-off's
+figure. The repair on extracted wires therefore measures the slices' clock
+pins at both corners and gives the four slice buffers the cells of
+``SLICE_BUFFER_CELLS`` (BUFx24 and BUFx16f in two thresholds, BUFx12f) whose
+combination spreads the columns least at the worse corner. A threshold
+flavour alone evened the slow corner and left 4.6 ps at the fast one (run
+105). On the signed-off layout the west branch's columns take BUFx16f and
+the east branch's BUFx24, both LVT, and the slices' pins lie within 1.3 ps
+at SS and 1.1 ps at FF in both modes (run 108, ``make
+release-5-0-clock-spread``).
+
+A balance target 10 ps on the slices' early side was tried (runs 94 and 99).
+It gave the west port's inputs +13 ps of flat setup with the first slice,
+but with the second it took three stages, put the top's registers 21 ps
+after the slices and left the hold repair 737 endpoints, so the stage
+balances to zero as before (``CLOCK_BALANCE_TARGET = 0``).
+
+The port-clock check reads the routed offsets. The slices' registers come
+after the top's by +12.9 to +14.3 ps at SS and +3.4 to +4.7 ps at FF
+(release 4.1: +5.1 to +6.8 ps in columns 1 to 3 and +19.9 and +22.3 ps in
+column 0 at SS), so the eight slices now differ by 1.4 ps among themselves
+and no column stands apart. The top's port registers span 38.3 ps around
+their mean at SS, within the check's 50 ps.
+
+North band
+~~~~~~~~~~
+
+M6 is the only layer that runs west to east over the north pairs, and in
+release 4.1 most of the slice's 337 edge pins a side stood at the band's
+heights (29.6 to 64.8 um against the band from 36.2 um up). The guides of
+release 4.1's routed slice cross x = 71.5 um on M6 at the band's heights
+with 309 nets:
+
+==========================================================  =====  ======================
+class                                                       nets   from, to (x, um)
+==========================================================  =====  ======================
+register to output buffer                                   105    0.8 to 73.9, up to 89.4
+input buffer to lane or coefficient register                94     0.5 to 17.8, 73.2 to 89.0
+row 2 and 3 product register to the other row's write gate  50     73.2 to 87.7, 52.1 to 66.5
+lane register to lane register (lane 0, drain select)       30     11.9 to 70.3, 73.2 to 88.6
+multiplier inputs                                           12     0.6 to 15.6, up to 87.6
+macro pins, clock, scan, other                              18
+==========================================================  =====  ======================
+
+There are two causes. Every lane that passes the slice crosses it at its
+pin's height, so the pins' heights fill the band; spread evenly, the band
+has room for about 256 wires at 85 % at any x. And the placer put the cones
+of rows 0 to 3 in the north corners and those of rows 5 and 6 in the middle
+of the south edge, on the far side of their macros from the channels that
+their pins open onto, so their products cross a macro on M6 (the band's
+two outer macros in the north, the inner ones in the south).
+
+The fix acts at both. After the floorplan,
+``flow/fec_slice_5_0/edge_pins.tcl`` moves bits 0 to 19 of the four lanes
+on both edges (80 pins a side) from 29.6 to 37.8 um down to 1.3 to 10.6 um,
+on M6 over the outer south macros, each bit with its four lanes so that
+every lane stays straight, and puts 70 further pins beside the strip. The
+other 257 pins a side move down by up to 9.6 um and 128 of them change
+layer, so each edge keeps 169 pins on M4 and 168 on M6, and each input pin
+keeps the height of its output twin, so the wires between slices stay
+straight. The control pins move from 42.8 to 51.4 um to 34.2 to 45.2 um.
+The top's pins are not the slice's, so the top keeps release 4.2's pins;
+its buses into the slices' edges are routed anew to the new heights. The
+message buffer's data runs 12,850 um of top wire against 11,065 um in
+release 4.1, its longest bit 58 um against 42 um, and the transmit data
+4,362 um against 3,687 um; no bus gains a station, and the stations in the
+spine keep their fences (*Bus plan, release 5.0*). ``flow/fec_slice_5_0/global_place.tcl``
+holds each row's 64 product registers where its pair's channel opens (below
+the north channels, above the south channels in the corners, 4 um wider
+than the channel) while the cells are placed, and lets them go before the
+scan chains are stitched.
+
+``make band-congestion`` (``scripts/band_congestion.py``) reads the router's
+gcell grid, as the global route stage stores it, through
+``flow/fec_slice_5_0/gcell_usage.tcl``, and counts each gcell's wires
+against its tracks less the 10 % reserve of the global route, as release
+4.1's map did, over the north and the south macros. The congestion maps of
+both releases are ``doc/images/fec_slice_4_1_congestion.png`` and
+``doc/images/fec_slice_5_0_congestion.png``.
+
+=============================  ====================  ====================
+M6 and M5 over the bands       release 4.1 (peak,    release 5.0 (peak,
+                               gcells over 85 %)     gcells over 85 %)
+=============================  ====================  ====================
+north band, M6                 100 %, 1,027          87.5 %, 75
+north band, M5                 100 %, 5              100 %, 5
+south band, M6                 100 %, 344            100 %, 5
+south band, M5                 80 %, 0               100 %, 22
+=============================  ====================  ====================
+
+The target, no gcell of the north band above 85 % of its M6 tracks, is not
+met: 75 gcells remain above it, over rows 0 to 3 at y 37 to 54 um, each at 7
+of 8 tracks. The trials of run 95 moved 16 to 32 bits of the lanes, held
+the product registers alone or with their cones, and capped the band by a
+region reserve of 26 % on M6, which overflowed at twelve gcells; none met
+the target, and the results moved by about half with the placement's
+start. South M5 takes 22 gcells over 85 % at the south channels' mouths,
+where rows 4 to 7 now reach their channels from the corners, against none
+in release 4.1. The target stands in ``signoff/pending``
+(``band_5_0:north_m6``, a row of the project's own), and ``make release-5-0-band`` prints it as open
+while that row stands.
+
+Margins and repair
+~~~~~~~~~~~~~~~~~~
+
+Setup at SS must be at least +55 ps in the slice and +45 ps at the top
+(goals of the limits), and flat setup in mode ``func`` at least +40 ps
+(``CHECKS_FLAT_SETUP_func``, a bar of the flat timing check).
+
+The slice's power recovery keeps 55 ps of setup by the flow's estimate
+(``SETUP_MARGIN`` of ``FEC_SLICE_POWER_SETTINGS``), where release 4.1 kept
+20 ps. With 20 ps and the band's fix, the path from ``in_ctrl[1]`` to the
+enable of the lane registers' gate, which is clocked at the root of the
+tree 136 ps before the registers that set the ports' budgets, kept 48.3 ps
+in the flow and 53.1 ps at sign-off (run 96). Repairing to 55 ps on the
+global routes instead resized 846 cells for four endpoints, and its hold
+buffers overflowed a gcell of the strip (run 97). Keeping 55 ps through the
+recovery gives +73.0 ps at sign-off (run 98).
+
+At the top every repair keeps 40 ps (``SETUP_MARGIN``), and the repair on
+extracted wires (``flow/irrawaddy_fec_5_0/eco.tcl``) keeps 48 ps
+(``ECO_SETUP_MARGIN``) while it repairs hold: release 4.1's stage put 85 ps
+delay cells on nets shared by the west port's input cones and their hold
+paths, and the first layout read +42.6 ps (run 91). The west region is
+full, so the hold repair finds no room for some of its buffers
+(``RSZ-9913``). The stage therefore ends by putting a delay cell in front of
+each register pin that still has less than 5 ps of hold at either corner,
+the smallest of HB1 to HB4 that mends it while the paths through it keep
+the setup margin, and, where the register's setup cannot take it, in front
+of the first pin further back on the hold path that can. A cell for a
+register in one of the spine's station fences leaves the fence, which has
+no room for it. The signed-off layout takes 328 such cells, and 184 buffers
+from the hold repair; ``hold_groups.py`` counts both, 537 hold buffers with
+the earlier stages' (bar 1,000).
+
+Frozen items and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/fec_slice_5_0.toml`` and ``signoff/irrawaddy_fec_5_0.toml``
+include the release's limits. The top's ``[frozen]`` starts from release
+4.2's routed top and keeps ``ports``, ``pins``, ``pin_order`` and
+``outline``; ``make release-5-0-lef-drop-in`` compares the top's abstract
+with release 4.2's pin by pin. The slice's starts from release 4.1's routed
+slice and keeps ``ports`` and ``outline``; its pins move for the north band,
+so their places and order are not kept. The bumps are release 4.0's
+(``make bumps-check-5-0``).
+
+======================================  ===============  ===========================
+target                                  bar              checked by
+======================================  ===============  ===========================
+setup at SS, slice                      +55 ps           sign-off goal
+setup at SS, top                        +45 ps           sign-off goal
+flat setup at SS, mode ``func``         +40 ps           flat timing check
+hold at FF, both levels and flat        0 ps             sign-off, flat timing check
+hold buffers at the top                 1,000            ``hold_groups.py``
+slices' clock pins, spread              5 ps at SS and   ``make
+                                        FF, both modes   release-5-0-clock-spread``
+north band, M6 at global route          85 % of tracks   ``make release-5-0-band``
+                                        less reserve
+spare flops on a gated clock            none             placed-design checks
+west region and unit neighbourhoods     as above         top's floorplan check
+power at TT, slice and block            43.5, 355.0 mW   sign-off goals
+IR drop, slice and top share            1.0, 2.0 %       sign-off limits
+======================================  ===============  ===========================
+
+Tests
+~~~~~
+
+The benches are release 4.2's, on the same sources: sign-off's runs on the
+RTL and the netlists, and ``make release-5-0-routed-latency`` with the
+latency checks, ``last_packet``, ``inactive_paths`` and
+``credit_saturation`` on both routed netlists. ``make
+release-5-0-own-checks`` runs every own check of release 4.1 on both
+layouts (flat timing in both modes at SS and FF, the port registers'
+clocks, clock slew at every pin, the floorplan checks with the spares, Vt
+mix, utilization and channels, hold buffers, scan shift through every chain
+with every clock gate's functional enable held low, the four-state reset
+run, the proofs of both routed levels, the abstract against release 4.2's,
+the bus plan), and the new ones: the slices' clock spread and the band.
+The slice is proved equal to its RTL from any state; the top from the
+interface's reset of four cycles, as release 4.2's was, since from any
+power-up state the proof finds no relation between the registers.
+
+``make release-5-0-check-fails`` runs the failing copies: the slice's
+spare check on release 4.1's placed slice (14 gated spare flops), the top's
+floorplan check on release 5.0's top without the spares near the loss
+estimator and without those of the west region, the clock spread on
+release 4.2's top (9.1 ps at SS, 6.3 ps at FF) and without its parasitics,
+the band script on its report cut short and without M6, and the scan shift
+with a gate's test enable cut.
+
+Results
+~~~~~~~
+
+Sign-off's runs 107 and 108, against release 4.1's slice (run 64) and
+release 4.2's top (run 86). Flat timing, the clock spread, the port clocks,
+the spares and the hold buffers come from ``make release-5-0-own-checks``
+on run 108's parasitics, the band from ``make release-5-0-band``.
+
+=======================================  ==================  ==================
+figure                                   release 4.1 / 4.2   release 5.0
+=======================================  ==================  ==================
+setup at SS, slice / top                 +60.6 / +39.0 ps    +73.0 / +56.4 ps
+hold at FF, slice / top                  +8.6 / +8.0 ps      +10.3 / +3.9 ps
+flat setup at SS / hold at FF, ``func``  +27 / +8 ps         +57 / +5 ps
+slices' clock pins, spread SS / FF       9.1 / 6.3 ps        1.3 / 1.1 ps
+slices after the top's registers, SS     +5 to +22 ps        +12.9 to +14.3 ps
+north band M6, peak and gcells over 85   100 %, 1,027        87.5 %, 75
+%
+spare flops on a gated clock, slice /    14 of 28 / 0 of 80  0 of 28 / 0 of 108
+top
+west region spares: flops, AOI22 and     34, 52, 15          64, 128, 32
+OAI22, BUF
+placed cells, slice / top                13,253 / 14,699     13,039 / 15,084
+power at TT, slice / block               43.12 / 352.81 mW   43.01 / 352.02 mW
+IR drop, slice / top (worse rail)        0.48 / 1.37 %       0.48 / 1.37 %
+hold buffers at the top                  766                 537 (328 of them
+                                                             the last repair's)
+SLVT share, both levels                  2.2 %               2.0 %
+worst clock slew at a clock pin, SS      58.5 ps             57.1 ps
+mutants, slice / top (all, control)      28/30, 15/20 /      28/30, 15/20 /
+                                         27/30, 18/20        27/30, 18/20
+router markers, slice / top              0 / 0               0 / 0
+stock DRC markers, slice / top (not      20,808 / 366,474    22,533 / 367,386
+judged)
+=======================================  ==================  ==================
+
+The slice's worst setup path is still the gate enable from ``in_ctrl[1]``,
+now at +73.0 ps. The top's worst runs from ``credit_count[0]`` to
+``credit_count[11]`` in the west port, whose hold from ``mb_desc[0]`` the
+last repair mends in front of the gate that joins them. The top's hold at
+FF, +3.9 ps, is lower than release 4.2's +8.0 ps: the last repair aims at 5
+ps on its own extraction. The mutant survivors are release 4.1's: the
+slice's row product and read enables and a clock gate's test enable, which
+only waste power and which the power-intent checks catch (``make
+power-intent-check-fails``, on the same slice RTL), and the credit
+station's reset at the top, proved equal at the ports (``make
+release-5-0-credit-station``).
+
+Open items
+~~~~~~~~~~
+
+* The north band's M6 target is missed (87.5 %, 75 gcells over 85 %), and
+  south M5 takes 22 gcells over 85 % (none in release 4.1); see *North
+  band*.
+* The top's hold at FF is +3.9 ps, with 328 delay cells from the last
+  repair; the west region has no room left for the hold repair's own
+  buffers (``RSZ-9913``).
+* The routed top is proved equal to the RTL from the interface's reset of
+  four cycles only, as release 4.2's.
+* Two changes of release 4.2's size at two units at once fit by count, but
+  no allocation of them has been made on the layout.

@@ -1,11 +1,11 @@
 Releases
 ========
 
-irrawaddy-fec has had eight releases. Each is a commit from which a clean
+irrawaddy-fec has had nine releases. Each is a commit from which a clean
 checkout with an empty build folder builds every release with ``make
 signoff``. A later release adds its own patches, settings and stages, and
 every earlier release still builds unchanged, with unchanged stage hashes.
-Release 4.2 is the current part.
+Release 5.0 is the current part.
 
 =======  ========  =====================================  ==========  ============================================
 release  commit    change                                 runs        records
@@ -31,10 +31,13 @@ release  commit    change                                 runs        records
 4.2      df07bb7   loss reports of inactive paths         77 to 88    plan, *Release 4.2*; run record *Release
                    dropped, in metal alone on release                 4.2, reports of inactive paths dropped*
                    4.1's top
+5.0      (below)   new base of the eight-row part from    89 to 108   plan, *Release 5.0*; run record *Release
+                   release 4.2's RTL, a drop-in for                   5.0, a new base of the eight-row part*;
+                   release 4.2                                        *Bus plan, release 5.0*
 =======  ========  =====================================  ==========  ============================================
 
 Each release from 1.1 on has a section in the design review (*Release 1.1
-review* to *Release 4.2 review*). The ``--release`` runs of every release are
+review* to *Release 5.0 review*). The ``--release`` runs of every release are
 excerpted with the run records.
 
 Targets by release
@@ -45,11 +48,11 @@ were built again unchanged. Release 1.1's come from runs 21 to 25, release
 2.0's from its clean build (runs 30 to 33), release 2.1's from runs 35 and 36,
 release 3.0's from runs 42 to 45 and release 4.0's from runs 51 to 54.
 Release 4.1's come from the working build's runs 64 and 72, which the clean
-build's runs 73 to 76 repeat, and release 4.2's from run 86 with release
-4.1's slice. Each release's own checks on its layouts give
+build's runs 73 to 76 repeat, release 4.2's from run 86 with release
+4.1's slice, and release 5.0's from runs 107 and 108. Each release's own checks on its layouts give
 the rest. The bus plans are the documents *Bus plan* (release 1.0), *Bus plan,
-release 1.1*, *Bus plan, release 2.0*, *Bus plan, release 4.0* and *Bus plan,
-release 4.1*.
+release 1.1*, *Bus plan, release 2.0*, *Bus plan, release 4.0*, *Bus plan, release 4.1* and *Bus
+plan, release 5.0*.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +68,7 @@ release 4.1*.
      - release 4.0
      - release 4.1
      - release 4.2
+     - release 5.0
      - source
    * - clock, setup at SS
      - 1.0 GHz (release 3.0: 1.1 GHz, 909 ps), 30 ps uncertainty, 5 % OCV
@@ -76,6 +80,7 @@ release 4.1*.
      - slice +83.4 ps, top +85.0 ps, flat +79 ps
      - slice +60.6 ps, top +47.6 ps, flat +43 ps
      - slice as 4.1, top +39.0 ps, flat +27 ps
+     - slice +73.0 ps, top +56.4 ps, flat +57 ps
      - sign-off ``slack``, ``make checks``
    * - hold at FF
      - 8 ps uncertainty
@@ -87,6 +92,7 @@ release 4.1*.
      - slice +12.1 ps, top +5.4 ps, flat +7 ps
      - slice +8.6 ps, top +8.0 ps, flat +8 ps
      - slice as 4.1, top +8.0 ps, flat +8 ps
+     - slice +10.3 ps, top +3.9 ps, flat +5 ps
      - sign-off ``slack``, ``make checks``
    * - modes
      - ``func`` and ``shift``
@@ -98,6 +104,7 @@ release 4.1*.
      - same
      - same
      - as release 4.1; flat setup in ``shift`` +4.083 ns
+     - as release 4.1; flat setup in ``shift`` +3.835 ns at SS
      - sign-off ``slack``
    * - input delay
      - 400 ps (``mb_``, ``tx_credit``), 550 ps (``lr_``)
@@ -108,6 +115,7 @@ release 4.1*.
      - same SDC, clock at 909 ps
      - same SDC (1.0 GHz)
      - same SDC (1.0 GHz)
+     - as release 4.1
      - as release 4.1
      - sign-off ``sdc``
    * - output delay
@@ -120,6 +128,7 @@ release 4.1*.
      - same SDC (1.0 GHz)
      - same SDC (1.0 GHz)
      - as release 4.1
+     - as release 4.1
      - sign-off ``sdc``
    * - Vt mix
      - SLVT at most 28 % of cells
@@ -131,6 +140,7 @@ release 4.1*.
      - 1.4 % (slice 0.8 %, top 5.8 %)
      - 2.2 % (slice 1.6 %, top 6.0 %)
      - 2.2 % (slice 1.6 %, top 6.0 %)
+     - 2.0 % (slice 1.5 %, top 5.9 %)
      - ``make vt-mix``
    * - utilization
      - 53 % at start (partition)
@@ -142,6 +152,7 @@ release 4.1*.
      - 53.0 % by the floorplan script, 53.1 % by the own check
      - 53.3 % setting for release 4.0's outline; 53.6 % by the floorplan check, 53.4 % by the own check
      - release 4.1's slice
+     - 53.3 % setting in release 4.1's outline; 53.6 % by the floorplan check, 53.4 % by the own check
      - floorplan stage, ``make utilization``
    * - channels
      - at most 12 um
@@ -152,6 +163,7 @@ release 4.1*.
      - unchanged
      - columns 11.97 um, spine 11.88 um
      - unchanged
+     - as release 4.1
      - as release 4.1
      - ``make utilization``, top floorplan check
    * - outline
@@ -164,6 +176,7 @@ release 4.1*.
      - 440.6 x 146.9 um, 3.000:1, 64,721 um2 (goal 68,000)
      - release 4.0's, held by ``frozen``
      - release 4.1's, 64,721 um2
+     - release 4.2's, held by ``frozen``
      - sign-off ``goals``, ``frozen``, top floorplan check
    * - slice outline
      - goal 7,550 um2
@@ -175,6 +188,7 @@ release 4.1*.
      - 91.4 x 65.3 um, 5,974 um2 (goal 6,300)
      - release 4.0's, 5,974 um2 (goal 6,300)
      - release 4.1's
+     - release 4.1's, held by ``frozen``
      - sign-off ``goals``
    * - pin edges
      - data west to east, loss reports north
@@ -186,6 +200,7 @@ release 4.1*.
      - release 2.1's ports and pin order, held by ``frozen``; new places
      - release 4.0's ports, pins and order, held by ``frozen``; both abstracts equal release 4.0's pin by pin
      - release 4.1's ports, pins and order; the top's abstract equal to release 4.1's pin by pin
+     - release 4.2's ports, pins and order at the top, held by ``frozen``, abstract equal pin by pin; slice pins moved below the north band, names, directions and uses as release 4.1's
      - ``make checks``, sign-off ``frozen``, ``make handoff``
    * - layers
      - partition M1 to M6, top to M7, M8 and M9 power
@@ -197,6 +212,7 @@ release 4.1*.
      - slice M6, top M7 and M9
      - slice M6, top M7 and M9
      - as release 4.1; M1 to M4 and V1 to V3 changed
+     - slice M6, top M7 and M9
      - sign-off ``routing``
    * - static IR drop
      - 3 % per rail (1.0 % slice, 2.0 % top)
@@ -208,6 +224,7 @@ release 4.1*.
      - slice 0.48 %, top 1.40 % (estimates)
      - slice 0.48 %, top 1.37 % (estimates)
      - top 1.15 % VDD, 1.37 % VSS; slice as release 4.1
+     - top 1.15 % VDD, 1.37 % VSS; slice 0.48 %
      - sign-off ``ir``
    * - pass-through
      - at most 12 cycles
@@ -219,9 +236,11 @@ release 4.1*.
      - 10
      - 10
      - 10 cycles
+     - 10 cycles
      - bench, ``make routed-latency``
    * - repair timing
      - first repair beat in the cycle after the last source beat
+     - 1 cycle, no drain gap
      - 1 cycle, no drain gap
      - 1 cycle, no drain gap
      - 1 cycle, no drain gap
@@ -241,6 +260,7 @@ release 4.1*.
      - 512 Gbit/s, 409.6 Gbit/s of source data at R = 8
      - 512 Gbit/s, 409.6 Gbit/s of source data at R = 8
      - 512 Gbit/s
+     - 512 Gbit/s
      - bench ``workload``
    * - grade throughput
      - ``grade_tx_gbps`` at least 563 Gbit/s (release 3.0)
@@ -249,6 +269,7 @@ release 4.1*.
      -
      -
      - 563.3 Gbit/s
+     -
      -
      -
      -
@@ -263,6 +284,7 @@ release 4.1*.
      -
      -
      - 0 cells added, removed, moved or resized (0), 53 nets rerouted (53)
+     -
      - sign-off ``frozen``, ``goals``
    * - spare cells
      - slice at least 1 %, top at least 1.5 % of placed cells, every register within 30 um of each kind
@@ -274,6 +296,7 @@ release 4.1*.
      - slice 210 (1.7 %), top 675 (6.2 %), farthest register 20.0 and 18.3 um
      - slice 210 (1.7 %), top 600 (4.3 %), farthest register 18.8 and 19.5 um
      - 23 used, 577 left at the top (4.1 %), farthest register 25.1 um
+     - slice 210 (1.7 %), top 810 (5.7 %), 64 flops and 128 AOI22 and OAI22 in the west region, every spare flop ungated, farthest register 20.0 and 19.7 um
      - placed-design checks of both levels
    * - eight-row source rate
      - ``source_gbps_at_eight_rows`` at least 400 Gbit/s (release 4.0)
@@ -282,6 +305,7 @@ release 4.1*.
      -
      -
      -
+     - 409.6 Gbit/s
      - 409.6 Gbit/s
      - 409.6 Gbit/s
      - 409.6 Gbit/s
@@ -296,6 +320,7 @@ release 4.1*.
      - 606
      - 766
      - 766
+     - 537 (328 of them the last repair's delay cells)
      - ``make release-2-0-hold-buffers``, ``make release-3-0-hold-buffers``, ``make release-4-1-hold-buffers``
    * - last-packet bit
      - ``tx_desc[39]`` on every beat of a window's last packet (release 2.1)
@@ -304,6 +329,7 @@ release 4.1*.
      -
      - on the RTL (bench, 12 runs) and the routed netlist (``last_packet``), proved equal to the patched RTL
      - on the RTL and the routed netlist at 909 ps, proved equal to the patched RTL
+     - on the RTL and the routed netlist, proved equal to the patched RTL
      - on the RTL and the routed netlist, proved equal to the patched RTL
      - on the RTL and the routed netlist, proved equal to the patched RTL
      - on the RTL and the routed netlist, proved equal to the patched RTL
@@ -318,7 +344,41 @@ release 4.1*.
      - slice 44.2 mW, block 362.4 mW
      - slice 43.1 mW, block 352.8 mW
      - slice 43.1 mW, block 352.8 mW
+     - slice 43.0 mW, block 352.0 mW
      - sign-off ``power``, ``goals``
+
+Release 5.0
+-----------
+
+Release 5.0 is a new base of the eight-row part: release 4.2's function and
+top footprint, both levels laid out anew so that later changes find spares,
+margin and routing room. Every spare flop of both levels takes an ungated
+clock, the west region holds two changes of release 1.1's size above
+release 2.0's floor less what one of release 4.2's takes, the top's clock
+gates hang on a trunk buffer of their own and the slices' clock pins lie
+within 1.3 ps, and the slice's lane pins move below its north band.
+Releases 1.0 to 4.2 still build unchanged, with unchanged stage hashes.
+
+Sign-off
+~~~~~~~~
+
+Both levels gave SIGNOFF PASS in the working build (runs 107 and 108), and
+``--release`` passed on both: slice +73.0 ps setup at SS, 43.01 mW; top
++56.4 ps setup at SS, +3.9 ps hold at FF, 352.02 mW, ``frozen`` holding
+release 4.2's ports, pins, pin order and outline. Every own check passes on
+its layouts, and every failing copy fails.
+
+Weak or open
+~~~~~~~~~~~~
+
+- The north band's M6 target (85 %) is missed: 87.5 % peak, 75 gcells over,
+  listed in ``signoff/pending``; south M5 has 22 gcells over 85 %.
+- The top's hold at FF is +3.9 ps, with 328 delay cells from the last
+  repair, since the west region has no room for more of the hold repair's
+  buffers.
+- The own equivalence proof of the top starts from the interface's reset
+  of four cycles.
+- Antennas are not checked, since the kit has no antenna rules.
 
 Release 4.2
 -----------

@@ -97,7 +97,36 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 86     top 4.2             sign-off        +39.0      0       +8.0       0         0      2,008        016_release_4_2
 87     top 4.2, clean      sign-off        +39.0      0       +8.0       0         0      2,008        016_release_4_2
 88     top 4.2, release    sign-off        +39.0      0       +8.0       0         0      2,008        016_release_4_2
+89     slice 5.0, trial    global route                                  2                             017_release_5_0
+90     slice 5.0, trial    sign-off, fail  +60.0      0       +12.2      0         0      1,709        017_release_5_0
+91     top 5.0, trial      sign-off, fail  +42.6      0       -0.2       0                             017_release_5_0
+92     top 5.0, trial      sign-off, fail  +46.2      0       +4.8       0                             017_release_5_0
+93     top 5.0, trial      sign-off, fail  +47.7      0       +3.7       0                             017_release_5_0
+94     top 5.0, trial      sign-off, fail  +49.9      0       +5.3       0                             017_release_5_0
+95     slice, band trials  global route                                  0 to 12                       017_release_5_0
+96     slice 5.0, band     sign-off, fail  +53.1      0       +10.6      0         0      1,680        017_release_5_0
+97     slice 5.0, trial    global route                                  1                             017_release_5_0
+98     slice 5.0           sign-off        +73.0      0       +10.3      0         0      1,680        017_release_5_0
+99     top 5.0, trial      stopped                                                                     017_release_5_0
+100    top 5.0, trial      sign-off, fail  +42.8      0       +2.8       0                             017_release_5_0
+101    top 5.0, trial      sign-off, fail  +57.9      0       -31.1      0                             017_release_5_0
+102    top 5.0, trial      sign-off, fail  +65.4      0       -11.5      0                             017_release_5_0
+103    top 5.0, trial      sign-off, fail  +65.4      0       +1.8       0                             017_release_5_0
+104    top 5.0, trial      sign-off, fail  +56.4      0       +3.5       0                             017_release_5_0
+105    top 5.0, trial      sign-off, fail  +56.4      0       +3.6       0                             017_release_5_0
+106    top 5.0, trial      sign-off        +56.4      0       +3.9       0                             017_release_5_0
+107    slice 5.0           sign-off        +73.0      0       +10.3      0         0      1,680        017_release_5_0
+108    top 5.0             sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
+
+Runs 89 to 108 are release 5.0's, new layouts of both levels from release
+4.2's RTL (*Plan*, *Release 5.0*). The top's trials (runs 91 to 106) are
+sign-off runs of the timing, clock and electrical checks alone, which give
+the slack figures and the parasitics for the own checks of the clock spread
+and flat timing; run 95 stands for the band's trials, fourteen layouts at
+global route in a build of their own; run 99 stands for three layouts whose
+last repair stopped. Runs 107 and 108 are the whole sign-off runs that wrote
+release 5.0's rows of ``signoff.csv``.
 
 Runs 77 to 86 are release 4.2's, the metal-only change of release 4.1's
 routed top (*Plan*, *Release 4.2*), in the working build. Runs 77 to 82 are
