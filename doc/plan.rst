@@ -2530,6 +2530,21 @@ stock DRC markers, slice / top (not      20,808 / 366,474    22,533 / 367,386
 judged)
 =======================================  ==================  ==================
 
+The block's power at TT on the routed netlists by repair count (``make
+power-by-r-5-0``, beside release 4.1's ``make power-by-r-4-1``) falls by
+0.5 to 0.9 mW under traffic, mostly in the slices, and rises by 0.4 mW when
+idle, where the spare flops now on ungated leaves are clocked every cycle:
+
+==========  ================  ================  ==================
+R           release 4.1       release 5.0       difference
+==========  ================  ================  ==================
+0           42.37 mW          41.82 mW          -0.55 mW
+2           132.98 mW         132.33 mW         -0.65 mW
+4           213.43 mW         212.50 mW         -0.93 mW
+8           350.52 mW         349.88 mW         -0.64 mW
+idle        20.02 mW          20.43 mW          +0.41 mW
+==========  ================  ================  ==================
+
 The slice's worst setup path is still the gate enable from ``in_ctrl[1]``,
 now at +73.0 ps. The top's worst runs from ``credit_count[0]`` to
 ``credit_count[11]`` in the west port, whose hold from ``mb_desc[0]`` the

@@ -34,7 +34,12 @@ into release 5.0's flow:
   north  M6     100.0%   8 of 8     37.62  37.05    2891         62        0
   south  M5     100.0%  10 of 10    18.24  26.79    2891         19        0
 
-It missed the slice's setup goal at sign-off:
+The maps of the routes' use of the tracks show where it went, before
+(``doc/images/fec_slice_4_1_congestion.png``) and after
+(``doc/images/fec_slice_5_0_congestion.png``): the north band's outer
+macros go from near full to about two thirds, and the outer south macros,
+under no lane before, now carry the moved bits. Run 96 missed the slice's
+setup goal at sign-off:
 
 ::
 
@@ -140,6 +145,19 @@ the west region, the clock spread on release 4.2's top (9.1 ps at SS, 6.3
 ps at FF) and without its parasitics, the band script on a report cut
 short, without M6 and on release 4.1's slice, and scan shift with a gate's
 test enable cut.
+
+The block's power by repair count on the routed netlists (``make
+power-by-r-5-0``, 855 s):
+
+==========  ================  ================  ==================
+R           release 4.1       release 5.0       difference
+==========  ================  ================  ==================
+0           42.37 mW          41.82 mW          -0.55 mW
+2           132.98 mW         132.33 mW         -0.65 mW
+4           213.43 mW         212.50 mW         -0.93 mW
+8           350.52 mW         349.88 mW         -0.64 mW
+idle        20.02 mW          20.43 mW          +0.41 mW
+==========  ================  ================  ==================
 
 Before and after
 ----------------

@@ -251,3 +251,10 @@ release-5-0-band-fails: scripts/band_congestion.py
 	  > $(RELEASE_5_0_BAND_NEGATIVE)/release_4_1.log 2>&1; status=$$?; \
 	  test $$status -eq 1 || { cat $(RELEASE_5_0_BAND_NEGATIVE)/release_4_1.log; echo "release 4.1: exit $$status, not 1"; exit 1; }; \
 	  echo "release 4.1: $$(tail -1 $(RELEASE_5_0_BAND_NEGATIVE)/release_4_1.log)"
+
+# the block's power at each repair count and idle, against release 4.1's
+.PHONY: power-by-r-5-0
+power-by-r-5-0:
+	$(MAKE) power-by-r POWER_BY_R_BUILD=$(BUILD)/power_by_r/5_0 POWER_BY_R_TOP=$(RELEASE_5_0_TOP) \
+	  POWER_BY_R_SLICE=$(RELEASE_5_0_SLICE) POWER_BY_R_PARASITICS=$(RELEASE_5_0_PARASITICS) \
+	  POWER_BY_R_SLICE_PARASITICS=$(BUILD)/signoff/fec_slice_5_0/parasitics
