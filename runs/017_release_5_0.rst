@@ -4,7 +4,8 @@ Release 5.0, a new base of the eight-row part
 Release 5.0 lays out both levels anew from release 4.2's RTL, a drop-in for
 release 4.2 with new spares, clock balance and north band (*Plan*, *Release
 5.0*). Runs 89 to 106 are its trials in the working build, runs 107 and 108
-the whole sign-off runs that wrote its rows of ``signoff.csv``. The slice
+the whole sign-off runs that wrote its rows of ``signoff.csv``, and runs 109
+and 110 its ``--release`` runs on the same layouts. The slice
 of run 98 was laid out with eight threads; built again with the default
 six it gave the same DEF and netlist byte for byte, and the top's stages
 ran with their default.

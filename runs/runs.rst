@@ -117,6 +117,8 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 106    top 5.0, trial      sign-off        +56.4      0       +3.9       0                             017_release_5_0
 107    slice 5.0           sign-off        +73.0      0       +10.3      0         0      1,680        017_release_5_0
 108    top 5.0             sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
+109    slice 5.0, release  sign-off        +73.0      0       +10.3      0         0      1,680        017_release_5_0
+110    top 5.0, release    sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 Runs 89 to 108 are release 5.0's, new layouts of both levels from release
@@ -126,7 +128,8 @@ the slack figures and the parasitics for the own checks of the clock spread
 and flat timing; run 95 stands for the band's trials, fourteen layouts at
 global route in a build of their own; run 99 stands for three layouts whose
 last repair stopped. Runs 107 and 108 are the whole sign-off runs that wrote
-release 5.0's rows of ``signoff.csv``.
+release 5.0's rows of ``signoff.csv``, and runs 109 and 110 the ``--release``
+runs on the same layouts, excerpted in ``signoff/``.
 
 Runs 77 to 86 are release 4.2's, the metal-only change of release 4.1's
 routed top (*Plan*, *Release 4.2*), in the working build. Runs 77 to 82 are

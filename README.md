@@ -17,8 +17,8 @@ changes to come find spares, margin and routing room again. Every spare flop
 takes an ungated clock, the west region holds 64 spare flops and 128 AOI22
 and OAI22, the top's clock gates hang on a trunk buffer of their own so that
 the slices' clock pins lie within 1.3 ps, and the slice's lane pins move
-below its north band. Both levels give SIGNOFF PASS (runs 107 and 108,
-`--release` included); the records are in
+below its north band. Both levels give SIGNOFF PASS (runs 107 and 108, and
+109 and 110 with `--release`); the records are in
 [runs/017_release_5_0.rst](runs/017_release_5_0.rst) and the plan's section
 *Release 5.0*. The commit that carries these figures and the clean build
 that repeats them are named in [doc/releases.rst](doc/releases.rst).
