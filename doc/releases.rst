@@ -31,7 +31,7 @@ release  commit    change                                 runs        records
 4.2      df07bb7   loss reports of inactive paths         77 to 88    plan, *Release 4.2*; run record *Release
                    dropped, in metal alone on release                 4.2, reports of inactive paths dropped*
                    4.1's top
-5.0      (below)   new base of the eight-row part from    89 to 110   plan, *Release 5.0*; run record *Release
+5.0      0be1ab5   new base of the eight-row part from    89 to 112   plan, *Release 5.0*; run record *Release
                    release 4.2's RTL, a drop-in for                   5.0, a new base of the eight-row part*;
                    release 4.2                                        *Bus plan, release 5.0*
 =======  ========  =====================================  ==========  ============================================
@@ -363,7 +363,9 @@ Sign-off
 ~~~~~~~~
 
 Both levels gave SIGNOFF PASS in the working build (runs 107 and 108), and
-``--release`` passed on both (runs 109 and 110): slice +73.0 ps setup at SS, 43.01 mW; top
+``--release`` passed on both (runs 109 and 110), and a clean checkout of
+commit 0be1ab5 ran ``make signoff`` in 9,955 s with every job passing
+(runs 111 and 112 for release 5.0), with the same layouts: slice +73.0 ps setup at SS, 43.01 mW; top
 +56.4 ps setup at SS, +3.9 ps hold at FF, 352.02 mW, ``frozen`` holding
 release 4.2's ports, pins, pin order and outline. Every own check passes on
 its layouts, and every failing copy fails.

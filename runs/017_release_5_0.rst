@@ -160,6 +160,19 @@ R           release 4.1       release 5.0       difference
 idle        20.02 mW          20.43 mW          +0.41 mW
 ==========  ================  ================  ==================
 
+Clean build
+-----------
+
+A clean checkout of commit 0be1ab5 with an empty build folder ran ``make
+signoff`` in 9,955 s, with exit status 0: every one of its 40 jobs passed,
+and the fifteen configurations of releases 1.0 to 5.0 gave SIGNOFF PASS
+(release 5.0: runs 111 and 112). The layouts came first, about 25 minutes
+in the lane, and the sign-off runs followed one at a time on 12 cores,
+from 271 s (a slice) to 1,211 s (release 1.0's top, while other runs of
+the working build shared the machine). Release 5.0's DEFs and netlists of
+both levels, and release 4.1's and 4.2's, equal the working build's byte for
+byte.
+
 Before and after
 ----------------
 

@@ -119,6 +119,8 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 108    top 5.0             sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
 109    slice 5.0, release  sign-off        +73.0      0       +10.3      0         0      1,680        017_release_5_0
 110    top 5.0, release    sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
+111    slice 5.0, clean    sign-off        +73.0      0       +10.3      0         0      1,680        017_release_5_0
+112    top 5.0, clean      sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 Runs 89 to 108 are release 5.0's, new layouts of both levels from release
@@ -129,7 +131,10 @@ and flat timing; run 95 stands for the band's trials, fourteen layouts at
 global route in a build of their own; run 99 stands for three layouts whose
 last repair stopped. Runs 107 and 108 are the whole sign-off runs that wrote
 release 5.0's rows of ``signoff.csv``, and runs 109 and 110 the ``--release``
-runs on the same layouts, excerpted in ``signoff/``.
+runs on the same layouts, excerpted in ``signoff/``. Runs 111 and 112 come
+from a clean checkout of commit 0be1ab5, whose ``make signoff`` built and
+signed off releases 1.0 to 4.2 again and release 5.0, with the same DEFs and
+netlists of release 5.0 as the working build.
 
 Runs 77 to 86 are release 4.2's, the metal-only change of release 4.1's
 routed top (*Plan*, *Release 4.2*), in the working build. Runs 77 to 82 are

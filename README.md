@@ -20,8 +20,11 @@ the slices' clock pins lie within 1.3 ps, and the slice's lane pins move
 below its north band. Both levels give SIGNOFF PASS (runs 107 and 108, and
 109 and 110 with `--release`); the records are in
 [runs/017_release_5_0.rst](runs/017_release_5_0.rst) and the plan's section
-*Release 5.0*. The commit that carries these figures and the clean build
-that repeats them are named in [doc/releases.rst](doc/releases.rst).
+*Release 5.0*. Release 5.0 is commit 0be1ab5: a clean checkout of it with an
+empty build folder ran `make signoff` in 9,955 s and gave SIGNOFF PASS for
+all fifteen configurations of releases 1.0 to 5.0 (release 5.0: runs 111
+and 112), with the same release 5.0 layouts as the working build; later
+commits add records, documents and the power-by-R target.
 
 <img src="doc/images/irrawaddy_fec_5_0_final.png" width="600" alt="Routed top level, release 5.0">
 
@@ -92,7 +95,7 @@ hashes. The status, figures and weaknesses of each are kept in
 | 4.0 | 81861fa | eight-row part (`N_ROWS` = 8, 64 macros) at 1.0 GHz | [014](runs/014_release_4_0.rst), plan *Release 4.0* |
 | 4.1 | e525d3e | power recovery, a drop-in for release 4.0 | [015](runs/015_release_4_1.rst), plan *Release 4.1* |
 | 4.2 | df07bb7 | loss reports of inactive paths dropped, in metal alone on release 4.1's top | [016](runs/016_release_4_2.rst), plan *Release 4.2* |
-| 5.0 | see [doc/releases.rst](doc/releases.rst) | new base of the eight-row part from release 4.2's RTL, a drop-in for release 4.2 | [017](runs/017_release_5_0.rst), plan *Release 5.0* |
+| 5.0 | 0be1ab5 | new base of the eight-row part from release 4.2's RTL, a drop-in for release 4.2 | [017](runs/017_release_5_0.rst), plan *Release 5.0* |
 
 ## Open items
 
