@@ -173,6 +173,10 @@ the working build shared the machine). Release 5.0's DEFs and netlists of
 both levels, and release 4.1's and 4.2's, equal the working build's byte for
 byte.
 
+CI passed its 70 steps in 1,105 s, run alone on a fresh clone of commit
+a81994d with an empty HOME; beside the clean build, at the lowest
+priority, it had passed in 2,393 s.
+
 Before and after
 ----------------
 

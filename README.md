@@ -77,7 +77,10 @@ The bench catches 28 of 30 and 15 of 20 mutants in the slice (run 107), and
 power-only gate enables that the power-intent checks catch and the credit
 station's reset, proved equal at the ports. [signoff/pending](signoff/pending)
 holds one row of the project's own, the north band's target, which three
-kinds of fix missed (plan, *Release 5.0*, *North band*).
+kinds of fix missed (plan, *Release 5.0*, *North band*). CI passed its 70
+steps in 1,105 s, run alone on a fresh clone with an empty HOME, on commit
+a81994d, which differs from 0be1ab5 only in records, documents and the
+power-by-R target (release 4.2's CI: 1,528 s).
 
 ## Releases
 
