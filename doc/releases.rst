@@ -5,7 +5,9 @@ irrawaddy-fec has had nine releases. Each is a commit from which a clean
 checkout with an empty build folder builds every release with ``make
 signoff``. A later release adds its own patches, settings and stages, and
 every earlier release still builds unchanged, with unchanged stage hashes.
-Release 5.0 is the current part.
+Release 5.0 is the current part. A release adds one line to the README's
+table of releases, its row to the table below and its column to *Targets by
+release*, and replaces the README's figures of the current part.
 
 =======  ========  =====================================  ==========  ============================================
 release  commit    change                                 runs        records
@@ -370,6 +372,143 @@ commit 0be1ab5 ran ``make signoff`` in 9,955 s with every job passing
 release 4.2's ports, pins, pin order and outline. Every own check passes on
 its layouts, and every failing copy fails.
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the working build's sign-off runs 107 and 108 and the
+own checks on their layouts (``make release-5-0-own-checks``), in the table
+of runs. The ``--release`` runs and the flat timing are excerpted with the
+run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 34 22
+
+   * - target
+     - specification
+     - release 5.0
+     - from
+   * - setup at SS
+     - 1.0 GHz, 30 ps uncertainty, 5 % OCV; goals slice +55 ps, top +45 ps
+       (release 5.0)
+     - slice +73.0 ps, top +56.4 ps, flat +57 ps (bar 40)
+     - runs 107, 108; flat timing
+   * - hold at FF
+     - 8 ps uncertainty
+     - slice +10.3 ps, top +3.9 ps, flat +5 ps
+     - runs 107, 108; flat timing
+   * - modes
+     - ``func`` and ``shift``
+     - both timed at SS, TT and FF; flat setup in ``shift`` +3.835 ns
+     - run 108; flat timing
+   * - input delay
+     - 400 ps (``mb_``, ``tx_credit``), 550 ps (``lr_``)
+     - in the SDC, held by sign-off
+     - run 108 (``sdc``)
+   * - output delay
+     - 450 ps to the MAC
+     - in the SDC, held by sign-off
+     - run 108 (``sdc``)
+   * - Vt mix
+     - SLVT at most 28 % of cells
+     - 2.0 % (slice 1.5 %, top 5.9 %)
+     - ``make release-5-0-checks``
+   * - utilization
+     - 53 % at start (partition)
+     - 53.3 % set for release 4.1's outline, 53.6 % by the floorplan check,
+       53.4 % by the own check
+     - run 107, ``make release-5-0-checks``
+   * - channels
+     - at most 12 um
+     - columns 11.97 um, spine 11.88 um
+     - top floorplan check
+   * - outline
+     - 3:1, long side west to east, die at most 68,000 um2
+     - 440.6 x 146.9 um, 3.000:1, 64,721 um2
+     - run 108 (``goals``, ``frozen``)
+   * - slice outline
+     - at most 6,300 um2
+     - 91.4 x 65.3 um, 5,974 um2, release 4.1's
+     - run 107 (``goals``, ``frozen``)
+   * - pin edges
+     - data west to east, loss reports north
+     - release 4.2's ports, pins and order, the top's abstract equal to
+       release 4.2's pin by pin; the slice's lane pins moved below its north
+       band
+     - run 108 (``frozen``), ``make release-5-0-lef-drop-in``
+   * - layers
+     - partition M1 to M6, top to M7, M8 and M9 power
+     - slice M6, top M7 and M9
+     - runs 107, 108 (``routing``)
+   * - static IR drop
+     - 3 % per rail (1.0 % slice, 2.0 % top)
+     - slice 0.48 %; top 1.15 % VDD, 1.37 % VSS (estimates)
+     - runs 107, 108 (``ir``)
+   * - pass-through
+     - at most 12 cycles
+     - 10 cycles
+     - run 108, ``make release-5-0-routed-latency``
+   * - repair timing
+     - first repair beat in the cycle after the last source beat
+     - 1 cycle, no drain gap
+     - run 108, ``make release-5-0-routed-latency``
+   * - throughput
+     - one beat per cycle, at least 512 Gbit/s
+     - 512 Gbit/s
+     - run 108 (``goals``)
+   * - source rate at R = 8
+     - at least 400 Gbit/s
+     - 409.6 Gbit/s
+     - run 108 (``goals``)
+   * - power at TT on the workload
+     - slice at most 43.5 mW, block at most 355.0 mW
+     - slice 43.01 mW, block 352.02 mW (estimates)
+     - runs 107, 108 (``power``)
+   * - clock slew
+     - sign-off's 60 ps at TT
+     - clock pins at most 39.4 ps at TT
+     - run 108, own checks
+   * - slices' clock pins
+     - within 5 ps at SS and FF in both modes (release 5.0)
+     - 1.3 ps at SS, 1.1 ps at FF
+     - ``make release-5-0-clock-spread``
+   * - spare cells
+     - slice at least 1 %, top at least 1.5 % of placed cells, every register
+       within 30 um of each kind, every spare flop ungated; west region two
+       changes of release 1.1's size, a change of release 4.2's size beside
+       three units (release 5.0)
+     - slice 210 (1.7 %), top 810 (5.7 %), farthest register 20.0 and 19.7
+       um, 136 spare flops all ungated; west 64 flops, 128 AOI22 and OAI22,
+       32 BUF; 12, 13 and 13 groups beside the units
+     - placed-design checks
+   * - north band
+     - no gcell above 85 % of its M6 tracks at global route (release 5.0)
+     - not met: 87.5 %, 75 gcells over (release 4.1: 100 %, 1,027)
+     - ``make release-5-0-band``
+   * - hold buffers at the top
+     - at most 1,000 (release 2.0)
+     - 537, 328 of them the last repair's delay cells
+     - ``make release-5-0-hold-buffers``
+   * - last-packet bit
+     - ``tx_desc[39]`` on every beat of a window's last packet (release 2.1)
+     - on the RTL and the routed netlist
+     - bench, own checks
+   * - inactive paths
+     - a report of a masked path changes no average (release 4.2)
+     - on the RTL and the routed netlist; both routed levels proved equal to
+       the RTL
+     - ``inactive_paths``, own checks
+
+The bench catches 28 of 30 and 15 of 20 mutants in the slice (run 107), and
+27 of 30 and 18 of 20 at the top (run 108); the survivors are release 4.1's,
+power-only gate enables that the power-intent checks catch and the credit
+station's reset, proved equal at the ports. ``signoff/pending``
+holds one row of the project's own, the north band's target, which three
+kinds of fix missed (plan, *Release 5.0*, *North band*). CI passed its 70
+steps in 1,105 s, run alone on a fresh clone with an empty HOME, on commit
+a81994d, which differs from 0be1ab5 only in records, documents and the
+power-by-R target (release 4.2's CI: 1,528 s).
+
 Weak or open
 ~~~~~~~~~~~~
 
@@ -381,6 +520,24 @@ Weak or open
 - The own equivalence proof of the top starts from the interface's reset
   of four cycles.
 - Antennas are not checked, since the kit has no antenna rules.
+- No later change has been rehearsed on release 5.0's spares, and two
+  changes of release 4.2's size at two units at once fit by count only.
+- Paths through the SRAM macro, the power figures and the IR drop are
+  estimates, because the macro has a typical timing and power view only.
+- ASAP7 has one set of RC rules, so the slow and fast corners share one
+  extraction.
+- The top's VSS bumps start 21 um later than VDD's, since the bumps are
+  release 4.0's and an input of the chip.
+- The scan shift simulation runs without delays and checks the tester's
+  sequence for ``scan_en``, not its timing, which sign-off times in mode ``shift``.
+  Its run with every gate's functional enable held low checks the gates of
+  scan registers only; the SRAM ports' gates clock no chain.
+- Sign-off's mutant check simulates a netlist without the power-intent checks,
+  so its draw keeps the slice's power-only survivors, which only the
+  power-intent checks catch.
+- Sign-off reads twelve bench runs a description, so release 4.2's and 5.0's
+  list ``inactive_paths`` in place of ``credit_saturation``, which the own checks
+  run on the RTL and the routed netlists.
 
 Release 4.2
 -----------
@@ -867,6 +1024,16 @@ picture                             release  what it shows
 ``irrawaddy_fec_4_1_final.png``     4.1      routed top
 ``fec_slice_4_1_final.png``         4.1      routed slice, with release 4.0's bands
 ``fec_slice_4_1_congestion.png``    4.1      the slice's use of the global routes' tracks
+``irrawaddy_fec_5_0_final.png``     5.0      routed top, 440.6 x 146.9 um, release 4.2's
+                                             outline, with the west region holding the
+                                             ports and units, two rows of four slices facing
+                                             the clock and descriptor spine, and the east
+                                             port at the east edge
+``fec_slice_5_0_final.png``         5.0      routed slice, with two pairs of macros in each
+                                             of its two bands
+``fec_slice_5_0_congestion.png``    5.0      the use of the slice's routing tracks at global
+                                             route after the band's fix, against release
+                                             4.1's before it
 ==================================  =======  ===============================================
 
 Hand-off by release
