@@ -180,10 +180,10 @@ Drivers are taken as ``BUFx2_ASAP7_75t_R`` and loads as 5 fF.
 
 The MAC must advertise at least 64 (``N_ROWS`` + 1) + L credits, where L is
 the credit loop (13 cycles plus the MAC's own delay), 718 credits for a MAC
-that returns a credit one cycle after it takes a beat, and must clear its
-credit state whenever ``rst_n`` is low. The message buffer must restart at a
-message boundary after a reset. Both rules are in the document *Interface*,
-sections *Credits* and *Reset*.
+that returns a credit one cycle after it takes a beat (document *Interface*,
+section *Credits*). What the MAC and the message buffer must do after a
+reset, with the first cycle in which the MAC may take a beat, is in the
+document *Interface*, section *Reset*.
 
 Reset
 -----

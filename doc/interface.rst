@@ -295,7 +295,8 @@ is added before the beat's need is taken, so no credit is dropped then. A credit
 credit count in time for ``mb_ready`` of cycle t + 4. The credit loop L, from
 a beat's acceptance to the first cycle in which the credit returned for it can
 admit another beat, is therefore 13 cycles plus the MAC's delay from the east
-pins to ``tx_credit``.
+pins to ``tx_credit``. For a MAC that sends a packet only once it holds all
+of it, the delay counts from the packet's last beat.
 
 The MAC must advertise at least 64 (``N_ROWS`` + 1) + L credits, where L is the
 credit loop in cycles, MAC included. That figure sustains one beat per cycle.
@@ -329,7 +330,8 @@ and leave reset together.
 After reset the window number is 0, the next data beat starts block 0 of a new
 window, the loss table is cleared and every configuration register holds its
 reset value. The message buffer must restart at a message boundary, and the MAC
-must clear its credit state and advertise its buffer again from cycle H + 4.
+must clear its credit state, take no beat before cycle H + 4, and advertise its
+buffer again from cycle H + 4.
 
 Requests that meet on one resource
 ----------------------------------

@@ -136,6 +136,10 @@ credit count to ``mb_ready``                           1
 MAC, east pins to ``tx_credit``                        m
 =====================================================  ========
 
+For a MAC that sends a packet only once it holds all of it, m counts from the
+packet's last beat on the east pins to the first credit returned for that
+packet.
+
 The loop L is 13 + m cycles. A window's last beat needs 1 + 64 R credits, and
 a MAC that starts a frame only when it holds the whole packet can keep up to 63
 beats of the current block. The MAC must therefore advertise at least

@@ -53,11 +53,9 @@ IRRAWADDY_FEC_SPARE_CHECK = $(RELEASE_5_0_TOP_SPARE_CHECK)
 
 FEC_SLICE_POWER_SETTINGS = RECOVER_POWER=100 SETUP_MARGIN=55
 
-# The repair on the global routes keeps 55 ps of setup, the goal at SS. The
-# gate of the lane registers is clocked at the tree's root, 136 ps before
-# the registers that set the input ports' budgets, and with 20 ps the path
-# from in_ctrl[1] to its enable kept 48.3 ps in the flow and 53.1 ps at
-# sign-off.
+# Empty: the repair on the global routes keeps the clock stage's 20 ps of
+# setup (FEC_SLICE_CLOCK_SETTINGS), and the power recovery above keeps 55 ps,
+# the goal at SS (Plan, Release 5.0, Margins and repair).
 FEC_SLICE_ROUTE_REPAIR_SETTINGS =
 
 # top
