@@ -56,31 +56,39 @@ Continuous integration
 ----------------------
 
 ``bash .ci/run`` runs these steps on every landing, in groups by release
-side by side on one pool of 15 cores. Its make steps run one at a time,
-since releases share build folders, and each sign-off step runs on 3 cores.
+side by side on 15 cores. Its make steps run one at a time, since releases
+share build folders. Their chain sets the length of CI, so they keep 3
+cores of their own and run at the highest priority. The early sign-off runs
+and the three mutant runs at the top share 12 cores at 2 a run, and the
+other bench runs fill what is left at the lowest priority. These are the
+cores that such steps use on average, and the log gives every step's time
+and CPU time. Each sign-off run has 3 jobs.
 
 - releases 1.0 and 1.1: the model, the sign-off of sources and bench with
-  coverage and mutants, the slice through global placement and the
-  equivalence of that netlist, the top's placement check, and the early
-  sign-off of both levels and of the patched top's synthesis
+  coverage and mutants at both levels of release 1.0 and at release 1.1's
+  top, the slice through global placement and the equivalence of that
+  netlist, the top's placement check, and the early sign-off of both levels
+  and of the patched top's synthesis
 - release 2.0: its slice and top through placement with the spares, their
   early sign-off, and the spare checks on layouts without the spares of one
   region
-- release 2.1: its bench on the patched sources, its mapped patch, and the
-  early sign-off of its synthesis
+- release 2.1: its top's bench on the patched sources with coverage, its
+  mapped patch, and the early sign-off of its synthesis
 - release 3.0: its slice and top as for release 2.0, and its hand-off
   constraints
 - releases 4.0 and 4.1: the patched sources, the sign-off of sources and
-  bench, their own benches (the eight-row items, the power-intent checks)
-  with their failing copies, and the slice and top as for release 2.0
+  bench with coverage at both levels, their own benches (the eight-row
+  items, the power-intent checks) with their failing copies, and the slice
+  and top as for release 2.0
 - release 4.2: its patched sources, the sign-off of its top's sources and
-  bench (without coverage), the power-intent checks and the mapped patch
-  with their failing copies; then the new run's failure on release 4.1's
-  RTL, its synthesis and its early sign-off
-- release 5.0: the sign-off of the slice's sources and bench, the slice
-  through global placement with its spare checks, its equivalence and
-  early sign-off, the slice to its views, the band script's failing copies,
-  and the top's synthesis and early sign-off
+  bench without coverage, the power-intent checks and the mapped patch with
+  their failing copies; then the new run's failure on release 4.1's RTL, its
+  synthesis and its early sign-off
+- release 5.0, the part that ships: the sign-off of sources and bench with
+  coverage and mutants at both levels, the slice through global placement
+  with its spare checks, its equivalence and early sign-off, the slice to
+  its views, the band script's failing copies, and the top's synthesis and
+  early sign-off
 
 CI does not lay out release 4.2, since its ECO starts from release 4.1's
 routed top, nor release 5.0's top. ``make signoff`` does both.
