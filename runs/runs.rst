@@ -123,6 +123,9 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 112    top 5.0, clean      sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
+Record 018 times CI with release 5.0's bench sign-off at both levels, with
+coverage and mutants. It made no layout and has no row.
+
 Runs 89 to 108 are release 5.0's, new layouts of both levels from release
 4.2's RTL (*Plan*, *Release 5.0*). The top's trials (runs 91 to 106) are
 sign-off runs of the timing, clock and electrical checks alone, which give

@@ -11,17 +11,16 @@ partition `fec_slice`, each holding eight two-port SRAMs, one per repair row
 and 7,619 at the top (runs 107 and 108). At R = 8 a window is 2,048 source beats
 of 2,560, so one 512-bit beat a cycle carries 409.6 Gbit/s of source data.
 
-The current part is release 5.0 (commit 0be1ab5), release 4.2's function
-and top footprint with both levels laid out anew, a drop-in for release 4.2.
-From a clean checkout of 0be1ab5 and an empty build folder, `make signoff`
-took 9,955 s and gave SIGNOFF PASS for all fifteen configurations of
-releases 1.0 to 5.0, with the working build's layouts. The figures below
-come from the working build's runs 107 and 108 (109 and 110 with
-`--release`), which the clean build's runs 111 and 112 repeat, and the own
+The current part is release 5.0 (commit 0be1ab5), release 4.2's function and
+top footprint with both levels laid out anew. A clean checkout of 0be1ab5 with
+an empty build folder ran `make signoff` in 9,955 s to SIGNOFF PASS for all
+fifteen configurations of releases 1.0 to 5.0, with the working build's
+layouts. The figures below are from the working build's runs 107 and 108 (109,
+110 with `--release`), repeated by the clean build's 111 and 112, and the own
 checks on their layouts ([runs/runs.rst](runs/runs.rst),
-[runs/signoff/](runs/signoff/)). CI passed its 70 steps in 1,105 s, run alone
-on a fresh clone, on commit a81994d, which adds only records, documents and
-the power-by-R target to 0be1ab5.
+[runs/signoff/](runs/signoff/)). CI passed its 71 steps in 1,307 s, alone on a
+fresh clone of b250825 (0be1ab5 with records, documents, CI steps and a make
+target).
 
 <img src="doc/images/irrawaddy_fec_5_0_final.png" width="600" alt="Routed top, release 5.0">
 
@@ -60,8 +59,8 @@ the power-by-R target to 0be1ab5.
 Sections are the plan's (*Release 5.0* unless named) or the design review's.
 
 - North band: M6 peaks at 87.5 %, 75 gcells over 85 % (release 4.1: 100 %, 1,027), the one row of [signoff/pending](signoff/pending) (*North band*).
-- South M5 now has 22 gcells over 85 % (*North band*).
-- The top's hold at FF is +3.9 ps, with 328 delay cells, as the full west region takes no more hold buffers (*Margins and repair*).
+- South M5 has 22 gcells over 85 % (*North band*).
+- The top's hold at FF is +3.9 ps, with 328 delay cells, as the west region is full (*Margins and repair*).
 - No change has been rehearsed on the spares, and two of release 4.2's size fit by count only (*Release 5.0 review*, F1, F2).
 - SRAM paths, power and IR drop are estimates from the macro's typical-only view (integration notes, *SRAM views*).
 - ASAP7 has one set of RC rules, so SS and FF share one extraction (integration notes, *Hand-off views*).
@@ -69,7 +68,8 @@ Sections are the plan's (*Release 5.0* unless named) or the design review's.
 - The routed top's own equivalence proof starts from the 4-cycle reset (*Tests*).
 - Antennas are not checked, since the kit has no antenna rules (*Release 4.2 review*, F12).
 - Scan shift is simulated without delays, so it checks the `scan_en` sequence, not its timing, and with gate enables low only scan registers' gates (integration notes, *Test*).
-- The bench catches 28/30 and 15/20 mutants in the slice (run 107), 27/30 and 18/20 at the top (run 108). The survivors are power-only gate enables, which only the power-intent checks catch, and the credit station's reset, proved equal at the ports (*Release 4.1*, *Power intent*).
+- The bench catches 28/30 and 15/20 mutants in the slice, 27/30 and 18/20 at the top (runs 107, 108, CI). The survivors are power-only gate enables, caught by the power-intent checks, and the credit station's reset, proved equal at the ports (*Release 4.1*, *Power intent*).
+- CI misses its aim of 1,200 s, as its make steps alone take 1,201 s ([018](runs/018_ci_shipped_bench.rst)).
 - Sign-off reads twelve bench runs, so `inactive_paths` replaces `credit_saturation`, which the own checks run (*Release 4.2*, *Tests*).
 
 ## Releases
