@@ -38,6 +38,7 @@ BUILD ?= build
 -include scripts/power_by_r.mk
 -include scripts/eight_rows.mk
 -include scripts/handoff_sdc.mk
+-include scripts/metal_spacing.mk
 
 .PHONY: all
 all: fec_slice irrawaddy_fec

@@ -8,7 +8,8 @@ ECO_PARASITICS = $(BUILD)/signoff/irrawaddy_fec_eco/parasitics
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/irrawaddy_fec_eco.json'))['files']))")
 
 .PHONY: eco-checks eco-routed-latency eco-scan-sim eco-xprop-sim eco-own-checks
-eco-own-checks: eco-checks eco-routed-latency eco-scan-sim eco-xprop-sim irrawaddy_fec_eco-equivalence
+eco-own-checks: eco-checks eco-routed-latency eco-scan-sim eco-xprop-sim irrawaddy_fec_eco-equivalence \
+  metal-spacing-1-1
 
 eco-checks:
 	$(MAKE) -k checks CHECKS_BUILD=$(ECO_CHECKS_BUILD) CHECKS_TOP_DEF=$(ECO_TOP).def \

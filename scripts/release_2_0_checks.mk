@@ -9,7 +9,7 @@ RELEASE_2_0_PARASITICS = $(BUILD)/signoff/irrawaddy_fec_2_0/parasitics
 .PHONY: release-2-0-checks release-2-0-routed-latency release-2-0-scan-sim release-2-0-xprop-sim
 .PHONY: release-2-0-hold-buffers release-2-0-own-checks
 release-2-0-own-checks: release-2-0-checks release-2-0-routed-latency release-2-0-scan-sim release-2-0-xprop-sim \
-  release-2-0-hold-buffers irrawaddy_fec_2_0-equivalence
+  release-2-0-hold-buffers irrawaddy_fec_2_0-equivalence metal-spacing-2-0
 
 # The top's floorplan check also holds the spares on the routed top.
 release-2-0-checks:

@@ -108,7 +108,7 @@ RELEASE_2_1_PARASITICS = $(BUILD)/signoff/irrawaddy_fec_2_1/parasitics
 .PHONY: release-2-1-own-checks release-2-1-checks release-2-1-routed-latency release-2-1-scan-sim
 .PHONY: release-2-1-xprop-sim mapped-patch mapped-patch-check-fails
 release-2-1-own-checks: release-2-1-checks release-2-1-routed-latency release-2-1-scan-sim release-2-1-xprop-sim \
-  irrawaddy_fec_2_1-equivalence mapped-patch gds-layers
+  irrawaddy_fec_2_1-equivalence mapped-patch gds-layers metal-spacing-2-1
 
 release-2-1-checks:
 	$(MAKE) -k checks CHECKS_BUILD=$(RELEASE_2_1_CHECKS_BUILD) \

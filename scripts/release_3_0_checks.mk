@@ -20,7 +20,7 @@ RELEASE_3_0_SLICE_SPEF_FF = $(RELEASE_3_0_SLICE)/views/fec_slice_FF.spef
 .PHONY: lef-drop-in lef-drop-in-check-fails flat-hold-early-check-fails clock-slew-check-fails
 .PHONY: slice-equivalence-check-fails
 release-3-0-own-checks: release-3-0-checks release-3-0-routed-latency release-3-0-scan-sim release-3-0-xprop-sim \
-  release-3-0-hold-buffers release-3-0-equivalence lef-drop-in release-3-0-clock-slew
+  release-3-0-hold-buffers release-3-0-equivalence lef-drop-in release-3-0-clock-slew metal-spacing-3-0
 
 # The run with the neighbours' port registers 50 ps early is a probe beside
 # the checks: the minimum input budget of 0 ps does not cover it (Plan,

@@ -18,7 +18,7 @@ RELEASE_4_0_SLICE_SPEF_FF = $(RELEASE_4_0_SLICE)/views/fec_slice_FF.spef
 .PHONY: release-4-0-slice-equivalence release-4-0-clock-slew release-4-0-slice-floorplan release-4-0-check-fails
 release-4-0-own-checks: release-4-0-checks release-4-0-slice-floorplan release-4-0-routed-latency \
   release-4-0-scan-sim release-4-0-xprop-sim release-4-0-hold-buffers release-4-0-equivalence \
-  release-4-0-clock-slew eight-rows-sim
+  release-4-0-clock-slew eight-rows-sim metal-spacing-4-0
 
 release-4-0-check-fails: eight-rows-check-fails
 

@@ -20,7 +20,7 @@ RELEASE_4_1_SLICE_SPEF_FF = $(RELEASE_4_1_SLICE)/views/fec_slice_FF.spef
 release-4-1-own-checks: release-4-1-checks release-4-1-slice-floorplan release-4-1-routed-latency \
   release-4-1-scan-sim release-4-1-xprop-sim release-4-1-hold-buffers release-4-1-equivalence \
   release-4-1-clock-slew release-4-1-eight-rows power-intent-sim release-4-1-lef-drop-in \
-  release-4-1-credit-station
+  release-4-1-credit-station metal-spacing-4-1
 
 release-4-1-check-fails: power-intent-check-fails credit-station-reset-proof-fails
 

@@ -15,7 +15,7 @@ RELEASE_4_2_SDC_DIR = constraints/irrawaddy_fec
 release-4-2-own-checks: release-4-2-checks release-4-2-routed-latency release-4-2-scan-sim \
   release-4-2-scan-gates-low release-4-2-xprop-sim release-4-2-hold-buffers release-4-2-equivalence \
   release-4-2-clock-slew release-4-2-eight-rows release-4-2-credit-station release-4-2-mapped-patch \
-  release-4-2-gds-layers release-4-2-lef-drop-in inactive-paths-sim power-intent-sim-4-2
+  release-4-2-gds-layers release-4-2-lef-drop-in inactive-paths-sim power-intent-sim-4-2 metal-spacing-4-2
 
 release-4-2-check-fails: release-4-2-equivalence-fails inactive-paths-fails-on-4-1 power-intent-check-fails-4-2 release-4-2-scan-gates-low-fails \
   release-4-2-mapped-patch-fails release-4-2-gds-layers-fails release-4-2-spares-used-fails

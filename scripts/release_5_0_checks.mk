@@ -25,7 +25,7 @@ release-5-0-own-checks: release-5-0-checks release-5-0-slice-floorplan release-5
   release-5-0-scan-sim release-5-0-scan-gates-low release-5-0-xprop-sim release-5-0-hold-buffers \
   release-5-0-equivalence release-5-0-clock-slew release-5-0-clock-spread release-5-0-band \
   release-5-0-eight-rows release-5-0-inactive-paths release-5-0-power-intent release-5-0-lef-drop-in \
-  release-5-0-credit-station
+  release-5-0-credit-station metal-spacing-5-0
 
 release-5-0-check-fails: release-5-0-scan-gates-low-fails release-5-0-spares-fails release-5-0-clock-spread-fails \
   release-5-0-band-fails

@@ -186,7 +186,7 @@ run-irrawaddy_fec:
 checks-1-0:
 	$(call signoff_job,status=0; \
 	  $(SIGNOFF_MAKE) bumps-check || status=1; \
-	  $(SIGNOFF_MAKE) -k checks routed-latency scan-sim xprop-sim || status=1; \
+	  $(SIGNOFF_MAKE) -k checks routed-latency scan-sim xprop-sim metal-spacing-1-0 || status=1; \
 	  exit $$status)
 
 # release 1.1, the functional ECO on release 1.0's routed top
@@ -224,7 +224,7 @@ run-irrawaddy_fec_2_0:
 checks-2-0:
 	$(call signoff_job,status=0; \
 	  $(SIGNOFF_MAKE) bumps-check-2-0 || status=1; \
-	  $(SIGNOFF_MAKE) -k release-2-0-own-checks spares-check-fails || status=1; \
+	  $(SIGNOFF_MAKE) -k release-2-0-own-checks spares-check-fails metal-spacing-check-fails || status=1; \
 	  exit $$status)
 
 # release 2.1, in metal alone on release 2.0's routed top
