@@ -107,6 +107,34 @@ IRRAWADDY_FEC_REPAIR_SETTINGS = \
 
 endif
 
+# The slice's rails and the vias on them lie up to 23 nm outside its
+# outline, where its abstract has no obstruction. A last stage routes every
+# net of the top that comes within a layer's spacing of that metal again,
+# with the metal shown to the router (Plan, Release 2.0, Slice edges).
+ifeq ($(RELEASE),2.0)
+IRRAWADDY_FEC_ROUTED = $(IRRAWADDY_FEC_BUILD)/09_slice_edges
+SLICE_OVERHANG_LAYERS = M1 M2 M3 M4 M5 M6 M7
+
+$(IRRAWADDY_FEC_BUILD)/slice_overhang.txt: $(FEC_SLICE_BUILD)/final.gds $(FEC_SLICE_BUILD)/views/fec_slice.lef \
+  scripts/block_overhang.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/block_overhang.py --gds $< --lef $(FEC_SLICE_BUILD)/views/fec_slice.lef --cell fec_slice \
+	  --tech $(ASAP7)/KLayout/asap7.lyt --layers $(SLICE_OVERHANG_LAYERS) --out $@.new
+	@mv $@.new $@
+
+# 09 nets of the top routed again clear of the slices' metal outside their outline
+# (prerequisites by path, since the top's flow is read after this file)
+$(IRRAWADDY_FEC_BUILD)/09_slice_edges.inputs: $(IRRAWADDY_FEC_BUILD)/09_eco.odb $(IRRAWADDY_FEC_BUILD)/slice_overhang.txt \
+  $(FEC_SLICE_BUILD)/views/fec_slice_SS.lib $(FEC_SLICE_BUILD)/views/fec_slice_FF.lib flow/irrawaddy_fec/load.tcl \
+  flow/irrawaddy_fec_2_0/slice_edges.tcl constraints/irrawaddy_fec/flow.sdc tools/top.mk FORCE
+	$(call irrawaddy_fec_inputs,$(IRRAWADDY_FEC_LAYOUT))
+
+$(IRRAWADDY_FEC_BUILD)/09_slice_edges.odb: $(IRRAWADDY_FEC_BUILD)/09_slice_edges.inputs
+	$(call irrawaddy_fec_run,$(IRRAWADDY_FEC_LAYOUT) CLOCK_TREE_BUILT=1 SLICE_OVERHANG=$(IRRAWADDY_FEC_BUILD)/slice_overhang.txt \
+	  IN_DB=$(IRRAWADDY_FEC_BUILD)/09_eco.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def),09_slice_edges,$(TOP_PNR) \
+	  flow/irrawaddy_fec_2_0/slice_edges.tcl,$(IRRAWADDY_FEC_BUILD))
+endif
+
 .PHONY: fec_slice_2_0 fec_slice_2_0-gpl fec_slice_2_0-views fec_slice_2_0-equivalence
 fec_slice_2_0:
 	$(RELEASE_2_0) fec_slice
