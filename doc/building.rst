@@ -49,6 +49,10 @@ command                                         what it does
 ``make power-by-r-4-1``                         power at R = 0, 2, 4, 8 and idle on the routed netlists
 ``make handoff``, ``make handoff-5-0``,         the hand-off views described below, after ``make signoff``
 ``make handoff-4-2``, ``make handoff-4-1``
+``make metal-spacing``,                         every metal gap of each release's routed top, slices included,
+``make metal-spacing-check-fails``              at the technology LEF's minimum spacing whatever the edges'
+                                                lengths, where sign-off's layout rules read sampled windows;
+                                                and the check on small layouts that it must pass or fail
 ``bash .ci/run``                                the CI run, which is the test command
 ==============================================  ================================================================
 
@@ -70,8 +74,8 @@ and CPU time. Each sign-off run has 3 jobs.
   netlist, the top's placement check, and the early sign-off of both levels
   and of the patched top's synthesis
 - release 2.0: its slice and top through placement with the spares, their
-  early sign-off, and the spare checks on layouts without the spares of one
-  region
+  early sign-off, the spare checks on layouts without the spares of one
+  region, and the metal-gap check on small layouts that it must pass or fail
 - release 2.1: its top's bench on the patched sources with coverage, its
   mapped patch, and the early sign-off of its synthesis
 - release 3.0: its slice and top as for release 2.0, and its hand-off

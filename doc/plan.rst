@@ -650,6 +650,35 @@ top         ports, pins, pin order, outline         logic is not kept: the top i
 At both levels sign-off's ``equiv`` and ``rtl`` checks and the project's
 equivalence proof of the routed top hold the function.
 
+Slice edges
+~~~~~~~~~~~
+
+The slice's rows reach its outline, so the rails of its first and last rows
+lie 9 nm outside it on M1 and M2, and the vias that its grid drops on them
+reach 12 to 23 nm outside it on M3 to M5. The slice's abstract has
+obstructions up to the outline only, so the top's router does not see that
+metal. The top's last routed stage, ``09_slice_edges``, reads that metal
+from the slice's GDS (``scripts/block_overhang.py``: 139 rectangles a slice,
+8 on M1, 8 on M2 and 41 on each of M3 to M5), finds every net of the top
+with a wire or via within its layer's minimum spacing of it at any of the
+eight slices, and routes those nets again with the metal shown to the router
+as obstructions, which it removes before the database is written. The stage
+fails if a net is still too close afterwards. In release 2.0's top it routes
+one net again, ``net4680``, whose M2 wire lay 15 nm below the south rail of
+``u_slice_n3``; the flow's timing is the same before and after (setup
++60.7 ps at SS, hold +8.1 ps at FF). Release 2.1 starts from this routed
+top.
+
+Sign-off's layout rules read a die of this size in sampled windows, and its
+first spacing rule of M1, M2 and M3 passes over a gap that meets an edge of
+36 nm or less. ``make metal-spacing`` therefore measures every gap of every
+metal layer of each release's routed top, slices included, at the
+technology LEF's minimum spacing, whatever the edges' lengths
+(``scripts/metal_spacing.py``), and each release's own checks run it on
+its top. ``make metal-spacing-check-fails`` holds it to small layouts that
+it must pass or fail. The item stands in ``signoff/pending`` with a reason
+that starts with 'tool:'.
+
 Release 2.1
 -----------
 

@@ -4,7 +4,12 @@ Releases
 irrawaddy-fec has had nine releases. Each is a commit from which a clean
 checkout with an empty build folder builds every release with ``make
 signoff``. A later release adds its own patches, settings and stages, and
-every earlier release still builds unchanged, with unchanged stage hashes.
+every earlier release still builds unchanged, with unchanged stage hashes,
+but for one later stage: release 2.0's top ends with ``09_slice_edges``
+(plan, *Release 2.0*, *Slice edges*), which routes one of its nets clear of
+a slice's rail, and release 2.1's top starts from it. Both keep the figures
+of their records (runs 114 and 115, run record *Release 2.0's top at the
+slices' edges*).
 Release 5.0 is the current part. A release adds one line to the README's
 table of releases, its row to the table below and its column to *Targets by
 release*, and replaces the README's figures of the current part.
@@ -824,6 +829,11 @@ rerouted are met. These own checks pass on its layout:
   check
 - the GDS comparison, which lists only M1 to M4 and V1 to V3 as changed
 
+Release 2.1 starts from release 2.0's top as built today, whose last stage
+routes one net clear of a slice's rail (plan, *Release 2.0*, *Slice edges*),
+and routes the same 21 nets. Its sign-off, run 115, gives the figures of run
+36, and its top passes ``make metal-spacing``.
+
 The bench catches 26 of 30 mutants and 19 of 20 in control logic. CI passed
 its 26 steps on that commit in 1,266 s. The commits that followed, up to the
 first of release 3.0, change only documents and log excerpts of the tools.
@@ -886,6 +896,12 @@ The minimum budgets at the top's ports stay at 0 ps. The derivation gives no
 positive budget, and the specification's limits hold them at 0 (plan,
 *Release 2.0*).
 
+Release 2.0's top as built today ends with the stage ``09_slice_edges``,
+which routes the net ``net4680`` again, 15 nm from the south rail of
+``u_slice_n3`` before it. Its sign-off, run 114, gives the figures of run 33,
+and its top passes ``make metal-spacing``, which the own checks now run
+(plan, *Release 2.0*, *Slice edges*).
+
 Weak or open
 ~~~~~~~~~~~~
 
@@ -895,6 +911,10 @@ Weak or open
 - 41 product registers of the slice are excepted from frozen logic, because
   release 1.0's timing repair had restructured their multipliers.
 - The port delay cells are counted apart from the hold buffers.
+- The slice's abstract stops at its outline, 9 nm short of its rails on M1
+  and M2 and up to 23 nm short of the vias on them. The top's last stage
+  routes the top's nets clear of that metal, and the own metal-gap check
+  holds it; sign-off's ``drc`` would not see such a gap (``signoff/pending``).
 
 They come from findings F2 and F3 of the design review, *Release 2.0
 review*, and from the run record *Release 2.0, spare cells and the top's hold
@@ -1135,6 +1155,11 @@ release  command                                         what it does
                                                          2, 4, 8 and idle on the routed netlists
 2.0 to   ``make path-classes``                           setup at SS and hold at FF by path class, on
 3.0                                                      release 2.0's, 2.1's and 3.0's layouts
+1.0 to   ``make metal-spacing``,                         every metal gap of each release's routed top, slices
+5.0      ``make metal-spacing-X-Y``,                     included, at the technology LEF's minimum spacing
+         ``make metal-spacing-check-fails``              whatever the edges' lengths (each release's own
+                                                         checks run its top's), and the check on small
+                                                         layouts that it must pass or fail
 =======  ==============================================  =====================================================
 
 Each release from 1.1 on also has its own sign-off target (``make

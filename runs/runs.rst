@@ -121,6 +121,11 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 110    top 5.0, release    sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
 111    slice 5.0, clean    sign-off        +73.0      0       +10.3      0         0      1,680        017_release_5_0
 112    top 5.0, clean      sign-off        +56.4      0       +3.9       0         0      2,022        017_release_5_0
+113    slice 2.0           sign-off        +71.1      0       +11.6      0         0      2,043        019_slice_edges
+114    top 2.0, edges      sign-off        +73.9      0       +2.8       0         0      2,061        019_slice_edges
+115    top 2.1, edges      sign-off        +58.7      0       +2.8       0         0      2,061        019_slice_edges
+116    top 2.0, release    sign-off        +73.9      0       +2.8       0         0      2,061        019_slice_edges
+117    top 2.1, release    sign-off        +58.7      0       +2.8       0         0      2,061        019_slice_edges
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 Record 018 times CI with release 5.0's bench sign-off at both levels, with
@@ -186,6 +191,12 @@ routed top (*Plan*, *Release 2.1*); the flow trials before them are in the
 record. Runs 35 and 36 come from a clean checkout of commit b6bf1b2, whose
 ``make signoff`` also signed off releases 1.0, 1.1 and 2.0 again with the same
 netlists; run 36 is its ``--release`` run, excerpted in ``signoff/``.
+
+Runs 113 to 117 are those of release 2.0's and 2.1's tops with the stage
+that routes the top's wires clear of the slices' rails (*Plan*, *Release
+2.0*, *Slice edges*), on the working build of commit a6b7068; runs 116 and
+117 are their ``--release`` runs, excerpted in ``signoff/``, where they
+replace runs 33 and 36.
 
 Runs 26 to 33 are release 2.0's, new layouts of both levels with spare cells
 (*Plan*, *Release 2.0*). Run 26 failed ``frozen`` and ``record``, run 28
