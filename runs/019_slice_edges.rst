@@ -125,6 +125,22 @@ against ``runs/signoff.csv``. The slice is unchanged. ``signoff run
 --release`` passed on both tops (runs 116 and 117, 700 and 752 s with 12
 cores), and their output replaces runs 33 and 36 in ``runs/signoff/``.
 
+Clean build
+-----------
+
+A clean checkout of commit 20f29bd with an empty build folder ran ``make
+signoff`` in 9,423 s (exit 0): every layout, SIGNOFF PASS for all fifteen
+configurations of releases 1.0 to 5.0, and every release's own checks, each
+with its top's ``make metal-spacing`` (``PASS 0 of 9 layers with gaps``) and
+release 2.0's with ``make metal-spacing-check-fails``. Its stage
+``09_slice_edges`` routed the same net again, and its DEFs of release 2.0's,
+2.1's and 5.0's tops equal the working build's byte for byte. Its runs of
+``fec_slice_2_0``, ``irrawaddy_fec_2_0`` and ``irrawaddy_fec_2_1`` (runs 118
+to 120, 218, 678 and 933 s) give the figures of runs 113 to 115.
+
+CI passed its 72 steps, the metal-gap check's cases among them (2 s), in
+827 s, alone on a fresh clone of commit 2dcad86 with an empty ``HOME``.
+
 Not done
 --------
 

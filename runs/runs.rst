@@ -126,6 +126,9 @@ run    level               stage reached   WNS (ps)   TNS     hold (ps)  overflo
 115    top 2.1, edges      sign-off        +58.7      0       +2.8       0         0      2,061        019_slice_edges
 116    top 2.0, release    sign-off        +73.9      0       +2.8       0         0      2,061        019_slice_edges
 117    top 2.1, release    sign-off        +58.7      0       +2.8       0         0      2,061        019_slice_edges
+118    slice 2.0, clean    sign-off        +71.1      0       +11.6      0         0      2,043        019_slice_edges
+119    top 2.0, clean      sign-off        +73.9      0       +2.8       0         0      2,061        019_slice_edges
+120    top 2.1, clean      sign-off        +58.7      0       +2.8       0         0      2,061        019_slice_edges
 =====  ==================  ==============  =========  ======  =========  ========  =====  ===========  ==============================
 
 Record 018 times CI with release 5.0's bench sign-off at both levels, with
@@ -196,7 +199,9 @@ Runs 113 to 117 are those of release 2.0's and 2.1's tops with the stage
 that routes the top's wires clear of the slices' rails (*Plan*, *Release
 2.0*, *Slice edges*), on the working build of commit a6b7068; runs 116 and
 117 are their ``--release`` runs, excerpted in ``signoff/``, where they
-replace runs 33 and 36.
+replace runs 33 and 36. Runs 118 to 120 come from a clean checkout of commit
+20f29bd, whose ``make signoff`` signed off all fifteen configurations of
+releases 1.0 to 5.0 again, own checks included.
 
 Runs 26 to 33 are release 2.0's, new layouts of both levels with spare cells
 (*Plan*, *Release 2.0*). Run 26 failed ``frozen`` and ``record``, run 28

@@ -12,15 +12,12 @@ and 7,619 at the top (runs 107 and 108). At R = 8 a window is 2,048 source beats
 of 2,560, so one 512-bit beat a cycle carries 409.6 Gbit/s of source data.
 
 The current part is release 5.0 (commit 0be1ab5), release 4.2's function and
-top footprint with both levels laid out anew. A clean checkout of 0be1ab5 with
-an empty build folder ran `make signoff` in 9,955 s to SIGNOFF PASS for all
-fifteen configurations of releases 1.0 to 5.0, with the working build's
-layouts. The figures below are from the working build's runs 107 and 108 (109,
-110 with `--release`), repeated by the clean build's 111 and 112, and the own
-checks on their layouts ([runs/runs.rst](runs/runs.rst),
-[runs/signoff/](runs/signoff/)). CI passed its 71 steps in 1,307 s, alone on a
-fresh clone of b250825 (0be1ab5 with records, documents, CI steps and a make
-target).
+top footprint with both levels laid out anew. A clean checkout of 20f29bd with
+an empty build folder ran `make signoff` in 9,423 s to SIGNOFF PASS for all
+fifteen configurations, own checks passed. The figures below are from runs
+107 to 112 and the own checks on their layouts ([runs/runs.rst](runs/runs.rst),
+[runs/signoff/](runs/signoff/)). CI passed its 72 steps in 827 s, alone on a
+fresh clone of 2dcad86.
 
 <img src="doc/images/irrawaddy_fec_5_0_final.png" width="600" alt="Routed top, release 5.0">
 
@@ -58,23 +55,24 @@ target).
 
 Sections are the plan's (*Release 5.0* unless named) or the design review's.
 
-- North band: M6 peaks at 87.5 %, 75 gcells over 85 % (release 4.1: 100 %, 1,027), the one row of [signoff/pending](signoff/pending) (*North band*).
+- North band: M6 peaks at 87.5 %, 75 gcells over 85 % (release 4.1: 100 %, 1,027), a row of [signoff/pending](signoff/pending) (*North band*).
 - South M5 has 22 gcells over 85 % (*North band*).
 - The top's hold at FF is +3.9 ps, with 328 delay cells, as the west region is full (*Margins and repair*).
 - No change has been rehearsed on the spares, and two of release 4.2's size fit by count only (*Release 5.0 review*, F1, F2).
 - SRAM paths, power and IR drop are estimates from the macro's typical-only view (integration notes, *SRAM views*).
 - ASAP7 has one set of RC rules, so SS and FF share one extraction (integration notes, *Hand-off views*).
-- The VSS bumps, release 4.0's and an input of the chip, start 21 um later than VDD's (*Release 4.1*, *Carried from release 4.0's review*).
+- The VSS bumps (release 4.0's, a chip input) start 21 um after VDD's (*Release 4.1*, *Carried from release 4.0's review*).
 - The routed top's own equivalence proof starts from the 4-cycle reset (*Tests*).
 - Antennas are not checked, since the kit has no antenna rules (*Release 4.2 review*, F12).
-- Scan shift is simulated without delays, so it checks the `scan_en` sequence, not its timing, and with gate enables low only scan registers' gates (integration notes, *Test*).
-- The bench catches 28/30 and 15/20 mutants in the slice, 27/30 and 18/20 at the top (runs 107, 108, CI). The survivors are power-only gate enables, caught by the power-intent checks, and the credit station's reset, proved equal at the ports (*Release 4.1*, *Power intent*).
-- CI misses its aim of 1,200 s, as its make steps alone take 1,201 s ([018](runs/018_ci_shipped_bench.rst)).
+- Scan shift is simulated without delays (the `scan_en` sequence, not its timing), and with gate enables low only scan registers' gates (integration notes, *Test*).
+- Mutants caught: slice 28/30 and 15/20, top 27/30 and 18/20 (runs 107, 108, CI); survivors: power-only gate enables (the power-intent checks catch them) and the credit station's reset (proved equal at the ports) (*Release 4.1*, *Power intent*).
+- Sign-off's DRC samples windows and misses gaps at short edges; `make metal-spacing` stands in (a 'tool:' row; [019](runs/019_slice_edges.rst)).
+- CI's time against its 1,200 s aim depends on the day: 1,307 s in [018](runs/018_ci_shipped_bench.rst), 827 s on 2dcad86.
 - Sign-off reads twelve bench runs, so `inactive_paths` replaces `credit_saturation`, which the own checks run (*Release 4.2*, *Tests*).
 
 ## Releases
 
-Each builds from this checkout with unchanged stage hashes. Status, figures and weaknesses are in [doc/releases.rst](doc/releases.rst).
+Each builds from this checkout with unchanged stage hashes, but for a later last stage of 2.0's top, which 2.1's starts from ([019](runs/019_slice_edges.rst)). Status, figures and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
 | release | commit | change | record |
 |---|---|---|---|
